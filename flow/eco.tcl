@@ -97,6 +97,214 @@ foreach inst [$block getInsts] {
     dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
+# Balance the core tree on the extracted parasitics
+# Routing moves the SRAM branches and the small padded gates away from the placement estimates that
+# the tree was built on (run r06: SRAM pins 0.34 to 0.45 ns ahead of the flop mean, four-flop gates
+# 0.23 ns behind it, 0.68 ns of skew). Every pad behind a late tap or gate and every buffer of an SRAM
+# branch is resized in turn to the master that brings its group nearest its target. Groups whose
+# latest flop is 0.1 ns or more behind the mean aim at the mean, and the SRAM pins at 0.34 ns ahead
+# of it, so that the latest flop and the earliest SRAM pin stay within the 0.5 ns skew limit. A pad
+# that is added here has no extracted wire yet, so its branch lands about 0.03 ns later than
+# estimated. Late arrivals are read at the slow corner without the derate.
+set dbu [$block getDbUnitsPerMicron]
+set pad_masters {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+proc clock_arrival {pins} {
+    set total 0.0
+    foreach pin $pins {
+        set total [expr {$total + [get_property $pin arrival_max_rise] / 1.05}]
+    }
+    return [expr {$total / [llength $pins]}]
+}
+proc clock_driver {iterm} {
+    foreach candidate [[$iterm getNet] getITerms] {
+        if {[$candidate isOutputSignal]} {
+            return [$candidate getInst]
+        }
+    }
+    return ""
+}
+proc tune_group {cells pins target} {
+    global pad_masters
+    foreach inst $cells {
+        set best_master [[$inst getMaster] getName]
+        set best_error [expr {abs([clock_arrival $pins] - $target)}]
+        foreach master $pad_masters {
+            $inst swapMaster [[ord::get_db] findMaster $master]
+            set error [expr {abs([clock_arrival $pins] - $target)}]
+            if {$error < $best_error - 0.001} {
+                set best_error $error
+                set best_master $master
+            }
+        }
+        $inst swapMaster [[ord::get_db] findMaster $best_master]
+    }
+    return [clock_arrival $pins]
+}
+# Take out a pad that only drives another pad of its group, and return the rest
+proc remove_pad {cells} {
+    set names [lmap inst $cells {$inst getName}]
+    foreach inst $cells {
+        set output [[$inst findITerm X] getNet]
+        set loads {}
+        foreach iterm [$output getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        if {[llength $loads] != 1 || [[[lindex $loads 0] getInst] getName] ni $names} continue
+        set input [[$inst findITerm A] getNet]
+        set load [lindex $loads 0]
+        $load disconnect
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        $load connect $input
+        return [lsearch -all -inline -not -exact $cells $inst]
+    }
+    error "eco: no pad to remove among $names"
+}
+# Put a trunk buffer in front of a branch buffer, one row below it
+proc add_pad_before {inst name} {
+    global block dbu
+    set input [$inst findITerm A]
+    set net [$input getNet]
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    $input disconnect
+    $input connect $output
+    set pad [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] $name]
+    [$pad findITerm A] connect $net
+    [$pad findITerm X] connect $output
+    lassign [$inst getLocation] x y
+    $pad setLocation $x [expr {$y - round(3.78 * $dbu)}]
+    $pad setPlacementStatus PLACED
+    return $pad
+}
+proc core_tree_summary {label flop_pins sram_groups} {
+    set arrivals {}
+    foreach pin $flop_pins {
+        lappend arrivals [expr {[get_property $pin arrival_max_rise] / 1.05}]
+    }
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set latest [tcl::mathfunc::max {*}$arrivals]
+    set earliest_sram ""
+    foreach {driver pins} $sram_groups {
+        foreach pin $pins {
+            set arrival [expr {[get_property $pin arrival_max_rise] / 1.05}]
+            if {$earliest_sram eq "" || $arrival < $earliest_sram} {
+                set earliest_sram $arrival
+            }
+        }
+    }
+    puts [format "eco: clk_core %s, flop mean %.3f ns, latest flop %+.3f ns, earliest SRAM pin %+.3f ns, skew %.3f ns" \
+        $label $mean [expr {$latest - $mean}] [expr {$earliest_sram - $mean}] [expr {$latest - $earliest_sram}]]
+    return $mean
+}
+
+# Sort the core tree's sinks by the tap, gate or SRAM branch above them
+set pads {}
+foreach inst [$block getInsts] {
+    if {[regexp {^(.*)_pad[0-9]+_[0-9]+$} [$inst getName] -> point]} {
+        dict lappend pads $point $inst
+    }
+}
+set flop_pins {}
+set point_pins {}
+set sram_groups {}
+foreach pin [all_registers -clock [get_clocks clk_core] -clock_pins] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+    set driver [clock_driver $iterm]
+    for {set depth 0} {$depth < 64 && $driver ne ""} {incr depth} {
+        if {[dict exists $pads [$driver getName]] || [string match *_early_* [$driver getName]]} break
+        set input [$driver findITerm A]
+        if {$input eq "NULL"} {
+            set input [$driver findITerm CLK]
+        }
+        if {$input eq "NULL"} {
+            set driver ""
+            break
+        }
+        set driver [clock_driver $input]
+    }
+    if {[[$inst getMaster] isBlock]} {
+        if {$driver eq "" || ![string match *_early_* [$driver getName]]} {
+            error "eco: no SRAM branch buffer above [get_full_name $pin]"
+        }
+        dict lappend sram_groups [$driver getName] $pin
+        continue
+    }
+    lappend flop_pins $pin
+    if {$driver ne ""} {
+        dict lappend point_pins [$driver getName] $pin
+    }
+}
+set mean [core_tree_summary "before balancing" $flop_pins $sram_groups]
+
+# Bring the late padded groups back to the mean
+set tuned 0
+dict for {point pins} $point_pins {
+    set latest 0.0
+    foreach pin $pins {
+        set latest [expr {max($latest, [get_property $pin arrival_max_rise] / 1.05)}]
+    }
+    if {$latest < $mean + 0.1} continue
+    set before [clock_arrival $pins]
+    set after [tune_group [dict get $pads $point] $pins $mean]
+    while {$after > $mean + 0.05 && [llength [dict get $pads $point]] > 1} {
+        dict set pads $point [remove_pad [dict get $pads $point]]
+        set after [tune_group [dict get $pads $point] $pins $mean]
+    }
+    puts [format "eco: %s, %d flops, mean %.3f to %.3f ns, %d pads" $point [llength $pins] $before $after \
+        [llength [dict get $pads $point]]]
+    incr tuned
+}
+set mean [core_tree_summary "after $tuned groups" $flop_pins $sram_groups]
+
+# Set each SRAM branch 0.34 ns ahead of the flop mean
+dict for {branch pins} $sram_groups {
+    set cells [list [$block findInst $branch]]
+    if {[dict exists $pads $branch]} {
+        set cells [concat $cells [dict get $pads $branch]]
+    }
+    set before [clock_arrival $pins]
+    set after [tune_group $cells $pins [expr {$mean - 0.34}]]
+    for {set added 0} {$added < 3 && $after < $mean - 0.36} {incr added} {
+        lappend cells [add_pad_before [$block findInst $branch] ${branch}_pad9_$added]
+        set after [tune_group $cells $pins [expr {$mean - 0.34}]]
+    }
+    puts [format "eco: %s, lead %.3f to %.3f ns, %d buffers" $branch [expr {$mean - $before}] [expr {$mean - $after}] \
+        [llength $cells]]
+}
+core_tree_summary "after the SRAM branches" $flop_pins $sram_groups
+
+# Upsize the drivers of SRAM inputs with slow edges
+# A long wire into an SRAM data pin can take its edge past the macro's 0.595 ns limit at the slow
+# corner, which the global-route estimate missed in run r06 (0.725 ns behind an sg13g2_buf_2). Each
+# driver of a pin over 0.45 ns is doubled in strength until the pin is under it. Scan flops are
+# left alone, because the flow keeps them out of every resizing.
+set upsized 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        if {[[$iterm getNet] getSigType] in {POWER GROUND CLOCK}} continue
+        set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        set driver [clock_driver $iterm]
+        if {$driver ne "" && [string match sg13g2_*df* [[$driver getMaster] getName]]} continue
+        for {set step 0} {$step < 4 && $driver ne ""} {incr step} {
+            set slew [get_property $pin slew_max]
+            if {$slew < 0.45} break
+            if {![regexp {^(.*)_([0-9]+)$} [[$driver getMaster] getName] -> family strength]} break
+            set stronger [[ord::get_db] findMaster ${family}_[expr {$strength * 2}]]
+            if {$stronger eq "NULL"} break
+            puts [format "eco: %s slew %.3f ns, %s to %s" [get_full_name $pin] $slew [$driver getName] [$stronger getName]]
+            $driver swapMaster $stronger
+            incr upsized
+        }
+    }
+}
+puts "eco: $upsized SRAM input drivers upsized"
+
 # Repair setup, then hold
 # Setup repair only resizes and swaps pins. Its buffering moves build wire trees from the guides
 # in the database, which predate the antenna diodes, and stop with RSZ-0074 on nets whose guides

@@ -34,9 +34,15 @@ foreach lib [glob $kit/sg13g2_sram/lib/RM_IHPSG13_*_slow_1p08V_125C.lib] {
 read_slang {*}$::env(RTL_FILES) --top rxbb -G NOTCH_MULTIPLIERS=$::env(NOTCH_MULTIPLIERS)
 hierarchy -check -top rxbb
 
+# Keep every register and the coded state machines as written
+# Merged equal registers and recoded states leave final-netlist flops that the equivalence check
+# cannot match to an RTL register.
+yosys proc
+setattr -set keep 1 t:$*dff*
+
 # Generic synthesis with Booth multipliers and Kogge-Stone carry chains
-synth -top rxbb -flatten -booth -extra-map +/choices/kogge-stone.v -run :fine
-synth -top rxbb -flatten -booth -extra-map +/choices/kogge-stone.v -run fine:check
+synth -top rxbb -flatten -nofsm -booth -extra-map +/choices/kogge-stone.v -run :fine
+synth -top rxbb -flatten -nofsm -booth -extra-map +/choices/kogge-stone.v -run fine:check
 chformal -remove
 opt_clean -purge
 

@@ -130,6 +130,14 @@ name. ABC maps against the slow Liberty with a 6,944 ps target and a
 delay-oriented script (``flow/abc_delay.script``), because the default
 script gives slow logic on this kit.
 
+Every register keeps a keep attribute from elaboration on, and
+``synth`` runs with ``-nofsm``. Without them, Yosys merges registers that
+hold equal values (``fft1_b_write`` into ``fft1_a_write``, among 73) and
+recodes the window state machine, and the sign-off ``rtl`` check then
+cannot match those flops of the final netlist to an RTL register. In
+run r06 it left 1,620 of 6,795 registers unmatched. In run r07 the
+attribute added 52 flops and 0.7% of logic area over run r06.
+
 Held registers get clock gates in synthesis. Yosys ``clockgate`` puts an
 sg13g2_slgcp_1 in front of every group of four or more flops that share an
 enable, ahead of ``dfflibmap``, and the hold multiplexers of those flops
@@ -789,6 +797,30 @@ legalization, the wires of every net whose pins changed are removed, and
 the incremental global route, filler and detailed router follow, with the
 antenna rounds of the detailed route stage. The stage fails on any router
 marker or antenna net.
+
+Before the repair, the session balances the ``clk_core`` tree on the
+extracted parasitics. The tree is built on placement estimates, and after
+routing the SRAM branches and the small padded gates no longer sit where
+they were put. In run r06 the SRAM clock pins ended 0.34 to 0.45 ns ahead
+of the flop mean and four-flop gates 0.23 ns behind it, for 0.68 ns of
+skew at the slow corner. Each group whose latest flop is 0.1 ns or more
+behind the mean has its pads resized in turn, and pads that only drive
+another pad are removed, until the group's mean is nearest the flop mean.
+Each SRAM branch buffer and its pads are then resized, with up to three
+pads added, until the branch is nearest 0.34 ns ahead of the flop mean.
+Arrivals are the slow corner's late arrivals without the 5% derate. A pad
+that is added has no extracted wire yet, so its branch comes out about
+0.03 ns later than estimated. On a copy of the routed database of run r06
+the whole session (balance, slew and timing repair) added 4 cells,
+removed 8 and resized 41, and the project's clock check then read 0.439 ns of skew at the slow corner on
+the ECO's own extraction, with the SRAM pins 0.317 to 0.334 ns ahead of
+the flop mean.
+
+The session also upsizes the driver of every SRAM input whose edge is
+slower than 0.45 ns at the slow corner, doubling its strength until the
+pin is under it. The global-route estimate missed two such pins in run
+r06 (0.725 and 0.702 ns against the macro's 0.595 ns, behind an
+sg13g2_buf_2 on a long wire). Flops are left as they are.
 
 On a copy of the routed database of run r05, the ECO took setup at the
 slow corner from -0.50 to -0.14 ns and hold at the fast corner from -0.06
