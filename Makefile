@@ -125,13 +125,15 @@ check-floorplan-fault: $(BUILD)/place.odb
 # Sign-off
 # Rebuild to the GDS and the hand-off views, run the sign-off command, then the project's own checks.
 # Every check runs even when an earlier one fails, and the target fails if any did.
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, for a run that sets a new baseline.
 SIGNOFF_OUT ?= build/signoff/rxbb
+SIGNOFF_FLAGS ?=
 OWN_CHECKS := power-sources power-sources-fault check-floorplan-final clock-check hold-report hold-report-fault clock-check-fault \
 	scan-sim scan-sim-fault gds-topmetal2 gds-topmetal2-fault ci-four-state
 
 signoff: gds views
 	status=0; \
-	signoff run signoff/rxbb.toml --out $(SIGNOFF_OUT) 2>&1 | tee $(LOGS)/signoff.log || status=1; \
+	signoff run signoff/rxbb.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) 2>&1 | tee $(LOGS)/signoff.log || status=1; \
 	for check in $(OWN_CHECKS); do \
 		echo "signoff: $$check"; \
 		$(MAKE) --no-print-directory $$check > $(LOGS)/$$check.log 2>&1 \

@@ -332,6 +332,44 @@ foreach inst $locked {
 }
 check_placement -verbose
 
+# Give a global route to every new net that the incremental route missed
+# In the first ECO of run r07 one hold buffer's output net came out without guides, and the detailed
+# router left it open. The incremental route only takes nets that are created inside it, so each
+# such net is made afresh under its name there, with the same pins.
+proc unguided_nets {} {
+    set nets {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+        if {[llength [$net getGuides]] == 0 && [$net getWire] eq "NULL"} {
+            lappend nets $net
+        }
+    }
+    return $nets
+}
+set unguided [unguided_nets]
+if {[llength $unguided] > 0} {
+    puts "eco: [llength $unguided] nets without a global route, [lmap net $unguided {$net getName}]"
+    global_route -start_incremental
+    foreach net $unguided {
+        set name [$net getName]
+        set type [$net getSigType]
+        $net rename ${name}_unguided
+        set fresh [odb::dbNet_create $block $name]
+        $fresh setSigType $type
+        foreach iterm [$net getITerms] {
+            $iterm disconnect
+            $iterm connect $fresh
+        }
+        odb::dbNet_destroy $net
+    }
+    global_route -end_incremental
+    set unguided [unguided_nets]
+    if {[llength $unguided] > 0} {
+        error "eco: [llength $unguided] nets still without a global route"
+    }
+}
+
 # Count the changed cells
 set added 0
 set resized 0
