@@ -88,3 +88,13 @@ routing run.
      - 0 (router and DRC)
      - 54,628
      - 971,508
+   * - :doc:`r07_kept_registers`
+     - 24b7225 RTL, dcdf719 flow
+     - ``make signoff``: routed with ECO, GDS, views, full sign-off, project checks
+     - +0.04 placed, -0.038 tree, -0.013 sign-off
+     - -0.013 sign-off
+     - +0.061 fast (func and shift)
+     - 0
+     - 0 (router and DRC)
+     - 54,707
+     - 972,693
