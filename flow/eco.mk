@@ -6,18 +6,18 @@ ECO_STAMP := $(call stamp,eco,$(DROUTE_STAMP) flow/eco.tcl constraints/func.sdc 
 
 eco: $(BUILD)/eco.odb
 
-# Extract and time the routed database, repair it, then extract and time the result
+# Extract and time the routed database, then repair it in two rounds, each timed the same way
 # Every extraction runs in a session of its own, the functional one first, since it writes the SPEF.
+# The first round writes eco1.odb and the second eco.odb.
+ECO_TIME = for mode in func shift; do \
+		ECO_TIME=$(1) FLOW_MODE=$$mode FLOW_CORNERS="slow fast" $(OPENROAD) flow/eco.tcl > $(LOGS)/eco_$(1)_$$mode.log 2>&1 \
+			|| { tail -20 $(LOGS)/eco_$(1)_$$mode.log; exit 1; }; \
+		grep '^eco:\|^worst\|^tns' $(LOGS)/eco_$(1)_$$mode.log; \
+	done
+
 $(BUILD)/eco.odb: $(ECO_STAMP) $(BUILD)/droute.odb
-	for mode in func shift; do \
-		ECO_TIME=droute FLOW_MODE=$$mode FLOW_CORNERS="slow fast" $(OPENROAD) flow/eco.tcl > $(LOGS)/eco_droute_$$mode.log 2>&1 \
-			|| { tail -20 $(LOGS)/eco_droute_$$mode.log; exit 1; }; \
-		grep '^eco:\|^worst\|^tns' $(LOGS)/eco_droute_$$mode.log; \
-	done
-	time FLOW_CORNERS="slow fast" $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/eco.log
-	@grep '^eco:' $(LOGS)/eco.log
-	for mode in func shift; do \
-		ECO_TIME=eco FLOW_MODE=$$mode FLOW_CORNERS="slow fast" $(OPENROAD) flow/eco.tcl > $(LOGS)/eco_eco_$$mode.log 2>&1 \
-			|| { tail -20 $(LOGS)/eco_eco_$$mode.log; exit 1; }; \
-		grep '^eco:\|^worst\|^tns' $(LOGS)/eco_eco_$$mode.log; \
-	done
+	$(call ECO_TIME,droute)
+	time ECO_ROUND=1 FLOW_CORNERS="slow fast" $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/eco_round1.log | grep '^eco:'
+	$(call ECO_TIME,eco1)
+	time ECO_ROUND=2 FLOW_CORNERS="slow fast" $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/eco_round2.log | grep '^eco:'
+	$(call ECO_TIME,eco)

@@ -64,8 +64,15 @@ proc net_signatures {} {
     return $signatures
 }
 
-# Open the routed database with the functional constraints
-open_stage droute
+# Open the routed database, or the first round's result, with the functional constraints
+# Two rounds run, because the rerouting of the first round's changes moves the slack again (run r07:
+# -0.005 ns by the first round's estimate, -0.20 ns after its reroute, +0.07 ns at sign-off after a
+# second round on a copy).
+set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+set source_stage [dict get {1 droute 2 eco1} $round]
+set target_stage [dict get {1 eco1 2 eco} $round]
+puts "eco: round $round, $source_stage.odb to $target_stage.odb"
+open_stage $source_stage
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
@@ -80,12 +87,12 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
-global_route -congestion_iterations 50 -congestion_report_file $build/eco_congestion.rpt -verbose
+global_route -congestion_iterations 50 -congestion_report_file $build/${target_stage}_congestion.rpt -verbose
 
 # Read the extraction of the routed database
 # The SPEF is read after the global route, so that timing rests on the extraction.
 foreach corner $corners {
-    read_spef -corner $corner $build/droute_$corner.spef
+    read_spef -corner $corner $build/${source_stage}_$corner.spef
 }
 
 # Note the cells and nets before the repair
@@ -269,7 +276,7 @@ dict for {branch pins} $sram_groups {
     set before [clock_arrival $pins]
     set after [tune_group $cells $pins [expr {$mean - 0.34}]]
     for {set added 0} {$added < 3 && $after < $mean - 0.36} {incr added} {
-        lappend cells [add_pad_before [$block findInst $branch] ${branch}_pad9_$added]
+        lappend cells [add_pad_before [$block findInst $branch] ${branch}_pad[expr {8 + $round}]_$added]
         set after [tune_group $cells $pins [expr {$mean - 0.34}]]
     }
     puts [format "eco: %s, lead %.3f to %.3f ns, %d buffers" $branch [expr {$mean - $before}] [expr {$mean - $after}] \
@@ -305,6 +312,51 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $upsized SRAM input drivers upsized"
 
+# Buffer the SRAM outputs with heavy loads
+# A few capture flops sit over 200 um from their SRAM's pins, and the wire takes the output past the
+# macro's 64 fF limit at the slow corner (run r07: u_payload A_DOUT[15] at 68.2 fF). Each output whose
+# net is over 54 fF gets an sg13g2_buf_4 just outside the halo in front of the pin, which drives its
+# loads. The pin's own net loses its wires and guides, so that it is routed afresh.
+set buffered 0
+set slow_scene [sta::find_scene slow]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        set net [$iterm getNet]
+        set pin_name [$inst getName]/[[$iterm getMTerm] getName]
+        set load [[get_nets -of_objects [get_pins $pin_name]] capacitance $slow_scene max]
+        if {$load < 54e-15} continue
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        if {$pin_y < ([$box yMin] + [$box yMax]) / 2} {
+            set y [expr {[$box yMin] - 42 * $dbu}]
+        } else {
+            set y [expr {[$box yMax] + 42 * $dbu}]
+        }
+        set name ${target_stage}_sram_buffer$buffered
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] $name]
+        set buffer_net [odb::dbNet_create $block ${name}_net]
+        foreach sink [$net getITerms] {
+            if {[$sink isInputSignal]} {
+                $sink disconnect
+                $sink connect $buffer_net
+            }
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $buffer_net
+        $buffer setLocation $pin_x $y
+        $buffer setPlacementStatus PLACED
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        $net clearGuides
+        puts [format "eco: %s drives %.1f fF, buffered by %s" $pin_name [expr {$load * 1e15}] $name]
+        incr buffered
+    }
+}
+puts "eco: $buffered SRAM outputs buffered"
+
 # Repair setup, then hold
 # Setup repair only resizes and swaps pins. Its buffering moves build wire trees from the guides
 # in the database, which predate the antenna diodes, and stop with RSZ-0074 on nets whose guides
@@ -326,7 +378,7 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $build/eco_congestion_repair.rpt
+global_route -end_incremental -congestion_report_file $build/${target_stage}_congestion_repair.rpt
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
@@ -406,8 +458,8 @@ puts "eco: $touched nets to reroute"
 filler_placement $fillers
 check_placement -verbose
 global_connect
-file delete -force $build/eco_drc.rpt
-set route_options [list -output_drc $build/eco_drc.rpt -verbose 1]
+file delete -force $build/${target_stage}_drc.rpt
+set route_options [list -output_drc $build/${target_stage}_drc.rpt -verbose 1]
 puts "eco: routing"
 detailed_route {*}$route_options
 
@@ -424,13 +476,13 @@ for {set round 1} {$antenna_nets > 0 && $round <= 3} {incr round} {
     detailed_route {*}$route_options
     set antenna_nets [check_antennas]
 }
-set antenna_nets [check_antennas -report_file $build/eco_antennas.rpt]
+set antenna_nets [check_antennas -report_file $build/${target_stage}_antennas.rpt]
 
 # Count the router's markers
-if {![file exists $build/eco_drc.rpt]} {
+if {![file exists $build/${target_stage}_drc.rpt]} {
     error "eco: the router wrote no marker report"
 }
-set drc_file [open $build/eco_drc.rpt]
+set drc_file [open $build/${target_stage}_drc.rpt]
 set markers [regexp -all -line {^\s*violation type:} [read $drc_file]]
 close $drc_file
 set routed [design_is_routed]
@@ -438,7 +490,7 @@ puts "eco: $markers router violations, $antenna_nets nets break the antenna rule
 
 # Keep a failed ECO apart from the stage's database
 if {$markers > 0 || $antenna_nets > 0 || !$routed} {
-    write_db $build/eco_failed.odb
-    error "eco: not clean, database written to $build/eco_failed.odb"
+    write_db $build/${target_stage}_failed.odb
+    error "eco: not clean, database written to $build/${target_stage}_failed.odb"
 }
-write_db $build/eco.odb
+write_db $build/$target_stage.odb
