@@ -10,43 +10,45 @@ controller. A host reads its registers and a 256-word payload buffer over
 AHB-Lite. It is one flat block in IHP SG13G2 (`rxbb`) with six kit SRAMs,
 at a 144 MHz core clock.
 
-![Routed layout of run r06](runs/r06_routed.png)
+![Routed layout of run r07](runs/r07_routed.png)
 
-The block is **not signed off**. The RTL is frozen at commit 24b7225. The
-full sign-off run of its routed GDS (run r06) meets every timing check in
-both modes at all three corners, DRC, LVS and IR, and leaves `rtl` and
-`electrical` open. The project's clock check still fails on skew.
+The block is **not signed off**. The RTL is frozen at commit 24b7225. In
+run r07, `make signoff` rebuilt the block from synthesis to GDS and ran
+the sign-off command and the project's checks in one target. Sign-off
+failed on one setup endpoint at the slow corner (-0.013 ns) and one SRAM
+output load (68.24 fF against 64). Every other check passed, `rtl`
+included, and every project check passed, the clock check included.
 
 ## Targets and results
 
-The layout figures come from run r06 (RTL of commit 24b7225, flow of
-commit 2e89f5d, `signoff run signoff/rxbb.toml -D build=build/r06`) unless
-a row names run r05 (RTL of commit 0642c1e, flow of commit 3a239f6).
-The testbench figures come from commit 24b7225. Runs are recorded in
-[runs/](runs/runs.rst). Slow is 1.08 V and 125 C, fast 1.32 V and -40 C.
+The figures come from run r07 (RTL of commit 24b7225, flow of commit
+dcdf719, `make signoff SIGNOFF_FLAGS=--record`) unless a row names
+another run. The testbench figures come from commit 24b7225. Runs are
+recorded in [runs/](runs/runs.rst). Slow is 1.08 V and 125 C, fast
+1.32 V and -40 C.
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
-| Setup, func | >= 0 | +0.162 ns slow, +1.957 typical, +2.429 fast | r06 sign-off | met |
-| Setup, shift | >= 0 | +8.988 ns slow, +9.970 typical, +10.559 fast | r06 sign-off | met |
-| Hold, func and shift | >= 0 | +0.239 ns slow, +0.171 typical, +0.079 fast in both modes | r06 sign-off | met |
-| Hold buffers, both modes, three corners | < 8% of cell area | 2.20% (1,310 cells, 21,388 um2) | r06, `make hold-report` | met |
-| Insertion delay per functional clock | <= 2.7 ns | slow: clk_core mean 2.378, latest 2.610; hclk 2.463; clk_adc 2.504 | r06, `make clock-check` | met |
-| Spread of the three mean insertions | <= 0.4 ns | 0.126 slow, 0.074 typical, 0.078 fast | r06, `make clock-check` | met |
-| Skew in a domain, SRAM clock pins included | <= 0.5 ns | clk_core 0.681 slow, 0.418 typical, 0.258 fast | r06, `make clock-check` | open at slow |
-| SRAM clock pins ahead of the flops | 0.3 to 0.4 ns | 0.34 to 0.45 ns at slow after routing | r06 | open |
-| Port budgets (ADC, link controller, AHB) | specification | every port path met; port skew 0.146 ns | r06 sign-off (`slack`, `clocks`) | met |
-| Slew, capacitance, fanout | Liberty and SDC limits | two SRAM data inputs at 0.725 and 0.702 ns against 0.595 ns | r06 sign-off (`electrical`) | open |
+| Setup, func | >= 0 | -0.013 ns slow (1 endpoint), +1.896 typical, +2.384 fast | r07 sign-off | open at slow |
+| Setup, shift | >= 0 | +9.096 ns slow, +10.027 typical, +10.520 fast | r07 sign-off | met |
+| Hold, func and shift | >= 0 | +0.148 ns slow, +0.102 typical, +0.061 fast in both modes | r07 sign-off | met |
+| Hold buffers, both modes, three corners | < 8% of cell area | 2.01% (1,195 cells, 19,514 um2) | r07, `make hold-report` | met |
+| Insertion delay per functional clock | <= 2.7 ns | slow: clk_core mean 2.369, latest 2.488 | r07, `make clock-check` | met |
+| Spread of the three mean insertions | <= 0.4 ns | 0.065 slow, 0.042 typical, 0.059 fast | r07, `make clock-check` | met |
+| Skew in a domain, SRAM clock pins included | <= 0.5 ns | clk_core 0.460 slow, 0.296 typical, 0.210 fast | r07, `make clock-check` | met |
+| SRAM clock pins ahead of the flops | 0.3 to 0.4 ns | 0.308 to 0.340 ns at slow | r07, `make clock-check` | met |
+| Port budgets (ADC, link controller, AHB) | specification | every port path met; port skew 0.125 ns | r07 sign-off (`slack`, `clocks`) | met |
+| Slew, capacitance, fanout | Liberty and SDC limits | one SRAM output (u_payload A_DOUT[15]) at 68.24 fF against 64 fF | r07 sign-off (`electrical`) | open |
 | Arming after the last captured sample | <= 1,400 cycles | 1,152 (`FIGURE arm_cycles`) | testbench workload | met |
 | Per-sample occupancy | <= 18 cycles | 18 (`FIGURE sample_cycles`); the notch loop takes 17 | testbench workload | met, no margin |
-| Static IR drop per rail | <= 2% | 0.136% (1.63 mV) at 69.8 mW, fed at the 160 TopMetal2 crossings of each rail | r06 sign-off | met |
-| DRC, LVS | clean | 0 DRC markers (SRAMs as black boxes, density not checked); LVS matched | r06 sign-off | met |
-| Layers | signals Metal1 to Metal5; nothing on TopMetal2 | signals on Metal2 to Metal5; no TopMetal2 shape | r06 sign-off, `make gds-topmetal2` | met |
-| Outline | 4:1, 52% starting utilization | die 3,190.56 x 797.58 um (4.00:1, 2.545 mm2), core 3,170.40 x 774.90 um, 52.5% at the floorplan | r06 | met |
-| Placed size | about 32,000 cells | 49,663 placed, 54,628 routed; 42,137 without buffers at synthesis | r06 | open |
-| Scan chains | <= 16 | 16 (12 clk_core, 3 hclk, 1 clk_adc); the shift simulation passes on every chain of the routed netlist | r06 | met |
-| Line and branch coverage | >= 90% | 97.2% lines, 96.5% branches | r06 sign-off | met |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | r06 sign-off | met |
+| Static IR drop per rail | <= 2% | 0.139% (1.67 mV) at 69.8 mW, fed at the 160 TopMetal2 crossings of each rail | r07 sign-off | met |
+| DRC, LVS | clean | 0 DRC markers (SRAMs as black boxes, density not checked); LVS matched | r07 sign-off | met |
+| Layers | signals Metal1 to Metal5; nothing on TopMetal2 | signals on Metal2 to Metal5; no TopMetal2 shape | r07 sign-off, `make gds-topmetal2` | met |
+| Outline | 4:1, 52% starting utilization | die 3,205.44 x 801.36 um (4.00:1, 2.569 mm2), core 3,185.28 x 778.68 um | r07 | met; 0.9% over the outline at freeze |
+| Placed size | about 32,000 cells | 49,765 placed, 54,707 in the final layout; 42,477 without buffers at synthesis | r07 | open |
+| Scan chains | <= 16 | 16 (12 clk_core, 3 hclk, 1 clk_adc); the shift simulation passes on every chain of the final netlist | r07 | met |
+| Line and branch coverage | >= 90% | 97.2% lines, 96.5% branches | r07 sign-off | met |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | r07 sign-off | met |
 
 ## What is closed and what is open
 
@@ -56,45 +58,40 @@ Closed:
   NumPy model and a unit bench per unit (`tests/unit/`). The top-level
   testbench (11 runs, written from the specification) passes every run on
   the RTL and on both netlists.
-- The flow runs from synthesis to a routed, filled GDS with a timing ECO
-  and the hand-off views (LEF, Liberty per mode and corner, SPEF per
-  corner, netlist, SDC). In the sign-off run of r06 these checks passed:
-  lock, design, bench, coverage, mutants, gatesim, size, structure,
-  crossings, equiv, placement, macros, grid, routing, antenna, DRC, LVS,
+- `make signoff` runs as one target from synthesis to a routed, filled
+  GDS with a timing ECO and the hand-off views (LEF, Liberty per mode and
+  corner, SPEF per corner, netlist, SDC), then the sign-off command and
+  the project's checks. In run r07 these sign-off checks passed: lock,
+  design, bench, coverage, mutants, gatesim, size, structure, crossings,
+  equiv, rtl, placement, macros, grid, routing, antenna, DRC, LVS,
   parasitics, corners, clocks, sdc, constrained, exceptions, power, IR,
-  goals, and every setup and hold check in both modes at all three
-  corners. `runs/signoff.csv` holds its recorded figures.
+  goals, and every setup and hold check but one. `runs/signoff.csv` holds
+  its recorded figures.
 - `make ci` (the `.ci/run` test command) passed from a fresh clone of
   commit 23932e7, with an empty build folder and an empty HOME, in
-  19.7 minutes on four threads.
-- The project's own checks pass on the routed database of r06: the scan
-  shift simulation, the floorplan and chain check, the TopMetal2 check,
-  the hold report and the feed-point check. Each was seen to fail on a
-  bad input. The four-state simulation passes on the frozen RTL.
-- The trees meet insertion and spread at every corner, and the review
-  findings R1 to R15 are settled (`doc/design_review.rst`).
+  19.7 minutes on four threads. It has not been run again since the
+  synthesis change of run r07.
+- The project's own checks pass on the final layout of r07: the clock
+  check in both modes at every corner, the hold report, the scan shift
+  simulation, the floorplan and chain check, the TopMetal2 check, the
+  feed-point check and the four-state simulation. Each was seen to fail
+  on a bad input.
+- The review findings R1 to R15 are settled (`doc/design_review.rst`).
 
 Open (each stands in `signoff/pending` with its figure):
 
-- `rtl`: the check could not match 1,620 registers to the RTL, although
-  `equiv` and `gatesim` pass. Synthesis merges equal flip-flops and
-  recodes the window state machine. With a keep attribute on every
-  flip-flop and `synth -nofsm` the check passed on a trial database of the
-  synthesized netlist. That change waits for the next full run.
-- `electrical`: two SRAM data inputs over the macro's 0.595 ns slew limit
-  at the slow corner.
-- The clock skew in clk_core is 0.681 ns at slow after routing, because the
-  SRAM clock pins end up 0.34 to 0.45 ns early and the latest flops 0.23 ns
-  late.
+- `slack`: one endpoint of the notch coefficient add misses setup by
+  0.013 ns at the slow corner in `func`. The ECO now runs two rounds; a
+  second round on a copy of the r07 layout gave +0.070 ns.
+- `electrical`: one payload SRAM output drives 68.24 fF against the
+  macro's 64 fF. The ECO now buffers every SRAM output over 54 fF.
 - The placed size is about 1.5 times the planned 32,000 cells.
-- `make signoff` has not yet run as one target. The runs made its stages
-  and the sign-off command one by one.
-
-The sign-off run of r06 ended in SIGNOFF FAIL only on the pending rows of
-run r05 that no longer had a failure under them (`slack`, `record`).
-Those rows are removed, and a run of `--only slack,record,electrical` on
-the same database then passed `slack` and `record` and left `electrical`
-open.
+- The die is 0.9% larger than the outline declared at freeze (run r06),
+  because the floorplan sizes the core from synthesis and the kept
+  registers added 0.7% of logic area.
+- In `shift` the scan clock reaches the `clk_adc` mux with a 1.41 ns edge
+  at the slow corner. No clock-path slew limit is set, so it is reported
+  only.
 
 ## Building and testing
 
@@ -115,7 +112,8 @@ Python 3 with NumPy, and the IHP SG13G2 kit in `$PDK_ROOT`.
 The RTL is frozen at commit 24b7225. From that commit on, `rtl/` changes
 only through an ECO, as a patch in `eco/` that the flow applies to a copy.
 The die outline at freeze is 3,190.56 x 797.58 um (2.545 mm2), with a core
-of 3,170.40 x 774.90 um, as placed and routed in run r06.
+of 3,170.40 x 774.90 um, as placed and routed in run r06. From run r07 on
+synthesis keeps every register, and the die is 3,205.44 x 801.36 um.
 
 ## Layout of the repository
 
