@@ -188,13 +188,12 @@ only.
 Status
 ======
 
-Nothing in the block is signed off yet. The RTL is frozen at commit
-24b7225. Its routed GDS (run r06, *Frozen RTL, routed with the timing ECO*
-in the runs folder) was signed off in full with ``signoff run
-signoff/rxbb.toml -D build=build/r06 --record``. The first full run, on
-run r05 (*Routing and the first full sign-off run*), came before the last
-RTL change and the flow changes that it called for. The table gives the
-r06 result by check.
+The RTL is frozen at commit 24b7225. Its routed GDS of run r08 (*Two ECO
+rounds and buffered SRAM outputs* in the runs folder) was signed off in
+full with ``make signoff BUILD=build/r08`` and ``SIGNOFF_FLAGS="--record
+-D build=build/r08 -j 12"``, which gave SIGNOFF PASS. Run r08 reuses the
+detailed route of run r07, which ``make signoff`` built from synthesis.
+The table gives the r08 result by check.
 
 .. list-table::
    :header-rows: 1
@@ -216,23 +215,17 @@ r06 result by check.
      - Passed
      - ``htrans[0]`` is allowed unread, with its reason.
    * - equiv, rtl
-     - Passed, open
-     - The final netlist equals the synthesized one. The ``rtl`` check
-       could not match 1,620 of 6,795 registers to the RTL. Synthesis
-       merges RTL flip-flops into equal ones (``fft1_b_write`` into
-       ``fft1_a_write``, for example) and recodes the window state
-       machine. Each merge that was traced was shown equal by comparing
-       cones. With a keep attribute on every flip-flop and ``synth
-       -nofsm`` the check passed all seven items on a database of the
-       synthesized r05 netlist alone, for 56 more flip-flops. The change
-       waits for the next full run.
+     - Passed
+     - The final netlist equals the synthesized one, and every register
+       of the final netlist matches its RTL register. Synthesis keeps
+       every register and the coded state machines for this (run r07).
    * - crossings
      - Passed
      - In ``func``, with the three functional clocks related and the two
        reset pins listed as synchronized.
    * - placement, macros, grid, routing, antenna
      - Passed
-     - 0 router violations, no open or short, 2.75 m of signal wire on
+     - 0 router violations, no open or short, 2.79 m of signal wire on
        Metal2 to Metal5.
    * - drc, lvs
      - Passed
@@ -240,22 +233,21 @@ r06 result by check.
        not checked. LVS matched every pin and port.
    * - power, ir
      - Passed
-     - 69.8 mW on the workload at the typical corner (35.3 mW in the clock
-       network). Static drop 0.136% (1.63 mV) at the 160 feed points of
-       each rail.
+     - 69.8 mW on the workload at the typical corner (35.2 mW in the
+       clock network). Static drop 0.139% (1.67 mV) at the 160 feed
+       points of each rail.
    * - parasitics, corners, clocks, sdc, constrained, exceptions
      - Passed
-     - Clock-pin slew 71 ps at typical, port skew 0.146 ns, 11 exceptions.
+     - Clock-pin slew 58 ps at typical, port skew 0.125 ns, 11
+       exceptions.
    * - slack
-     - Met
-     - Setup +0.162 ns and hold +0.239 ns at slow, hold +0.079 ns at fast,
-       in both modes. The run reported the check failed only because the
-       pending list still held the r05 rows, which are now removed.
+     - Passed
+     - Setup +0.015 ns and hold +0.147 ns at slow, hold +0.063 ns at fast, in
+       both modes.
    * - electrical
-     - Open
-     - Two SRAM data inputs over the macro's 0.595 ns slew limit at the
-       slow corner (0.725 and 0.702 ns). In r05 there were also 20 SRAM
-       outputs over 64 fF and the scan ports had no port buffer.
+     - Passed
+     - No pin over its slew, capacitance or fanout limit. The ECO upsized
+       16 SRAM input drivers and buffered six SRAM outputs for this.
    * - record
      - Written
      - ``runs/signoff.csv`` holds the run's figures.
@@ -271,19 +263,19 @@ sign-off run's extracted parasitics where they time:
      - Result
      - Figures and notes
    * - ``make clock-check``
-     - Failed
-     - Insertion and spread met in both modes at every corner (slow
-       ``clk_core`` latest 2.610 ns, spread 0.126 ns). The ``clk_core``
-       skew is 0.681 ns at slow, with the SRAM clock pins 0.34 to 0.45 ns
-       ahead of the flop mean and the latest flops 0.23 ns behind it.
+     - Passed
+     - In both modes at every corner. At slow, ``clk_core`` mean 2.369 ns,
+       latest flop 2.470 ns, SRAM clock pins 2.031 to 2.055 ns, skew
+       0.439 ns, spread of the three means 0.065 ns. Skew 0.286 ns at
+       typical and 0.205 ns at fast.
    * - ``make hold-report``
      - Passed
-     - 1,310 hold buffers, 2.20% of the cell area, in both modes at every
-       corner. At the fast corner the worst SRAM input has 0.057 ns and
-       the worst chain 0.042 ns.
+     - 1,195 hold buffers, 2.01% of the cell area, in both modes at every
+       corner. At the fast corner the worst SRAM input has 0.034 ns
+       (``u_spec_bank1``) and the worst chain 0.044 ns.
    * - ``make scan-sim``
      - Passed
-     - Flush and random patterns through all 16 chains of the routed
+     - Flush and random patterns through all 16 chains of the final
        netlist.
    * - ``make check-floorplan-final``
      - Passed
@@ -296,7 +288,7 @@ sign-off run's extracted parasitics where they time:
      - On the frozen RTL, 6,650 cycles without an unknown control output.
 
 Each of these checks was also seen to fail on a bad input by its
-``-fault`` target. ``make views`` wrote the hand-off views of r06: the
+``-fault`` target. ``make views`` wrote the hand-off views of r08: the
 abstract LEF, Liberty for each mode and corner, SPEF for each corner, the
 netlist, the resolved SDC of each mode and the GDS.
 
@@ -314,10 +306,19 @@ These weaknesses are known:
   cycles apart and an arm comes only with a strobe, and no assertion
   checks it.
 * The SRAM clock lead set at placement grows by up to 0.1 ns after
-  routing, and the flop arrivals spread further, so the tree leaves too
-  little room for the domain skew.
-* ``make signoff`` has not run as one target. The runs made its stages,
-  the sign-off command and the project's checks one by one.
+  routing, and the flop arrivals spread further. The ECO resets both on
+  the extracted parasitics, and the routed skew at slow is 0.439 ns
+  against 0.5, which leaves little room.
+* The ECO's own extraction reads the slow setup about 0.19 ns worse than
+  sign-off's (run r07: -0.20 against -0.013 ns on the same endpoint), so
+  its repair can stop short of what sign-off would accept, or run past it.
+* The worst setup endpoint sits in the notch coefficient add in every
+  routed run, and its slack at sign-off has been under 0.2 ns.
+* In ``shift`` the scan clock reaches the ``clk_adc`` mux input with a
+  1.41 ns edge at the slow corner. No clock-path slew limit is set, so
+  the clock check reports it only.
+* Run r08 reused the detailed route of run r07, so ``make signoff`` has
+  not rebuilt the two-round ECO from synthesis in one run.
 
 The README lists what is closed and what is open, and which commit its
 figures come from.

@@ -98,3 +98,13 @@ routing run.
      - 0 (router and DRC)
      - 54,707
      - 972,693
+   * - :doc:`r08_two_round_eco`
+     - 24b7225 RTL, ba2ac76 flow
+     - ECO in two rounds on the r07 route, GDS, views, full sign-off, project checks
+     - +0.015 sign-off
+     - 0 sign-off
+     - +0.063 fast (func and shift)
+     - 0
+     - 0 (router and DRC)
+     - 54,713
+     - 972,696

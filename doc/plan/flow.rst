@@ -83,40 +83,36 @@ does not exist, when a supply pin is left unconnected, or when
 fails on any router marker or antenna violation that is left, and
 ``make final`` on an unconnected supply pin.
 
-.. list-table:: Run times at four threads
+.. list-table:: Run times at four threads, run r07
    :header-rows: 1
-   :widths: 34 22 44
+   :widths: 50 50
 
    * - Stages
      - Wall time
-     - Run
    * - ``synth`` to ``pdn``
-     - 2.5 min
-     - r05
+     - 1.6 min
    * - ``place``
-     - 7.6 min
-     - r05
-   * - ``cts`` with the three clock reports
-     - 13.3 min
-     - r05
+     - 8.1 min
+   * - ``cts`` with the shift repair and the check
+     - 13.0 min
    * - ``groute``
-     - 18.9 min
-     - trial on the r03 tree
+     - 16.9 min
    * - ``droute``
-     - 75.6 min
-     - trial on the r03 tree
+     - 46.0 min
+   * - ``eco``, one round, with its extractions
+     - 33 min
    * - ``final`` and ``gds``
-     - 20 s and 19 s
-     - trial on the r03 tree
+     - 13 s and 17 s
    * - ``views``, six sessions
-     - 16 min
-     - trial on the r03 tree
+     - 10 min
+   * - ``signoff run`` in full
+     - 61 min
+   * - the project's checks
+     - 14 min
 
-The routing stages have not yet run through on the tree of run r05, so
-their times come from a trial of these scripts on a copy of the run r03
-database, described under Routing trial on the r03 tree. In run r05,
-``make place`` took about 10 minutes from synthesis, which leaves room in
-the 20 minutes that CI aims at.
+``make place`` takes about 10 minutes from synthesis, which leaves room in
+the 20 minutes that CI aims at. In run r08 the ECO took 52 minutes in
+two rounds with their extractions, 19 of them for the second round.
 
 
 Synthesis
@@ -781,7 +777,13 @@ Timing ECO
 ``make eco`` (``flow/eco.mk``) runs it between detailed route and the final
 stage. It times ``droute.odb`` in sessions of its own, one a mode, by
 extraction as the views do, then repairs in a separate session on the
-saved SPEF, and times the result the same way. No database is written
+saved SPEF, and times the result the same way. This runs in two rounds.
+The first writes ``eco1.odb`` and the second, on the extraction of
+``eco1.odb``, writes ``eco.odb``. The reroute of the first round's changes
+moves the slack again. In run r07, with one round, setup at the slow
+corner ended at -0.005 ns by the round's estimate and at -0.20 ns by the
+extraction of the rerouted result, and a second round on a copy took it
+to +0.070 ns at sign-off. No database is written
 after an extraction, because ``extract_parasitics`` reorders the routed
 wires, and the detailed router then stops on their diagonal jogs
 (DRT-1010).
@@ -821,6 +823,20 @@ slower than 0.45 ns at the slow corner, doubling its strength until the
 pin is under it. The global-route estimate missed two such pins in run
 r06 (0.725 and 0.702 ns against the macro's 0.595 ns, behind an
 sg13g2_buf_2 on a long wire). Flops are left as they are.
+
+An SRAM output whose net holds more than 54 fF at the slow corner gets an
+sg13g2_buf_4 42 um in front of its pin, just outside the halo, which then
+drives the loads. In run r07 one payload output drove its capture logic
+225 um away with 68.24 fF against the macro's 64 fF, and several others
+were within a few femtofarads of the limit. The pin's own net loses its
+wires and guides, so that it is routed afresh.
+
+Nets that a round creates before its incremental global route starts are
+not routed by it, and in run r07 one hold buffer's output net was left
+open. After the incremental route, every signal net that has neither
+wires nor guides is made afresh inside a second incremental route, under
+its own name and with the same pins, and the stage fails if one is still
+left.
 
 On a copy of the routed database of run r05, the ECO took setup at the
 slow corner from -0.50 to -0.14 ns and hold at the fast corner from -0.06
@@ -1183,24 +1199,24 @@ were not run on it.
 Open items
 ----------
 
-These items are open after run r06, the routed layout of the frozen RTL.
+These items are open after run r08, the routed layout of the frozen RTL
+with every register kept and the two-round ECO.
 
-- ``scripts/clock_tree_check.tcl`` finds a ``clk_core`` skew of 0.681 ns
-  at the slow corner against 0.5 ns. The SRAM clock lead, set to 0.34 ns
-  with placement parasitics, grows to 0.34 to 0.45 ns after routing, and
-  the latest flops arrive 0.23 ns after the mean. Insertion (2.610 ns
-  latest) and spread (0.126 ns) are met.
-- Two SRAM data inputs behind hold buffers stay over the macro's 0.595 ns
-  slew limit at the slow corner (0.725 and 0.702 ns) in the sign-off run.
-- The sign-off ``rtl`` check cannot pair flip-flops that synthesis merged
-  or recoded. A keep attribute on every flip-flop and ``synth -nofsm``
-  made it pass on a trial database, and that change waits for a full run.
-- The SRAM lead is 0.11 to 0.23 ns at the typical and fast corners, where
-  hold is worst. The clock report judges it at the slow corner only.
-- ``make signoff`` has run only stage by stage, not as one target.
+- The routed ``clk_core`` skew at slow is 0.439 ns against 0.5, because
+  the SRAM pins must lead the flop mean by at least 0.3 ns and the latest
+  flops arrive about 0.1 ns after it. The ECO's balance reaches that only
+  on the extracted parasitics.
+- The SRAM lead is 0.21 to 0.23 ns at the typical corner and 0.14 to
+  0.15 ns at fast, where hold is worst. The clock check judges skew at
+  every corner, and the lead is set at slow only.
+- The die grew by 0.9% after freeze, because the floorplan sizes the core
+  from synthesis and the kept registers added 0.7% of logic area. The
+  script does not yet hold the outline at its frozen size.
+- Run r08 reused the detailed route of run r07. ``make signoff`` has built
+  the one-round ECO from synthesis (r07), not yet the two-round one.
 - The hand-off views scale only the capacitance for the slow and fast
   corners. Their reports are not sign-off figures.
-- The netlist is 60% over the planned cell count, so the die is 2.545 mm2
+- The netlist is 60% over the planned cell count, so the die is 2.569 mm2
   instead of about 2.0 mm2.
 - The report groups failing endpoints by the first part of their name.
   Flops that synthesis named after a top-level net (``coefficient0``,
