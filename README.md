@@ -64,11 +64,11 @@ Closed:
   GDS with a two-round timing ECO and the hand-off views (LEF, Liberty per
   mode and corner, SPEF per corner, netlist, SDC), then the sign-off
   command and the project's checks. It ran so from synthesis in run r07,
-  and in run r08 from the detailed route of r07. In run r08 every check of the
-  sign-off command passed and it gave SIGNOFF PASS (29 checks passed;
-  frozen, rebuilt, levels, faults and record had nothing to judge, the
-  last because the run wrote the record).
-  `runs/signoff.csv` holds the figures of r08.
+  and in run r08 from the detailed route of r07. In run r08 every check
+  of the sign-off command passed and it gave SIGNOFF PASS (29 checks
+  passed; frozen, rebuilt, levels, faults and record had nothing to
+  judge, the last because the run wrote the record). `runs/signoff.csv`
+  holds the figures of r08.
 - The project's own checks pass on the final layout of r08: the clock
   check in both modes at every corner, the hold report, the scan shift
   simulation, the floorplan and chain check, the TopMetal2 check, the
@@ -79,7 +79,7 @@ Closed:
   folder and an empty HOME, in 19.1 minutes on four threads.
 - The review findings R1 to R15 are settled (`doc/design_review.rst`).
 
-Open (each stands in `signoff/pending` with its figure):
+Open (the first two stand in `signoff/pending` with their figures):
 
 - The placed size is about 1.5 times the planned 32,000 cells.
 - The die is 0.9% larger than the outline declared at freeze (run r06),
