@@ -42,12 +42,21 @@ set margin_y [expr {3 * $row_height}]
 # and no larger than the utilization allows
 set slope [expr {8.0 * $margin_y - 2.0 * $margin_x}]
 set height [expr {(-$slope + sqrt($slope * $slope + 16.0 * $core_area)) / 8.0}]
-set core_height [expr {$row_height * floor($height / $row_height)}]
-set core_width [expr {$site_width * round((4.0 * ($core_height + 2.0 * $margin_y) - 2.0 * $margin_x) / $site_width)}]
+set sized_height [expr {$row_height * floor($height / $row_height)}]
+set sized_width [expr {$site_width * round((4.0 * ($sized_height + 2.0 * $margin_y) - 2.0 * $margin_x) / $site_width)}]
 puts [format "floorplan: cells %.0f um2, scan growth %.0f um2 (%d flops), macros %.0f um2" \
     $cell_area $scan_growth $flops $macro_area]
-puts [format "floorplan: core %.2f x %.2f um, utilization %.1f%%" $core_width $core_height \
-    [expr {100.0 * ($cell_area + $scan_growth + $macro_area) / ($core_width * $core_height)}]]
+puts [format "floorplan: 52%% utilization asks for a core of %.2f x %.2f um" $sized_width $sized_height]
+
+# Hold the core at its size at RTL freeze, 205 rows of 6,605 sites
+# Keeping every register added logic after the freeze, so utilization starts a little above 52%.
+set core_height [expr {205 * $row_height}]
+set core_width [expr {6605 * $site_width}]
+set start_utilization [expr {100.0 * ($cell_area + $scan_growth + $macro_area) / ($core_width * $core_height)}]
+puts [format "floorplan: core %.2f x %.2f um, utilization %.1f%%" $core_width $core_height $start_utilization]
+if {$start_utilization > 54.0} {
+    error [format "floorplan: utilization %.1f%% no longer fits the frozen outline" $start_utilization]
+}
 
 # Make the die and rows
 initialize_floorplan -site CoreSite \
