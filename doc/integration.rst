@@ -6,10 +6,9 @@ Cividale-RXBB is delivered as one flat hard block, ``rxbb``, in IHP SG13G2.
 It is a 4:1 rectangle whose long north and south edges face its two
 neighbours, the host fabric and link controller in the north and the ADC in
 the south. The outline is fixed at RTL freeze. The planning core is about
-2,830 by 708 um. The synthesis is larger, and flow run r03 (*Clock gating,
-setup repair and the gated trial tree* in the runs folder) has a die of
-3,190.56 by 797.58 um. The size at freeze is
-stated in the README with the run that produced it. The ports and
+2,830 by 708 um. The synthesis is larger, and the die at freeze is
+3,190.56 by 797.58 um, which the floorplan holds from run r09 on. The
+README states it with the run that produced it. The ports and
 registers are specified in *Cividale-RXBB interface*, and the design in
 *Cividale-RXBB receive baseband*.
 
@@ -188,12 +187,11 @@ only.
 Status
 ======
 
-The RTL is frozen at commit 24b7225. Its routed GDS of run r08 (*Two ECO
-rounds and buffered SRAM outputs* in the runs folder) was signed off in
-full with ``make signoff BUILD=build/r08`` and ``SIGNOFF_FLAGS="--record
--D build=build/r08 -j 12"``, which gave SIGNOFF PASS. Run r08 reuses the
-detailed route of run r07, which ``make signoff`` built from synthesis.
-The table gives the r08 result by check.
+The RTL is frozen at commit 24b7225. Run r09 (*Clean rebuild at the
+frozen outline* in the runs folder) built it from an empty build folder
+to the signed-off GDS in one ``make signoff SIGNOFF_FLAGS="--record -j
+6"``, which gave SIGNOFF PASS. The table gives the r09 result by
+check.
 
 .. list-table::
    :header-rows: 1
@@ -233,21 +231,22 @@ The table gives the r08 result by check.
        not checked. LVS matched every pin and port.
    * - power, ir
      - Passed
-     - 69.8 mW on the workload at the typical corner (35.2 mW in the
-       clock network). Static drop 0.139% (1.67 mV) at the 160 feed
+     - 70.7 mW on the workload at the typical corner (36.1 mW in the
+       clock network). Static drop 0.134% (1.61 mV) at the 160 feed
        points of each rail.
    * - parasitics, corners, clocks, sdc, constrained, exceptions
      - Passed
-     - Clock-pin slew 58 ps at typical, port skew 0.125 ns, 11
+     - Clock-pin slew 58 ps at typical, port skew 0.126 ns in ``func`` and
+       0.138 ns in ``shift``, 11
        exceptions.
    * - slack
      - Passed
-     - Setup +0.015 ns and hold +0.147 ns at slow, hold +0.063 ns at fast, in
+     - Setup +0.107 ns and hold +0.164 ns at slow, hold +0.069 ns at fast, in
        both modes.
    * - electrical
      - Passed
      - No pin over its slew, capacitance or fanout limit. The ECO upsized
-       16 SRAM input drivers and buffered six SRAM outputs for this.
+       18 SRAM input drivers and buffered seven SRAM outputs for this.
    * - record
      - Written
      - ``runs/signoff.csv`` holds the run's figures.
@@ -264,15 +263,15 @@ sign-off run's extracted parasitics where they time:
      - Figures and notes
    * - ``make clock-check``
      - Passed
-     - In both modes at every corner. At slow, ``clk_core`` mean 2.369 ns,
-       latest flop 2.470 ns, SRAM clock pins 2.031 to 2.055 ns, skew
-       0.439 ns, spread of the three means 0.065 ns. Skew 0.286 ns at
-       typical and 0.205 ns at fast.
+     - In both modes at every corner. At slow, ``clk_core`` mean 2.350 ns,
+       latest flop 2.447 ns, SRAM clock pins 2.007 to 2.028 ns, skew
+       0.440 ns, spread of the three means 0.088 ns. Skew 0.290 ns at
+       typical and 0.209 ns at fast.
    * - ``make hold-report``
      - Passed
-     - 1,195 hold buffers, 2.01% of the cell area, in both modes at every
-       corner. At the fast corner the worst SRAM input has 0.034 ns
-       (``u_spec_bank1``) and the worst chain 0.044 ns.
+     - 1,161 hold buffers, 1.93% of the cell area, in both modes at every
+       corner. At the fast corner the worst SRAM input has 0.040 ns
+       (``u_spec_bank0``) and the worst chain 0.037 ns.
    * - ``make scan-sim``
      - Passed
      - Flush and random patterns through all 16 chains of the final
@@ -288,7 +287,7 @@ sign-off run's extracted parasitics where they time:
      - On the frozen RTL, 6,650 cycles without an unknown control output.
 
 Each of these checks was also seen to fail on a bad input by its
-``-fault`` target. ``make views`` wrote the hand-off views of r08: the
+``-fault`` target. ``make views`` wrote the hand-off views of r09: the
 abstract LEF, Liberty for each mode and corner, SPEF for each corner, the
 netlist, the resolved SDC of each mode and the GDS.
 
@@ -307,18 +306,16 @@ These weaknesses are known:
   checks it.
 * The SRAM clock lead set at placement grows by up to 0.1 ns after
   routing, and the flop arrivals spread further. The ECO resets both on
-  the extracted parasitics, and the routed skew at slow is 0.439 ns
+  the extracted parasitics, and the routed skew at slow is 0.440 ns
   against 0.5, which leaves little room.
 * The ECO's own extraction reads the slow setup about 0.19 ns worse than
-  sign-off's (run r07: -0.20 against -0.013 ns on the same endpoint), so
+  sign-off's (run r09: -0.13 against +0.107 ns on the same endpoint), so
   its repair can stop short of what sign-off would accept, or run past it.
 * The worst setup endpoint sits in the notch coefficient add in every
   routed run, and its slack at sign-off has been under 0.2 ns.
 * In ``shift`` the scan clock reaches the ``clk_adc`` mux input with a
-  1.41 ns edge at the slow corner. No clock-path slew limit is set, so
+  1.30 ns edge at the slow corner. No clock-path slew limit is set, so
   the clock check reports it only.
-* Run r08 reused the detailed route of run r07, so ``make signoff`` has
-  not rebuilt the two-round ECO from synthesis in one run.
 
 The README lists what is closed and what is open, and which commit its
 figures come from.

@@ -504,9 +504,9 @@ estimate, so the outline as built is derived from its cell area in the
 section Implementation flow, where the die rather than the core is made
 exactly 4:1. At RTL freeze (flow run r06) the core is 3,170.40 by
 774.90 um and the die 3,190.56 by 797.58 um (2.545 mm2 against the
-planned 2.0 mm2). From run r07 on, synthesis keeps every register, and
-the die is 3,205.44 by 801.36 um. The outline enters the limits at RTL
-freeze. The figures below use the
+planned 2.0 mm2). The floorplan holds this outline from run r09 on,
+although synthesis now keeps every register and the starting utilization
+is 52.7%. The outline enters the limits at RTL freeze. The figures below use the
 planning outline.
 
 The macros sit in two rows along the long edges, flush with the core edge,

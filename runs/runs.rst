@@ -108,3 +108,13 @@ routing run.
      - 0 (router and DRC)
      - 54,713
      - 972,696
+   * - :doc:`r09_frozen_outline`
+     - 24b7225 RTL, 1b6d455 flow
+     - ``make signoff`` from an empty build folder at the frozen outline: two-round ECO, GDS, views, full sign-off, project checks
+     - -0.428 global route, +0.107 sign-off
+     - 0 sign-off
+     - +0.069 fast (func and shift)
+     - 0
+     - 0 (router and DRC)
+     - 54,812
+     - 980,594

@@ -83,7 +83,7 @@ does not exist, when a supply pin is left unconnected, or when
 fails on any router marker or antenna violation that is left, and
 ``make final`` on an unconnected supply pin.
 
-.. list-table:: Run times at four threads, run r07
+.. list-table:: Run times at four threads, run r09
    :header-rows: 1
    :widths: 50 50
 
@@ -92,27 +92,28 @@ fails on any router marker or antenna violation that is left, and
    * - ``synth`` to ``pdn``
      - 1.6 min
    * - ``place``
-     - 8.1 min
+     - 11.8 min
    * - ``cts`` with the shift repair and the check
-     - 13.0 min
+     - 12.4 min
    * - ``groute``
-     - 16.9 min
+     - 16.3 min
    * - ``droute``
-     - 46.0 min
-   * - ``eco``, one round, with its extractions
-     - 33 min
+     - 51.1 min
+   * - ``eco``, two rounds, with their extractions
+     - 51.3 min
    * - ``final`` and ``gds``
-     - 13 s and 17 s
+     - 30 s
    * - ``views``, six sessions
-     - 10 min
-   * - ``signoff run`` in full
-     - 61 min
+     - 9.0 min
+   * - ``signoff run`` in full, ``-j 6``
+     - 54 min
    * - the project's checks
-     - 14 min
+     - 13 min
 
-``make place`` takes about 10 minutes from synthesis, which leaves room in
-the 20 minutes that CI aims at. In run r08 the ECO took 52 minutes in
-two rounds with their extractions, 19 of them for the second round.
+In run r09 a second full run and, during placement, a CI run shared the
+machine, which slowed placement and detailed routing against run r07
+(8.1 and 46.0 minutes). ``make place`` takes about 10 minutes from
+synthesis, which leaves room in the 20 minutes that CI aims at.
 
 
 Synthesis
@@ -203,6 +204,14 @@ north and south keeps the core on whole sites and rows. With core height
 *h* and width *w*, the die condition *w* + 20.16 = 4 (*h* + 22.68) and the
 area condition *w h* = *A* give 4 *h*\ :sup:`2` + 70.56 *h* = *A*. The
 height is then rounded down to whole rows and the width to whole sites.
+
+This sizing fixed the outline at RTL freeze (run r06), and the floorplan
+script now holds the core at that size, 205 rows of 6,605 sites, so that
+later netlist changes cannot move the die. It still reports the core that
+52% would ask for, and it stops when the starting utilization in the
+frozen core passes 54%. In runs r07 and r08 the script sized the core
+afresh, and the registers that synthesis then kept grew the die to
+3,205.44 by 801.36 um. Run r09 starts at 52.7% in the frozen core.
 
 .. list-table:: Outline at RTL freeze (run r06)
    :header-rows: 1
@@ -1199,24 +1208,19 @@ were not run on it.
 Open items
 ----------
 
-These items are open after run r08, the routed layout of the frozen RTL
-with every register kept and the two-round ECO.
+These items are open after run r09, the routed layout of the frozen RTL
+at the frozen outline, built from an empty build folder.
 
-- The routed ``clk_core`` skew at slow is 0.439 ns against 0.5, because
+- The routed ``clk_core`` skew at slow is 0.440 ns against 0.5, because
   the SRAM pins must lead the flop mean by at least 0.3 ns and the latest
   flops arrive about 0.1 ns after it. The ECO's balance reaches that only
   on the extracted parasitics.
 - The SRAM lead is 0.21 to 0.23 ns at the typical corner and 0.14 to
-  0.15 ns at fast, where hold is worst. The clock check judges skew at
+  0.17 ns at fast, where hold is worst. The clock check judges skew at
   every corner, and the lead is set at slow only.
-- The die grew by 0.9% after freeze, because the floorplan sizes the core
-  from synthesis and the kept registers added 0.7% of logic area. The
-  script does not yet hold the outline at its frozen size.
-- Run r08 reused the detailed route of run r07. ``make signoff`` has built
-  the one-round ECO from synthesis (r07), not yet the two-round one.
 - The hand-off views scale only the capacitance for the slow and fast
   corners. Their reports are not sign-off figures.
-- The netlist is 60% over the planned cell count, so the die is 2.569 mm2
+- The netlist is 60% over the planned cell count, so the die is 2.545 mm2
   instead of about 2.0 mm2.
 - The report groups failing endpoints by the first part of their name.
   Flops that synthesis named after a top-level net (``coefficient0``,
