@@ -45,7 +45,7 @@ in [runs/](runs/runs.rst). Slow is 1.08 V and 125 C, fast 1.32 V and
 | Static IR drop per rail | <= 2% | 0.134% (1.61 mV) at 70.7 mW, fed at the 160 TopMetal2 crossings of each rail | r09 sign-off | met |
 | DRC, LVS | clean | 0 DRC markers (SRAMs as black boxes, density not checked); LVS matched | r09 sign-off | met |
 | Layers | signals Metal1 to Metal5; nothing on TopMetal2 | signals on Metal2 to Metal5; no TopMetal2 shape | r09 sign-off, `make gds-topmetal2` | met |
-| Outline | 4:1, 52% starting utilization | die 3,190.56 x 797.58 um (4.00:1, 2.545 mm2), the outline at freeze; core 3,170.40 x 774.90 um at 52.7% starting utilization | r09 | met |
+| Outline | 4:1, 52% starting utilization | die 3,190.56 x 797.58 um (4.00:1, 2.545 mm2), the outline at freeze; core 3,170.40 x 774.90 um at 52.7% starting utilization | r06 (freeze), r09 | met at freeze (52.5%); the registers kept since add 0.2 points |
 | Placed size | about 32,000 cells | 49,906 placed, 54,812 in the final layout; 42,477 without buffers at synthesis | r09 | open |
 | Scan chains | <= 16 | 16 (12 clk_core, 3 hclk, 1 clk_adc); the shift simulation passes on every chain of the final netlist | r09 | met |
 | Line and branch coverage | >= 90% | 97.2% lines, 96.5% branches | r09 sign-off | met |
@@ -76,9 +76,8 @@ Closed:
   on a bad input.
 - The floorplan holds the die at the outline declared at freeze.
 - `make ci` (the `.ci/run` test command) passed from a fresh clone of
-  commit 1b6d455, which holds the flow of run r09, with an empty build
-  folder and an empty HOME, in 21.1 minutes on four threads, while two
-  full runs shared the machine.
+  commit 7f4a85a, which holds the flow of run r09, with an empty build
+  folder and an empty HOME, in 18.0 minutes on four threads.
 - The review findings R1 to R15 are settled (`doc/design_review.rst`).
 
 Open (the first stands in `signoff/pending` with its figures):
