@@ -6,6 +6,10 @@ create_clock -name clk_core -period 6.944 [get_ports clk_core]
 create_clock -name hclk -period 13.888 [get_ports hclk]
 create_clock -name clk_adc -period 41.664 [get_ports clk_adc]
 
+# Clock edges
+# Every pin of the three trees keeps its edge within 0.5 ns, the limit that the plan derives.
+set_max_transition -clock_path 0.5 [all_clocks]
+
 # Mode select
 # Functional mode holds the scan enable and the test mode low.
 set_case_analysis 0 [get_ports test_mode]

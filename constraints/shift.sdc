@@ -6,6 +6,10 @@ create_clock -name scan_clk -period 20.0 [get_ports scan_clk]
 set_clock_uncertainty -setup 0.60 [get_clocks scan_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks scan_clk]
 
+# Clock edges
+# The scan clock keeps the functional trees' edge limit from its port to every sink.
+set_max_transition -clock_path 0.5 [all_clocks]
+
 # Mode select
 # Shift holds the test mode and the scan enable high, so the muxes pass scan_clk and every flop takes its scan input.
 set_case_analysis 1 [get_ports test_mode]

@@ -233,6 +233,44 @@ foreach port {clk_core hclk clk_adc} {
 }
 lassign $mux_location(clk_core) mux_x mux_y
 
+# Repeat scan_clk from its port buffer to the muxes
+# The port on the west edge is 1.6 mm from the muxes, and its port buffer alone gave the muxes a 1.30 ns
+# edge in shift at the slow corner (run r09). The port buffer becomes a trunk buffer, and trunk buffers
+# follow at most 400 um apart, the last one beside the muxes.
+set scan_port_net [[$block findBTerm scan_clk] getNet]
+set scan_buffer ""
+foreach iterm [$scan_port_net getITerms] {
+    if {[$iterm isInputSignal]} {
+        set scan_buffer [$iterm getInst]
+    }
+}
+if {$scan_buffer eq "" || [llength [$scan_port_net getITerms]] != 1} {
+    error "cts: scan_clk does not enter through one port buffer"
+}
+$scan_buffer swapMaster [[ord::get_db] findMaster $trunk_cell]
+set scan_feed [[$scan_buffer findITerm X] getNet]
+set scan_loads {}
+foreach iterm [$scan_feed getITerms] {
+    if {[$iterm isInputSignal]} {
+        lappend scan_loads $iterm
+        $iterm disconnect
+    }
+}
+lassign [$scan_buffer getLocation] start_x start_y
+set feed_length [expr {abs($mux_x - $start_x) + abs($mux_y - $start_y)}]
+set repeaters [expr {int(ceil($feed_length / (400.0 * $dbu)))}]
+for {set index 1} {$index <= $repeaters} {incr index} {
+    set fraction [expr {double($index) / $repeaters}]
+    set scan_feed [add_buffer scan_clk_feed$index $trunk_cell \
+        [expr {$start_x + $fraction * ($mux_x - $start_x)}] [expr {$start_y + $fraction * ($mux_y - $start_y)}] \
+        $scan_feed]
+}
+foreach iterm $scan_loads {
+    $iterm connect $scan_feed
+}
+puts [format "cts: scan_clk fed through %d %s over %.0f um to %d muxes" $repeaters $trunk_cell \
+    [expr {$feed_length / double($dbu)}] [llength $scan_loads]]
+
 # Move the unit clock gates beside the muxes
 # Each gate then drives a trunk of its own, so a gated flop is only the gate's delay behind its ungated neighbour.
 # The gates that synthesis inferred stay beside their flops, so that their enables stay short.

@@ -100,4 +100,5 @@ clock-check-fault: $(BUILD)/place.odb
 		$(CHECKS_OPENROAD) scripts/clock_tree_check.tcl > $(CHECKS_OUT)/clock/fault.log 2>&1; then \
 		echo "clock-check-fault: the database without a clock tree passed"; exit 1; fi
 	grep -E 'FAIL clk_core: (skew|insertion)' $(CHECKS_OUT)/clock/fault.rpt
+	grep -m 3 -E 'FAIL slew' $(CHECKS_OUT)/clock/fault.rpt
 	@echo "clock-check-fault: the database without a clock tree was rejected"

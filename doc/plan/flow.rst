@@ -537,6 +537,14 @@ of its clock pins towards the middle band and fed from the nearest split
 point. One buffer for a north and a south macro left their pins 0.1 ns
 apart on wires of 900 um.
 
+The scan clock is repeated from its port to the muxes before the trees
+are built. Its port buffer is swapped to sg13g2_buf_16, and further
+sg13g2_buf_16 follow on the straight line to the muxes, at most 400 um
+apart, the last beside the muxes. With the port on the west edge of the
+middle band that is four repeaters over about 1,580 um. The ``func``
+constraints hold ``scan_clk`` at 0, so the repair steps leave the feed
+alone.
+
 The tree is then balanced with propagated clocks at the slow corner, in
 four steps.
 
