@@ -550,7 +550,7 @@ for {set round 0} {$round < 6} {incr round} {
     foreach tap [array names tap_pins] {
         set gap [expr {$latest - $tap_average($tap)}]
         set count [expr {$tap_step > 0.0 ? int($gap / $tap_step) : ($gap > 0.0 ? 1 : 0)}]
-        if {$count == 0} continue
+        if {$count <= 0} continue
         for {set index 0} {$index < $count} {incr index} {
             insert_pad $tap_output($tap) ${tap}_pad${round}_$index
         }
@@ -566,9 +566,16 @@ for {set round 0} {$round < 6} {incr round} {
         set rise [expr {$rise + $tap_average($tap) - $previous}]
         incr added $count
     }
-    set tap_step [expr {$rise / $added}]
+
+    # Keep the last positive step
+    # A tap that overshot the latest mean by more than a step once counted negative pads, and the
+    # round's step came out as -0.199 ns (run r09) or infinite (first attempt of run r10).
+    set measured [expr {$rise / $added}]
+    if {$measured > 0.0} {
+        set tap_step $measured
+    }
     puts [format "cts: tap round %d, %d taps padded, %.3f ns a buffer, latest tap mean %.3f ns" \
-        $round [expr {[llength $padded] / 2}] $tap_step $latest]
+        $round [expr {[llength $padded] / 2}] $measured $latest]
 }
 
 # Size the first pad of each point for the rest of its gap
@@ -684,9 +691,12 @@ for {set round 0} {$round < 6} {incr round} {
         set rise [expr {$rise + [branch_arrival [$driver getNet]] - $arrival}]
         incr added $count
     }
-    set sram_step [expr {$rise / $added}]
+    set measured [expr {$rise / $added}]
+    if {$measured > 0.0} {
+        set sram_step $measured
+    }
     puts [format "cts: SRAM round %d, %d branches padded, %.3f ns a buffer" $round \
-        [expr {[llength $padded] / 3}] $sram_step]
+        [expr {[llength $padded] / 3}] $measured]
 }
 array unset best_error
 foreach master {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_8 sg13g2_buf_16} {
