@@ -14,8 +14,8 @@ result. Top-level testbench runs are named by their ``+test`` name. Their
 results come from ``signoff run signoff/rxbb.toml --only design,bench`` on
 the frozen RTL of commit 24b7225, in which all eleven runs passed with
 ``FIGURE arm_cycles`` 1,152 and ``FIGURE sample_cycles`` 18. Routed and
-sign-off figures come from run r09 (*Clean rebuild at the frozen
-outline* in the runs folder), on the frozen RTL, unless a row names
+sign-off figures come from run r10 (*Scan clock feed and the clock edge
+limit* in the runs folder), on the frozen RTL, unless a row names
 another run. A unit testbench result is the one that its section reports
 for the RTL that it describes.
 
@@ -38,7 +38,7 @@ for the RTL that it describes.
        back. Register reads take one wait state and payload reads two.
      - ``registers`` passed, with the wait states checked on every
        register and the whole payload buffer. In the sign-off runs of the
-       routed runs r05 to r09 every AHB output met its budget in ``func``
+       routed runs r05 to r10 every AHB output met its budget in ``func``
        at the slow, typical and fast corners.
    * - R2
      - ``SAMPLE_BUSY_MAX`` added the notch loop and a 17-cycle iterative
@@ -107,11 +107,11 @@ for the RTL that it describes.
      - Clock pins at the gap ends nearest the centre, clock muxes at the
        die centre, a scripted trunk of strong buffers, small trees padded
        with the trunk's buffer type, and a trial tree after placement.
-     - On the routed run r09 of the frozen RTL,
+     - On the routed run r10 of the frozen RTL,
        ``scripts/clock_tree_check.tcl`` passed in both modes at every
-       corner. At slow the latest ``clk_core`` sink is at 2.447 ns, the
-       three means lie within 0.088 ns and the ``clk_core`` skew is
-       0.440 ns, with the SRAM clock pins 0.322 to 0.343 ns ahead of the
+       corner. At slow the latest ``clk_core`` sink is at 2.387 ns, the
+       three means lie within 0.159 ns and the ``clk_core`` skew is
+       0.429 ns, with the SRAM clock pins 0.316 to 0.332 ns ahead of the
        flop mean. The ECO sets the late padded groups and the SRAM branches
        on the extracted parasitics for this. Without that step the skew
        was 0.681 ns in run r06.
@@ -125,8 +125,8 @@ for the RTL that it describes.
        clock-tree script measures insertion, spread and skew, which the
        sign-off command counts for one level's registers only.
      - Open. In run r07, on the frozen RTL with every register kept,
-       synthesis gave 42,477 cells without buffers. In run r09 placement
-       gave 49,906 and the final layout holds 54,812, against the planned
+       synthesis gave 42,477 cells without buffers. In run r10 placement
+       gave 49,906 and the final layout holds 54,651, against the planned
        32,000.
    * - R10
      - The hold budget was stated as 45,000 um2 (8.8%) and left out the
@@ -136,10 +136,10 @@ for the RTL that it describes.
      - Budget 41,600 um2 at the planning estimate. Bit masks tied, SRAM
        clocks 0.3 to 0.4 ns early, crossings narrowed to one request and one
        read word.
-     - On the routed run r09 the project's hold report, with the sign-off
-       run's extracted parasitics, found 1,161 hold buffers, 1.93% of the
+     - On the routed run r10 the project's hold report, with the sign-off
+       run's extracted parasitics, found 1,252 hold buffers, 2.11% of the
        cell area, in both modes at every corner, and the sign-off run met
-       hold everywhere (worst +0.069 ns at fast). In r05, with a smaller
+       hold everywhere (worst +0.059 ns at fast). In r05, with a smaller
        hold margin at global route and no ECO, one SRAM input had missed
        by 0.035 ns.
    * - R11
@@ -155,7 +155,7 @@ for the RTL that it describes.
      - Minor
      - The configuration lists the three functional clocks as related.
      - The crossing check passed in ``func`` in the sign-off runs of r05
-       to r09, with the three clocks declared related.
+       to r10, with the three clocks declared related.
    * - R13
      - After a core reset alone, the core's copy of the ADC toggle is 0
        while the ADC's is 1, so a false change drops one sample and repeats

@@ -16,8 +16,10 @@ registers are specified in *Cividale-RXBB interface*, and the design in
 Views
 =====
 
-The views below are built from the routed database. The flow stops at the
-trial clock tree for now, so none of them has been produced yet.
+``make views`` builds the views below from the final routed database, all
+in ``build/flow/views``. Each Liberty view is written
+in an OpenROAD session that loads its corner alone, so a fast view never
+carries slow delays. The views of run r10 are the current ones.
 
 .. list-table::
    :header-rows: 1
@@ -74,45 +76,43 @@ The three functional clocks must arrive edge-aligned within 0.15 ns at the
 block's pins, because every crossing between them is timed as a
 single-cycle path. The port budgets count from the mean arrival of each
 clock at the block's registers, so when you time a neighbour against the
-block, use that mean insertion as the block's clock latency.
+block, use that mean insertion as the block's clock latency. The table
+gives it on the final layout of run r10, with sign-off's extracted
+parasitics, as the project's clock check measures it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 20 20 20 20
+   :widths: 16 12 22 12 38
 
    * - Clock
      - Frequency
      - Pin
      - Insertion limit
-     - Trial tree, slow corner, mean / latest
+     - Mean insertion, slow / typical / fast
    * - ``clk_core``
      - 144 MHz
      - North, west end of the gap
      - 2.7 ns
-     - 2.736 / 2.986 ns
+     - 2.290 / 1.454 / 0.970 ns (latest sink 2.387 ns at slow)
    * - ``hclk``
      - 72 MHz
      - North, west end of the gap
      - 2.7 ns
-     - 2.827 / 2.834 ns
+     - 2.331 / 1.483 / 1.023 ns
    * - ``clk_adc``
      - 24 MHz
      - South, west end of the gap
      - 2.7 ns
-     - 2.730 / 2.751 ns
+     - 2.449 / 1.553 / 1.071 ns
    * - ``scan_clk``
      - 50 MHz
-     - West
+     - West, middle band
      -
-     - Not measured
+     - 2.775 / 1.775 / 1.210 ns to the ``clk_core`` flops
 
-The three mean insertions stay within 0.4 ns of each other at every
-corner. The figures above come from the trial tree of flow run r03 (RTL of
-commit 4886b51, flow of commit 666913e). Its spread was at most 0.097 ns
-at any corner, but at the slow corner the latest sink of every functional
-clock arrives after 2.7 ns, so the tree does not meet the insertion limit
-yet. The block has not been routed, so the latencies that you time against
-must be taken from the routed run that the README names once it exists.
+The three means stay within 0.159 ns of each other at every corner.
+Every clock-tree pin keeps its edge within 0.5 ns in both modes (0.220 ns
+at worst, at the slow corner).
 
 
 Port budgets
@@ -187,11 +187,11 @@ only.
 Status
 ======
 
-The RTL is frozen at commit 24b7225. Run r09 (*Clean rebuild at the
-frozen outline* in the runs folder) built it from an empty build folder
-to the signed-off GDS in one ``make signoff SIGNOFF_FLAGS="--record -j
-6"``, which gave SIGNOFF PASS. The table gives the r09 result by
-check.
+The RTL is frozen at commit 24b7225. Run r10 (*Scan clock feed and the
+clock edge limit* in the runs folder) built it from an empty build folder
+to the signed-off GDS with ``make signoff SIGNOFF_FLAGS="--record -j
+6"``, restarted once at the clock tree after a fix to the tree script,
+and gave SIGNOFF PASS. The table gives the r10 result by check.
 
 .. list-table::
    :header-rows: 1
@@ -223,7 +223,7 @@ check.
        reset pins listed as synchronized.
    * - placement, macros, grid, routing, antenna
      - Passed
-     - 0 router violations, no open or short, 2.79 m of signal wire on
+     - 0 router violations, no open or short, 2.78 m of signal wire on
        Metal2 to Metal5.
    * - drc, lvs
      - Passed
@@ -231,22 +231,21 @@ check.
        not checked. LVS matched every pin and port.
    * - power, ir
      - Passed
-     - 70.7 mW on the workload at the typical corner (36.1 mW in the
+     - 68.5 mW on the workload at the typical corner (33.9 mW in the
        clock network). Static drop 0.134% (1.61 mV) at the 160 feed
        points of each rail.
    * - parasitics, corners, clocks, sdc, constrained, exceptions
      - Passed
-     - Clock-pin slew 58 ps at typical, port skew 0.126 ns in ``func`` and
-       0.138 ns in ``shift``, 11
-       exceptions.
+     - Clock-pin slew 60 ps at typical, port skew 0.133 ns in ``func`` and
+       0.222 ns in ``shift``, 11 exceptions.
    * - slack
      - Passed
-     - Setup +0.107 ns and hold +0.164 ns at slow, hold +0.069 ns at fast, in
+     - Setup +0.094 ns and hold +0.218 ns at slow, hold +0.059 ns at fast, in
        both modes.
    * - electrical
      - Passed
      - No pin over its slew, capacitance or fanout limit. The ECO upsized
-       18 SRAM input drivers and buffered seven SRAM outputs for this.
+       13 SRAM input drivers and buffered seven SRAM outputs for this.
    * - record
      - Written
      - ``runs/signoff.csv`` holds the run's figures.
@@ -263,15 +262,16 @@ sign-off run's extracted parasitics where they time:
      - Figures and notes
    * - ``make clock-check``
      - Passed
-     - In both modes at every corner. At slow, ``clk_core`` mean 2.350 ns,
-       latest flop 2.447 ns, SRAM clock pins 2.007 to 2.028 ns, skew
-       0.440 ns, spread of the three means 0.088 ns. Skew 0.290 ns at
-       typical and 0.209 ns at fast.
+     - In both modes at every corner. At slow, ``clk_core`` mean 2.290 ns,
+       latest flop 2.387 ns, SRAM clock pins 1.958 to 1.974 ns, skew
+       0.429 ns, spread of the three means 0.159 ns, worst clock edge
+       0.220 ns against 0.5. Skew 0.285 ns at typical and 0.203 ns at
+       fast.
    * - ``make hold-report``
      - Passed
-     - 1,161 hold buffers, 1.93% of the cell area, in both modes at every
-       corner. At the fast corner the worst SRAM input has 0.040 ns
-       (``u_spec_bank0``) and the worst chain 0.037 ns.
+     - 1,252 hold buffers, 2.11% of the cell area, in both modes at every
+       corner. At the fast corner the worst SRAM input has 0.043 ns
+       (``u_notch_state``) and the worst chain 0.038 ns.
    * - ``make scan-sim``
      - Passed
      - Flush and random patterns through all 16 chains of the final
@@ -287,7 +287,7 @@ sign-off run's extracted parasitics where they time:
      - On the frozen RTL, 6,650 cycles without an unknown control output.
 
 Each of these checks was also seen to fail on a bad input by its
-``-fault`` target. ``make views`` wrote the hand-off views of r09: the
+``-fault`` target. ``make views`` wrote the hand-off views of r10: the
 abstract LEF, Liberty for each mode and corner, SPEF for each corner, the
 netlist, the resolved SDC of each mode and the GDS.
 
@@ -306,16 +306,15 @@ These weaknesses are known:
   checks it.
 * The SRAM clock lead set at placement grows by up to 0.1 ns after
   routing, and the flop arrivals spread further. The ECO resets both on
-  the extracted parasitics, and the routed skew at slow is 0.440 ns
+  the extracted parasitics, and the routed skew at slow is 0.429 ns
   against 0.5, which leaves little room.
-* The ECO's own extraction reads the slow setup about 0.19 ns worse than
-  sign-off's (run r09: -0.13 against +0.107 ns on the same endpoint), so
-  its repair can stop short of what sign-off would accept, or run past it.
-* The worst setup endpoint sits in the notch coefficient add in every
-  routed run, and its slack at sign-off has been under 0.2 ns.
-* In ``shift`` the scan clock reaches the ``clk_adc`` mux input with a
-  1.30 ns edge at the slow corner. No clock-path slew limit is set, so
-  the clock check reports it only.
+* The ECO's own extraction reads the slow setup 0.1 to 0.2 ns worse than
+  sign-off's (run r09: -0.13 against +0.107 ns on the same endpoint; run
+  r10: -0.02 against +0.094 ns), so its repair can stop short of what
+  sign-off would accept, or run past it.
+* The setup margin at sign-off has been under 0.2 ns in every routed
+  run. The worst endpoint was in the notch coefficient add up to run r09,
+  and in run r10 it is the clock gating check of ``clock_gate_80``.
 
 The README lists what is closed and what is open, and which commit its
 figures come from.

@@ -602,7 +602,7 @@ script writes exactly the committed file.
 The limit is a static drop of 2% of the supply on each rail, counted from
 those crossings. The chip's own drop down to the crossings is outside this
 budget, because the drops of the two levels add. In the sign-off run of
-run r09 the worst rail drops 0.134% (1.61 mV) at 70.7 mW.
+run r10 the worst rail drops 0.134% (1.61 mV) at 68.5 mW.
 
 
 Clock trees
@@ -701,8 +701,8 @@ insertion and skew limits at the slow corner (latest sink 2.986 ns, skew
 up to five levels and every other branch was padded up to them. Run r05
 replaced that feed with the cluster buffers above. The routed figures of
 the routed trees are given in the run records. On the final layout of
-run r09 the slow corner gives a ``clk_core`` mean of 2.350 ns, a latest
-sink at 2.447 ns, a skew of 0.440 ns and a spread of 0.088 ns. The full
+run r10 the slow corner gives a ``clk_core`` mean of 2.290 ns, a latest
+sink at 2.387 ns, a skew of 0.429 ns and a spread of 0.159 ns. The full
 structure and the balancing steps are described in the section
 Implementation flow.
 
@@ -710,15 +710,16 @@ Every pin of a clock tree keeps its edge within 0.5 ns, in both modes and
 at every corner. Both constraint files set the limit
 (``set_max_transition -clock_path``), and the clock check measures it on
 the final layout. It is about 7% of the ``clk_core`` period. The trunk
-stages of 400 um and the leaf clusters of eight give at most 0.23 ns at
-the slow corner (run r09), which leaves room for the tree changes of the
+stages of 400 um and the leaf clusters of eight give at most 0.22 ns at
+the slow corner (run r10), which leaves room for the tree changes of the
 timing ECO.
 
 The scan clock enters on the west edge, about 1.6 mm from the muxes. Its
 port buffer is the trunk's buffer type, and four more trunk buffers follow
 at most 400 um apart, the last beside the muxes. In run r09 the port
 buffer was an sg13g2_buf_1 that drove the whole wire, and the muxes saw a
-1.30 ns edge in shift at the slow corner.
+1.30 ns edge in shift at the slow corner. With the repeaters the worst
+edge in ``shift`` is that of the functional trees (run r10).
 
 
 Hold budget

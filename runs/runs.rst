@@ -118,3 +118,13 @@ routing run.
      - 0 (router and DRC)
      - 54,812
      - 980,594
+   * - :doc:`r10_scan_clock_feed`
+     - 24b7225 RTL, f4bd7f7 flow
+     - ``make signoff`` from an empty build folder, restarted at the clock tree: scan clock feed, clock edge limit, full sign-off, project checks
+     - -0.40 global route, +0.094 sign-off
+     - 0 sign-off
+     - +0.059 fast (func and shift)
+     - 0
+     - 0 (router and DRC)
+     - 54,651
+     - 967,717

@@ -83,36 +83,48 @@ does not exist, when a supply pin is left unconnected, or when
 fails on any router marker or antenna violation that is left, and
 ``make final`` on an unconnected supply pin.
 
-.. list-table:: Run times at four threads, run r09
+.. list-table:: Run times at four threads
    :header-rows: 1
-   :widths: 50 50
+   :widths: 40 30 30
 
    * - Stages
-     - Wall time
+     - Run r09
+     - Run r10
    * - ``synth`` to ``pdn``
      - 1.6 min
+     - 1.7 min
    * - ``place``
      - 11.8 min
+     - 9.7 min
    * - ``cts`` with the shift repair and the check
      - 12.4 min
+     - 10.3 min
    * - ``groute``
      - 16.3 min
+     - 15.3 min
    * - ``droute``
      - 51.1 min
+     - 45.8 min
    * - ``eco``, two rounds, with their extractions
      - 51.3 min
+     - 48 min
    * - ``final`` and ``gds``
+     - 30 s
      - 30 s
    * - ``views``, six sessions
      - 9.0 min
+     - 9 min
    * - ``signoff run`` in full, ``-j 6``
      - 54 min
+     - 60 min
    * - the project's checks
      - 13 min
+     - 14 min
 
 In run r09 a second full run and, during placement, a CI run shared the
 machine, which slowed placement and detailed routing against run r07
-(8.1 and 46.0 minutes). ``make place`` takes about 10 minutes from
+(8.1 and 46.0 minutes). In run r10 a CI run shared it during placement
+only. ``make place`` takes about 10 minutes from
 synthesis, which leaves room in the 20 minutes that CI aims at.
 
 
@@ -1216,15 +1228,15 @@ were not run on it.
 Open items
 ----------
 
-These items are open after run r09, the routed layout of the frozen RTL
+These items are open after run r10, the routed layout of the frozen RTL
 at the frozen outline, built from an empty build folder.
 
-- The routed ``clk_core`` skew at slow is 0.440 ns against 0.5, because
+- The routed ``clk_core`` skew at slow is 0.429 ns against 0.5, because
   the SRAM pins must lead the flop mean by at least 0.3 ns and the latest
   flops arrive about 0.1 ns after it. The ECO's balance reaches that only
   on the extracted parasitics.
-- The SRAM lead is 0.21 to 0.23 ns at the typical corner and 0.14 to
-  0.17 ns at fast, where hold is worst. The clock check judges skew at
+- The SRAM lead is 0.19 to 0.22 ns at the typical corner and 0.11 to
+  0.15 ns at fast, where hold is worst. The clock check judges skew at
   every corner, and the lead is set at slow only.
 - The hand-off views scale only the capacitance for the slow and fast
   corners. Their reports are not sign-off figures.

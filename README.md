@@ -10,10 +10,10 @@ controller. A host reads its registers and a 256-word payload buffer over
 AHB-Lite. It is one flat block in IHP SG13G2 (`rxbb`) with six kit SRAMs,
 at a 144 MHz core clock.
 
-![Routed layout of run r09](runs/r09_routed.png)
+![Routed layout of run r10](runs/r10_routed.png)
 
-The block is signed off on run r09, one `make signoff` from an empty
-build folder: the full sign-off run of its routed GDS gave SIGNOFF PASS
+The block is signed off on run r10, a `make signoff` from an empty
+build folder that was restarted once at the clock tree: the full sign-off run of its routed GDS gave SIGNOFF PASS
 in both modes at all three corners, and every project check passed, the
 clock check included. The RTL is frozen at commit 24b7225, and the die
 is the outline declared at freeze. One item of the project's own stays
@@ -21,8 +21,8 @@ open, the placed size, listed below.
 
 ## Targets and results
 
-The figures come from run r09 (RTL of commit 24b7225, flow of commit
-1b6d455, `make signoff SIGNOFF_FLAGS="--record -j 6"` from an empty build
+The figures come from run r10 (RTL of commit 24b7225, flow of commit
+f4bd7f7, `make signoff SIGNOFF_FLAGS="--record -j 6"` from an empty build
 folder) unless a row names another run. The testbench figures come from
 commit 24b7225. Runs are recorded
 in [runs/](runs/runs.rst). Slow is 1.08 V and 125 C, fast 1.32 V and
@@ -30,26 +30,27 @@ in [runs/](runs/runs.rst). Slow is 1.08 V and 125 C, fast 1.32 V and
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
-| Setup, func | >= 0 | +0.107 ns slow, +1.847 typical, +2.351 fast | r09 sign-off | met |
-| Setup, shift | >= 0 | +8.702 ns slow, +9.803 typical, +10.456 fast | r09 sign-off | met |
-| Hold, func and shift | >= 0 | +0.164 ns slow, +0.103 typical, +0.069 fast in both modes | r09 sign-off | met |
-| Hold buffers, both modes, three corners | < 8% of cell area | 1.93% (1,161 cells, 18,959 um2) | r09, `make hold-report` | met |
-| Insertion delay per functional clock | <= 2.7 ns | slow: clk_core mean 2.350, latest 2.447 | r09, `make clock-check` | met |
-| Spread of the three mean insertions | <= 0.4 ns | 0.088 slow, 0.054 typical, 0.066 fast | r09, `make clock-check` | met |
-| Skew in a domain, SRAM clock pins included | <= 0.5 ns | clk_core 0.440 slow, 0.290 typical, 0.209 fast | r09, `make clock-check` | met |
-| SRAM clock pins ahead of the flops | 0.3 to 0.4 ns | 0.322 to 0.343 ns at slow | r09, `make clock-check` | met |
-| Port budgets (ADC, link controller, AHB) | specification | every port path met; port skew 0.138 ns | r09 sign-off (`slack`, `clocks`) | met |
-| Slew, capacitance, fanout | Liberty and SDC limits | none over | r09 sign-off (`electrical`) | met |
+| Setup, func | >= 0 | +0.094 ns slow, +1.948 typical, +2.412 fast | r10 sign-off | met |
+| Setup, shift | >= 0 | +8.828 ns slow, +9.881 typical, +10.477 fast | r10 sign-off | met |
+| Hold, func and shift | >= 0 | +0.218 ns slow, +0.130 typical, +0.059 fast in both modes | r10 sign-off | met |
+| Hold buffers, both modes, three corners | < 8% of cell area | 2.11% (1,252 cells, 20,445 um2) | r10, `make hold-report` | met |
+| Insertion delay per functional clock | <= 2.7 ns | slow: clk_core mean 2.290, latest 2.387; hclk 2.331, clk_adc 2.449 | r10, `make clock-check` | met |
+| Spread of the three mean insertions | <= 0.4 ns | 0.159 slow, 0.099 typical, 0.100 fast | r10, `make clock-check` | met |
+| Skew in a domain, SRAM clock pins included | <= 0.5 ns | clk_core 0.429 slow, 0.285 typical, 0.203 fast | r10, `make clock-check` | met |
+| SRAM clock pins ahead of the flops | 0.3 to 0.4 ns | 0.316 to 0.332 ns at slow | r10, `make clock-check` | met |
+| Clock edge at every clock-tree pin, both modes | <= 0.5 ns (own constraint) | 0.220 ns slow, 0.170 typical, 0.141 fast | r10, `make clock-check` | met |
+| Port budgets (ADC, link controller, AHB) | specification | every port path met; port skew 0.133 ns in func, 0.222 in shift | r10 sign-off (`slack`, `clocks`) | met |
+| Slew, capacitance, fanout | Liberty and SDC limits | none over | r10 sign-off (`electrical`) | met |
 | Arming after the last captured sample | <= 1,400 cycles | 1,152 (`FIGURE arm_cycles`) | testbench workload | met |
 | Per-sample occupancy | <= 18 cycles | 18 (`FIGURE sample_cycles`); the notch loop takes 17 | testbench workload | met, no margin |
-| Static IR drop per rail | <= 2% | 0.134% (1.61 mV) at 70.7 mW, fed at the 160 TopMetal2 crossings of each rail | r09 sign-off | met |
-| DRC, LVS | clean | 0 DRC markers (SRAMs as black boxes, density not checked); LVS matched | r09 sign-off | met |
-| Layers | signals Metal1 to Metal5; nothing on TopMetal2 | signals on Metal2 to Metal5; no TopMetal2 shape | r09 sign-off, `make gds-topmetal2` | met |
-| Outline | 4:1, 52% starting utilization | die 3,190.56 x 797.58 um (4.00:1, 2.545 mm2), the outline at freeze; core 3,170.40 x 774.90 um at 52.7% starting utilization | r06 (freeze), r09 | met at freeze (52.5%); the registers kept since add 0.2 points |
-| Placed size | about 32,000 cells | 49,906 placed, 54,812 in the final layout; 42,477 without buffers at synthesis | r09 | open |
-| Scan chains | <= 16 | 16 (12 clk_core, 3 hclk, 1 clk_adc); the shift simulation passes on every chain of the final netlist | r09 | met |
-| Line and branch coverage | >= 90% | 97.2% lines, 96.5% branches | r09 sign-off | met |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | r09 sign-off | met |
+| Static IR drop per rail | <= 2% | 0.134% (1.61 mV) at 68.5 mW, fed at the 160 TopMetal2 crossings of each rail | r10 sign-off | met |
+| DRC, LVS | clean | 0 DRC markers (SRAMs as black boxes, density not checked); LVS matched | r10 sign-off | met |
+| Layers | signals Metal1 to Metal5; nothing on TopMetal2 | signals on Metal2 to Metal5; no TopMetal2 shape | r10 sign-off, `make gds-topmetal2` | met |
+| Outline | 4:1, 52% starting utilization | die 3,190.56 x 797.58 um (4.00:1, 2.545 mm2), the outline at freeze; core 3,170.40 x 774.90 um at 52.7% starting utilization | r06 (freeze), r10 | met at freeze (52.5%); the registers kept since add 0.2 points |
+| Placed size | about 32,000 cells | 49,906 placed, 54,651 in the final layout; 42,477 without buffers at synthesis | r10 | open |
+| Scan chains | <= 16 | 16 (12 clk_core, 3 hclk, 1 clk_adc); the shift simulation passes on every chain of the final netlist | r10 | met |
+| Line and branch coverage | >= 90% | 97.2% lines, 96.5% branches | r10 sign-off | met |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | r10 sign-off | met |
 
 ## What is closed and what is open
 
@@ -62,33 +63,37 @@ Closed:
 - `make signoff` runs as one target from synthesis to a routed, filled
   GDS with a two-round timing ECO and the hand-off views (LEF, Liberty per
   mode and corner, SPEF per corner, netlist, SDC), then the sign-off
-  command and the project's checks. Run r09 ran it so from an empty build
-  folder in 3 hours 40 minutes. Every check of the sign-off command passed
-  and it gave SIGNOFF PASS (29 checks passed; frozen, rebuilt, levels,
-  faults and record had nothing to judge, the last because the run wrote
-  the record). `runs/signoff.csv` holds the figures of r09. The flow of
-  run r08 (commit ad867e3) was rebuilt the same way beside it and gave
-  the figures of r08 again, so the runs repeat at four threads.
-- The project's own checks pass on the final layout of r09: the clock
-  check in both modes at every corner, the hold report, the scan shift
+  command and the project's checks. Run r10 ran it from an empty build
+  folder. Its first attempt was stopped at global route for a fault in
+  the tree balance, and after the fix `make signoff` went on from the
+  clock tree, keeping the earlier stages, whose inputs had not changed;
+  the stages took about 3 hours 35 minutes in all. Every check of the
+  sign-off command passed and it gave SIGNOFF PASS (29 checks passed;
+  frozen, rebuilt, levels, faults and record had nothing to judge, the
+  last because the run wrote the record). `runs/signoff.csv` holds the
+  figures of r10. Run r09 (flow of commit 1b6d455) ran without a stop
+  in 3 hours 40 minutes, and the flow of run r08 was rebuilt the same way
+  beside it and gave the figures of r08 again, so the runs repeat at four
+  threads.
+- The project's own checks pass on the final layout of r10: the clock
+  check in both modes at every corner, with the 0.5 ns clock edge limit
+  that both constraint files set, the hold report, the scan shift
   simulation, the floorplan and chain check, the TopMetal2 check, the
   feed-point check and the four-state simulation. Each was seen to fail
   on a bad input.
 - The floorplan holds the die at the outline declared at freeze.
 - `make ci` (the `.ci/run` test command) passed from a fresh clone of
-  commit 7f4a85a, which holds the flow of run r09, with an empty build
-  folder and an empty HOME, in 18.0 minutes on four threads.
+  commit df2ad8a, with an empty build folder and an empty HOME, in 19.1
+  minutes on four threads. The flow of run r10 differs from that commit
+  only in the tree script, which CI does not run.
 - The review findings R1 to R15 are settled (`doc/design_review.rst`).
 
 Open (the first stands in `signoff/pending` with its figures):
 
 - The placed size is about 1.5 times the planned 32,000 cells.
-- In `shift` the scan clock reaches the `clk_adc` mux with a 1.30 ns edge
-  at the slow corner (run r09). No clock-path slew limit is set, so the
-  clock check reports it only.
-- The setup margin at the slow corner is +0.107 ns, and the ECO's own
-  extraction reads about 0.2 ns slower than sign-off's, so the ECO
-  cannot judge margins smaller than that.
+- The setup margin at the slow corner is +0.094 ns (run r10), and the
+  ECO's own extraction reads 0.1 to 0.2 ns slower than sign-off's (runs
+  r09 and r10), so the ECO cannot judge margins smaller than that.
 
 ## Building and testing
 
