@@ -13,8 +13,9 @@ at a 144 MHz core clock.
 ![Routed layout of run r10](runs/r10_routed.png)
 
 The block is signed off on run r10, a `make signoff` from an empty
-build folder that was restarted once at the clock tree: the full sign-off run of its routed GDS gave SIGNOFF PASS
-in both modes at all three corners, and every project check passed, the
+build folder that was restarted once at the clock tree: the full
+sign-off run of its routed GDS gave SIGNOFF PASS in both modes at all
+three corners, and every project check passed, the
 clock check included. The RTL is frozen at commit 24b7225, and the die
 is the outline declared at freeze. One item of the project's own stays
 open, the placed size, listed below.
@@ -83,9 +84,8 @@ Closed:
   on a bad input.
 - The floorplan holds the die at the outline declared at freeze.
 - `make ci` (the `.ci/run` test command) passed from a fresh clone of
-  commit df2ad8a, with an empty build folder and an empty HOME, in 19.1
-  minutes on four threads. The flow of run r10 differs from that commit
-  only in the tree script, which CI does not run.
+  commit b730775, which holds the flow of run r10, with an empty build
+  folder and an empty HOME, in 16.8 minutes on four threads.
 - The review findings R1 to R15 are settled (`doc/design_review.rst`).
 
 Open (the first stands in `signoff/pending` with its figures):
