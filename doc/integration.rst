@@ -184,6 +184,91 @@ order and lengths are written by the flow with the netlist. Capture with
 only.
 
 
+Formal proofs
+=============
+
+The split add of the notch bank reads a section's accumulator in the cycle
+before it writes the sum back. ``make proof`` runs SymbiYosys on the frozen
+RTL and proves that this early read is safe in every state reachable from a
+core reset. When the first multiplier's write lands on section *s*, the
+split add read section *s* in the cycle before, and the accumulator of *s*
+still holds the word that it read, so no gradient or normalization write
+of either multiplier, arm load, window end or configuration write came in
+between. This holds with one and with two multipliers.
+
+The bank proof assumes only that ``arm`` is asserted with ``fe_valid`` and
+that strobes are at least 18 ``clk_notch`` cycles apart. Every other input
+is free, and so is every value that a write puts into an accumulator. The
+free values keep the proof small and can only add behaviour. Two more
+proofs show that the design gives these assumptions. The strobes of
+``rx_front_end`` are at least 18 core cycles apart for a core reset in any
+cycle, across the reset as well, and for any ADC toggle that changes only at
+a ``clk_adc`` edge. The toggle is a ``clk_adc`` register with a
+synchronous reset, so this covers an ADC reset alone. The strobes stay 18
+apart when the toggle is held only to one change in six core cycles. The ``arm`` output
+of ``rx_detector`` includes ``fe_valid`` in its AND term, and the third proof
+confirms that it is never asserted without it.
+
+.. list-table:: One ``make proof`` run on the RTL of commit 24b7225, wall time per proof
+   :header-rows: 1
+   :widths: 50 20 15 15
+
+   * - Proof
+     - Engine
+     - Result
+     - Time
+   * - Split add, one multiplier
+     - ABC PDR
+     - Proved
+     - 9 s
+   * - Split add, two multipliers
+     - ABC PDR
+     - Proved
+     - 11 s
+   * - Split add, only the arm strobe spaced, one and two multipliers
+     - ABC PDR
+     - Proved
+     - 12 s, 11 s
+   * - Split add, strobes 16 apart (one multiplier) and 13 apart (two)
+     - ABC PDR
+     - Proved
+     - 8 s, 11 s
+   * - Front-end strobes 18 apart, toggle at ``clk_adc`` edges
+     - ABC PDR
+     - Proved
+     - 2 s
+   * - Front-end strobes 18 apart, one toggle change in six cycles
+     - ABC PDR
+     - Proved
+     - 2 s
+   * - Detector arms only with a strobe
+     - ABC PDR
+     - Proved
+     - 1 s
+
+Two cover runs with Yices show that a split write that lands is reached
+within 24 cycles and that two strobes exactly 18 cycles apart are reached
+within 80. No proof rests on Yices. ``make proof-fault`` must end each of its runs in a
+counterexample, and it does: the bank with strobes 15 cycles apart (one
+multiplier) and 12 apart (two), the bank with an arm that needs no strobe,
+a front-end claim of 19 cycles and a reversed arm rule. In the 15-cycle
+counterexample, a second arm comes in the cycle where the normalization
+update of section 2 reads its word, and the write in the next cycle
+overwrites the word that the arm loaded. The design therefore has two
+cycles of margin with one multiplier and five with two.
+
+The bank counts cycles of the gated ``clk_notch``, and the front end counts
+core cycles. Because the bank proof also holds when only the strobe that
+carries an arm is spaced, other strobes may come closer in ``clk_notch``
+cycles. The gate stops ``clk_notch`` only between windows, and the
+detector arms at least 256 strobes after the gate opens, so the gap before
+a strobe that carries an arm is the same in both counts. That step is read
+from ``rx_window`` and ``rx_detector`` and is not proved. The proofs cover the
+``func`` mode only. A first form of the bank proof without the cut ran for
+15 minutes on ABC's PDR without a result, which is why the written values
+are cut.
+
+
 Status
 ======
 
@@ -300,10 +385,6 @@ These weaknesses are known:
   ports. They are the read request of a refused AHB read in ``rx_host``,
   the read flag of the payload SRAM wrapper stuck at 1, and the notch
   bank's count of armed samples without its reset.
-* The split add of the notch bank reads the section's accumulator a cycle
-  before its write. That holds because sample strobes come at least 18
-  cycles apart and an arm comes only with a strobe, and no assertion
-  checks it.
 * The SRAM clock lead set at placement grows by up to 0.1 ns after
   routing, and the flop arrivals spread further. The ECO resets both on
   the extracted parasitics, and the routed skew at slow is 0.429 ns

@@ -15,7 +15,7 @@ CHECKS_SRAMS := $(foreach macro,2P_256x32 1P_256x64 1P_256x32,$(CHECKS_KIT)/sg13
 CHECKS_ENV := FLOW_BUILD=$(BUILD) FLOW_THREADS=$(THREADS) CHECK_DATABASE=$(CHECKS_DATABASE) CHECK_PARASITICS=$(CHECKS_PARASITICS)
 SCAN_OUT := $(CHECKS_OUT)/scan
 
-.PHONY: scan-sim scan-sim-fault hold-report hold-report-fault clock-check clock-check-fault gds-topmetal2 gds-topmetal2-fault
+.PHONY: scan-sim scan-sim-fault hold-report hold-report-fault clock-check clock-check-fault gds-topmetal2 gds-topmetal2-fault proof proof-fault
 
 # Shift a flush and a random pattern through every chain of the layout's netlist
 scan-sim: $(CHECKS_DATABASE)
@@ -102,3 +102,44 @@ clock-check-fault: $(BUILD)/place.odb
 	grep -E 'FAIL clk_core: (skew|insertion)' $(CHECKS_OUT)/clock/fault.rpt
 	grep -m 3 -E 'FAIL slew' $(CHECKS_OUT)/clock/fault.rpt
 	@echo "clock-check-fault: the database without a clock tree was rejected"
+
+# Formal proofs
+# Every proof must end in PASS. Every bad input must end in FAIL with a counterexample trace,
+# because a timeout or an error decides nothing.
+FORMAL_OUT := build/formal
+FORMAL_PROOFS := notch_split_add:one_multiplier notch_split_add:two_multipliers \
+	notch_split_add:one_multiplier_arm_only notch_split_add:two_multipliers_arm_only \
+	notch_split_add:one_multiplier_margin notch_split_add:two_multipliers_margin notch_split_add:one_multiplier_reach \
+	front_end_spacing:adc_locked front_end_spacing:adc_loose front_end_spacing:reach detector_arm:proof
+FORMAL_FAULTS := notch_split_add:one_multiplier_short notch_split_add:two_multipliers_short \
+	notch_split_add:one_multiplier_free_arm front_end_spacing:overclaim detector_arm:reversed
+
+proof:
+	mkdir -p $(FORMAL_OUT)
+	status=0; for run in $(FORMAL_PROOFS); do \
+		job=$${run%%:*}; task=$${run#*:}; work=$(FORMAL_OUT)/$${job}_$$task; \
+		echo "proof: $$job $$task"; \
+		sby -f -d $$work formal/$$job.sby $$task > $$work.log 2>&1 || true; \
+		read result code seconds < $$work/status 2>/dev/null || result=ERROR; \
+		echo "proof: $$job $$task $$result in $${seconds:-?} s"; \
+		if [ "$$result" != PASS ]; then tail -5 $$work.log; status=1; fi; \
+	done; \
+	if [ $$status != 0 ]; then echo "proof: FAILED"; exit 1; fi
+	@echo "proof: every proof passed"
+
+proof-fault:
+	mkdir -p $(FORMAL_OUT)
+	status=0; for run in $(FORMAL_FAULTS); do \
+		job=$${run%%:*}; task=$${run#*:}; work=$(FORMAL_OUT)/$${job}_$$task; \
+		echo "proof-fault: $$job $$task"; \
+		sby -f -d $$work formal/$$job.sby $$task > $$work.log 2>&1 || true; \
+		read result code seconds < $$work/status 2>/dev/null || result=ERROR; \
+		if [ "$$result" = FAIL ] && [ -s $$work/engine_0/trace.vcd ]; then \
+			grep -m1 'failed assertion' $$work.log | sed 's/.*summary: */proof-fault:   /'; \
+			echo "proof-fault: $$job $$task rejected in $$seconds s"; \
+		else \
+			tail -5 $$work.log; echo "proof-fault: $$job $$task ended in $$result, not a counterexample"; status=1; \
+		fi; \
+	done; \
+	if [ $$status != 0 ]; then echo "proof-fault: FAILED"; exit 1; fi
+	@echo "proof-fault: every bad input was rejected"

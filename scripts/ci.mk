@@ -2,9 +2,9 @@
 
 CI_OUT ?= build/ci
 
-.PHONY: ci ci-function ci-four-state ci-place ci-early ci-scan
+.PHONY: ci ci-function ci-four-state ci-proof ci-place ci-early ci-scan
 
-ci: ci-function ci-four-state ci-place ci-early ci-scan
+ci: ci-function ci-four-state ci-proof ci-place ci-early ci-scan
 	@echo "ci: passed"
 
 # Run the testbench, coverage and mutants on the RTL; open items stand in the pending lists
@@ -17,6 +17,10 @@ ci-four-state:
 	@if scripts/four_state_sim.sh --bad-reset > $(CI_OUT)/four_state_bad.log 2>&1; then \
 		echo "ci: the four-state check passed an unknown reset"; exit 1; fi
 	@echo "ci: the four-state check rejected an unknown reset"
+
+# Prove the split add and its strobe rules, and see each proof fail on a bad input
+ci-proof:
+	$(MAKE) proof proof-fault
 
 # Build through placement, hold it to the floorplan, and see the floorplan check fail once
 ci-place:

@@ -87,6 +87,13 @@ Closed:
   commit b730775, which holds the flow of run r10, with an empty build
   folder and an empty HOME, in 16.8 minutes on four threads.
 - The review findings R1 to R15 are settled (`doc/design_review.rst`).
+- `make proof` proves with SymbiYosys, on the RTL of commit 24b7225, that
+  the notch bank's split add never reads a word that changes before its
+  write, with one and with two multipliers, and that the front end and the
+  detector give the strobe spacing and arm rule that this needs. Each
+  proof took 12 s or less, and `make proof-fault` sees each of the three
+  proofs fail on a bad input (*Cividale-RXBB integration notes*, section
+  Formal proofs). Both run in `make ci`, in about 2 minutes.
 
 Open (the first stands in `signoff/pending` with its figures):
 
@@ -98,15 +105,17 @@ Open (the first stands in `signoff/pending` with its figures):
 ## Building and testing
 
 The project needs the installed tools `signoff` (the sign-off command),
-Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog, KLayout and
-Python 3 with NumPy, and the IHP SG13G2 kit in `$PDK_ROOT`.
+Yosys with read_slang, SymbiYosys with ABC and Yices, OpenROAD, Verilator,
+Icarus Verilog, KLayout and Python 3 with NumPy, and the IHP SG13G2 kit in
+`$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (`.ci/run`): testbench, coverage and mutants through `signoff`, the four-state check, the flow through placement with the floorplan check, `signoff --early` on the placed database, and the scan shift simulation |
+| `make ci` | the test command (`.ci/run`): testbench, coverage and mutants through `signoff`, the four-state check, the formal proofs, the flow through placement with the floorplan check, `signoff --early` on the placed database, and the scan shift simulation |
 | `make signoff` | rebuilds everything to the GDS and the hand-off views, runs `signoff run signoff/rxbb.toml`, then every project check; it took 3 hours 40 minutes on four threads in run r09 |
 | `make synth`, `place`, `cts`, `groute`, `droute`, `eco`, `final`, `gds`, `views` | the flow by stage; each stage reruns only when its inputs' content changes |
 | `make check-floorplan-final`, `clock-check`, `hold-report`, `scan-sim`, `gds-topmetal2`, `power-sources` | the project's own checks, each with a `-fault` target where it has one |
+| `make proof`, `proof-fault` | the formal proofs in `formal/`, and the same checks on bad inputs, each of which must end in a counterexample; work folders in `build/formal` |
 | `python3 model/gen_cases.py` | regenerates the testbench cases in `tests/cases/` from the model |
 
 ## RTL freeze
@@ -130,5 +139,6 @@ on the floorplan holds the outline at freeze.
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/`, `Makefile`, `scripts/` | synthesis and physical flow, one Tcl script per stage, and the project's own checks |
 | `signoff/` | sign-off configuration, the specification's locked limits, the IR feed points, the open items |
+| `formal/` | SymbiYosys proofs of the notch bank's split add, the front-end strobe spacing and the detector's arm rule, with their checker modules |
 | `doc/` | the specification (`plan.rst`), the interface, the review table, integration notes |
 | `runs/` | run table, run records and layout pictures |
