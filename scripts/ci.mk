@@ -19,8 +19,11 @@ ci-four-state:
 	@echo "ci: the four-state check rejected an unknown reset"
 
 # Prove the split add and its strobe rules, and see each proof fail on a bad input
+# CI runs the proofs of the built bank and one bad input of each check; make proof runs them all.
 ci-proof:
-	$(MAKE) proof proof-fault
+	$(MAKE) proof proof-fault \
+		FORMAL_PROOFS="notch_split_add:one_multiplier front_end_spacing:adc_locked detector_arm:proof" \
+		FORMAL_FAULTS="notch_split_add:one_multiplier_short front_end_spacing:overclaim detector_arm:reversed"
 
 # Build through placement, hold it to the floorplan, and see the floorplan check fail once
 ci-place:

@@ -93,7 +93,9 @@ Closed:
   detector give the strobe spacing and arm rule that this needs. Each
   proof took 12 s or less, and `make proof-fault` sees each of the three
   proofs fail on a bad input (*Cividale-RXBB integration notes*, section
-  Formal proofs). Both run in `make ci`, in about 2 minutes.
+  Formal proofs). `make signoff` runs both in full, and `make ci` runs the
+  proofs of the bank as built and one bad input of each proof, in about
+  half a minute.
 
 Open (the first stands in `signoff/pending` with its figures):
 
