@@ -128,3 +128,13 @@ routing run.
      - 0 (router and DRC)
      - 54,651
      - 967,717
+   * - :doc:`r11_signoff_repeat`
+     - 279be0f
+     - sign-off and project checks repeated on the r10 layout, with the formal proofs
+     - +0.094 sign-off
+     - 0 sign-off
+     - +0.059 fast (func and shift)
+     - 0
+     - 0 (router and DRC)
+     - 54,651
+     - 967,717

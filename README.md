@@ -76,6 +76,10 @@ Closed:
   in 3 hours 40 minutes, and the flow of run r08 was rebuilt the same way
   beside it and gave the figures of r08 again, so the runs repeat at four
   threads.
+- Run r11 repeated `make signoff` on commit 279be0f in the build folder of
+  r10, whose stages were all kept. The command gave SIGNOFF PASS again (30
+  checks passed, its record check matching all 17 figures of r10), and
+  every project check passed, the formal proofs included.
 - The project's own checks pass on the final layout of r10: the clock
   check in both modes at every corner, with the 0.5 ns clock edge limit
   that both constraint files set, the hold report, the scan shift
@@ -84,8 +88,9 @@ Closed:
   on a bad input.
 - The floorplan holds the die at the outline declared at freeze.
 - `make ci` (the `.ci/run` test command) passed from a fresh clone of
-  commit b730775, which holds the flow of run r10, with an empty build
-  folder and an empty HOME, in 16.8 minutes on four threads.
+  commit 279be0f, which holds the flow of run r10 and the formal proofs,
+  with an empty build folder and an empty HOME, in 18.2 minutes on four
+  threads.
 - The review findings R1 to R15 are settled (`doc/design_review.rst`).
 - `make proof` proves with SymbiYosys, on the RTL of commit 24b7225, that
   the notch bank's split add never reads a word that changes before its
