@@ -63,3 +63,9 @@ max = 18
 [[goal]]
 figure = "bench_arm_cycles"
 max = 1400
+
+# Outline at RTL freeze: 4:1 at 52% starting utilization, 3,190.56 x 797.58 um
+[[goal]]
+figure = "die_area_um2"
+min = 2540000
+max = 2550000
