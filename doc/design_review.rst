@@ -124,10 +124,13 @@ for the RTL that it describes.
        ``NOTCH_MULTIPLIERS`` and the project's own count, and the project's
        clock-tree script measures insertion, spread and skew, which the
        sign-off command counts for one level's registers only.
-     - Open. In run r07, on the frozen RTL with every register kept,
-       synthesis gave 42,477 cells without buffers. In run r10 placement
-       gave 49,906 and the final layout holds 54,651, against the planned
-       32,000.
+     - Settled by the corrected plan. The first synthesis showed that the
+       estimate of 32,000 placed cells under-counted the function, and the
+       plan now states about 50,000 placed cells with the function behind
+       each unit's excess (*Cividale-RXBB receive baseband*, section
+       Planned size). In run r10, on the frozen RTL, synthesis gave 42,479
+       cells without buffers, placement 49,906 and the final layout
+       54,651, below the ceiling of 64,000.
    * - R10
      - The hold budget was stated as 45,000 um2 (8.8%) and left out the
        SRAM inputs, which need 0.85 to 1.05 ns of hold at the slow corner,

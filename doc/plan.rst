@@ -17,9 +17,10 @@ picks the interferers from a per-channel history, and arms the notches
 before the access code arrives, so that they settle within its 72 symbols.
 
 The block is hardened flat in IHP SG13G2 as the level ``rxbb`` (top module
-``rxbb``), with six kit SRAMs and a planned size of about 32,000 placed
-cells. It runs at 144 MHz on ``clk_core`` and must sign off in two modes,
-``func`` and ``shift``, at the slow, typical and fast corners. The ports
+``rxbb``), with six kit SRAMs and a planned size of about 50,000 placed
+cells (section Planned size). It runs at 144 MHz on ``clk_core`` and must
+sign off in two modes, ``func`` and ``shift``, at the slow, typical and
+fast corners. The ports
 and registers are specified in *Cividale-RXBB interface*, and the review
 findings that shaped this plan are kept in *Cividale-RXBB design review*.
 
@@ -101,30 +102,74 @@ own clock gates and stop between windows.
      - 300
      - 770
 
-The planned logic totals 26,400 cells with one notch multiplier and 29,800
-with two. Repair, clock tree and hold cells add 15 to 20% on IHP, which
-gives 30,000 to 35,000 placed cells. ``NOTCH_MULTIPLIERS`` is set after
-the first synthesis to the value that comes nearest 32,000 placed cells.
+Planned size
+------------
 
-The counts are the quick Yosys counts that each unit section reports for
-its own module on its present RTL (``synth -flatten`` and ``abc -D 6944``
-against the slow Liberty). They total 41,380 cells with one notch
-multiplier and 46,434 with two, which is 57% and 56% over the plan. The
-front end, the notch bank and the demodulator account for most of the
-excess, and each section gives its reasons. Both totals lie above 32,000
-placed cells, so the rule above selects one multiplier.
+The first estimate, made before any RTL, was 26,400 logic cells with one
+notch multiplier and 29,800 with two. With 15 to 20% added for repair,
+clock tree and hold cells on IHP, that gave 30,000 to 35,000 placed cells,
+and ``NOTCH_MULTIPLIERS`` was to be set after the first synthesis to the
+value nearest 32,000 placed cells. The number 32,000 remains the first
+estimate.
 
-In flow run r03 (*Clock gating, setup repair and the gated trial tree* in
-the runs folder, RTL of commit 4886b51, flow of commit 666913e,
-``NOTCH_MULTIPLIERS`` = 1), synthesis with clock gates inferred for held
-registers gave 42,124 cells without buffers and 663,193 um2, 60% over the
-planned cell count. After placement the design holds 48,833 cells, and
-54,047 with the trial clock tree, against the planned 32,000. In flow run
-r05, whose notch coefficient update has a second stage, synthesis gave
-42,460 cells without buffers and 671,850 um2, and the design holds 49,740
-cells after placement and 53,626 with the clock tree. The size is an open
-item. The section Implementation flow gives the figures of run r05 and the
-outline that follows from them.
+The first synthesis (run r01, *First synthesis* in the runs folder) showed
+that the estimate under-counted the function that the plan asks for. The
+counted column of the table above is each unit's own quick Yosys count on
+the frozen RTL (``synth -flatten`` and ``abc -D 6944`` against the slow
+Liberty). It totals 41,380 cells with one notch multiplier and 46,434 with
+two. One multiplier is the setting nearest the estimate, so
+``NOTCH_MULTIPLIERS`` is 1. The excess over the estimate is function, not
+overhead:
+
+.. list-table:: Excess by unit, one notch multiplier
+   :header-rows: 1
+   :widths: 18 12 12 58
+
+   * - Unit
+     - Estimate
+     - Counted
+     - Function that accounts for the difference
+   * - Front end
+     - 5,500
+     - 9,105
+     - The 3:1 polyphase decimator with 24 symmetric taps (5,787 cells),
+       whose two 16 by 14 bit multipliers (about 1,400 cells each) and
+       720-bit delay line with its select logic take most of the excess.
+   * - Notch bank
+     - 6,000
+     - 12,324
+     - The complex multiplier (4,490 cells), which needs three real 17 by
+       16 products a cycle to close the loop within the sample slot, and
+       the 240 state valid flags, state prefetch, bin search and restore
+       and the update datapath.
+   * - Demodulator
+     - 4,500
+     - 9,518
+     - The receive filter (3,043 cells with its taps), added after the
+       first estimate, and the carrier offset correction. Without the
+       filter the unit counts 6,475 cells.
+   * - Detector
+     - 7,000
+     - 7,387
+     - Within 6% of the estimate.
+   * - Registers, host, ADC capture
+     - 3,180
+     - 2,276
+     - Below the estimate.
+   * - Infrastructure
+     - 300
+     - 770
+     - SRAM wrappers with their read registers and the held write of the
+       payload buffer, clock gates, clock muxes and reset synchronizers.
+
+The corrected plan is therefore about 42,500 synthesized cells without
+buffers, as flow synthesis gives (42,479 in run r10, with clock gates
+inferred), and about 50,000 placed cells, or 55,000 with the clock tree,
+repair and hold cells. In run r10 the design holds 49,906 cells after
+placement and 54,651 in the final layout. Nothing is padded or removed to
+approach the first estimate. The locked ceiling of 64,000 cells still
+holds. Area recovery inside the units is possible later work and is not
+part of this plan.
 
 
 Sample schedule
