@@ -7,7 +7,8 @@ set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # Extraction reorders the block's wires, joins their pieces with diagonal jogs and drops the
 # router's patches, so the detailed router rejects the result (DRT-1010) and a database written
 # after it is damaged. A session that extracts therefore only reports. The slow and fast corners
-# scale the nominal capacitance by 1.12 and 0.88, as the hand-off views do.
+# scale the nominal capacitance by 1.12 and 0.88, as the hand-off views do. A session with the
+# platform's cell Liberty reads the same extraction and gives the slack as sign-off times it.
 if {[info exists ::env(ECO_TIME)]} {
     set stage $::env(ECO_TIME)
     set mode [expr {[info exists ::env(FLOW_MODE)] ? $::env(FLOW_MODE) : "func"}]
@@ -15,7 +16,7 @@ if {[info exists ::env(ECO_TIME)]} {
     set ::clock_tree_built 1
     read_sdc constraints/$mode.sdc
     set_propagated_clock [all_clocks]
-    if {$mode eq "func"} {
+    if {$mode eq "func" && $cell_liberty eq "kit"} {
         puts "eco: extracting $stage.odb"
         define_process_corner -ext_model_index 0 X
         extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
@@ -41,7 +42,7 @@ if {[info exists ::env(ECO_TIME)]} {
         }
         read_spef -corner $corner $build/${stage}_$corner.spef
     }
-    puts "eco: slack of $stage.odb, $mode mode"
+    puts "eco: slack of $stage.odb, $mode mode, $cell_liberty cell Liberty"
     report_worst_slack -max
     report_worst_slack -min
     report_tns

@@ -20,8 +20,12 @@ proc read_views {} {
 }
 
 # Read Liberty for the sign-off corners, or for the one that a report asks for
-# The SRAM fast view is characterized at -55 C, the nearest to the cells' -40 C.
+# The SRAM fast view is characterized at -55 C, the nearest to the cells' -40 C. Every stage repairs
+# with the kit's cell Liberty. FLOW_CELL_LIBERTY=platform reads the flow platform's copy of the same
+# library instead, an older revision that sign-off times with, for reports only.
 set corners [expr {[info exists ::env(FLOW_CORNERS)] ? $::env(FLOW_CORNERS) : "slow typ fast"}]
+set cell_liberty [expr {[info exists ::env(FLOW_CELL_LIBERTY)] ? $::env(FLOW_CELL_LIBERTY) : "kit"}]
+set cell_folder [dict get [list kit $kit/sg13g2_stdcell/lib platform $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib] $cell_liberty]
 define_corners {*}$corners
 foreach {corner cells sram} {
     slow slow_1p08V_125C slow_1p08V_125C
@@ -29,7 +33,7 @@ foreach {corner cells sram} {
     fast fast_1p32V_m40C fast_1p32V_m55C
 } {
     if {$corner ni $corners} continue
-    read_liberty -corner $corner $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cells.lib
+    read_liberty -corner $corner $cell_folder/sg13g2_stdcell_$cells.lib
     foreach master $srams {
         read_liberty -corner $corner $kit/sg13g2_sram/lib/${master}_$sram.lib
     }

@@ -143,3 +143,35 @@ proof-fault:
 	done; \
 	if [ $$status != 0 ]; then echo "proof-fault: FAILED"; exit 1; fi
 	@echo "proof-fault: every bad input was rejected"
+
+# Slack of the ECO's worst endpoints with the kit's and the platform's cell Liberty, and at sign-off
+# The first session lists the 20 worst endpoints of eco.odb as the ECO times it, and the others time
+# the same endpoints with the platform's Liberty, on the ECO's extraction and then on sign-off's.
+CORRELATION_OUT := $(CHECKS_OUT)/eco_correlation
+
+.PHONY: eco-correlation
+
+eco-correlation: $(BUILD)/eco.odb $(CHECKS_DATABASE)
+	mkdir -p $(CORRELATION_OUT)
+	for corner in slow fast; do \
+		spef=$(CHECKS_PARASITICS)/$$(case $$corner in slow) echo slow_1p08V_125C;; fast) echo fast_1p32V_m40C;; esac).spef; \
+		list=$(CORRELATION_OUT)/$${corner}_eco_kit.txt; \
+		CORR_CORNER=$$corner CORR_LIBERTY=kit CORR_DATABASE=$(BUILD)/eco.odb CORR_SPEF=$(BUILD)/eco_$$corner.spef \
+			CORR_REPORT=$$list $(CHECKS_OPENROAD) scripts/eco_correlation.tcl > $(CORRELATION_OUT)/$${corner}_eco_kit.log 2>&1 \
+			|| { tail -5 $(CORRELATION_OUT)/$${corner}_eco_kit.log; exit 1; }; \
+		CORR_CORNER=$$corner CORR_LIBERTY=platform CORR_DATABASE=$(BUILD)/eco.odb CORR_SPEF=$(BUILD)/eco_$$corner.spef \
+			CORR_ENDPOINTS=$$list CORR_REPORT=$(CORRELATION_OUT)/$${corner}_eco_platform.txt \
+			$(CHECKS_OPENROAD) scripts/eco_correlation.tcl > $(CORRELATION_OUT)/$${corner}_eco_platform.log 2>&1 \
+			|| { tail -5 $(CORRELATION_OUT)/$${corner}_eco_platform.log; exit 1; }; \
+		CORR_CORNER=$$corner CORR_LIBERTY=platform CORR_DATABASE=$(CHECKS_DATABASE) CORR_SPEF=$$spef \
+			CORR_ENDPOINTS=$$list CORR_REPORT=$(CORRELATION_OUT)/$${corner}_final_platform.txt \
+			$(CHECKS_OPENROAD) scripts/eco_correlation.tcl > $(CORRELATION_OUT)/$${corner}_final_platform.log 2>&1 \
+			|| { tail -5 $(CORRELATION_OUT)/$${corner}_final_platform.log; exit 1; }; \
+		grep -h '^eco-correlation:' $(CORRELATION_OUT)/$${corner}_*.log; \
+		echo "eco-correlation: $$corner, endpoint, ECO (kit Liberty), ECO extraction with platform Liberty, sign-off extraction with platform Liberty"; \
+		paste -d' ' $$list $(CORRELATION_OUT)/$${corner}_eco_platform.txt $(CORRELATION_OUT)/$${corner}_final_platform.txt \
+			| awk '{ if ($$1 != $$3 || $$1 != $$5) { print "eco-correlation: endpoint lists differ"; exit 1 } \
+				printf "%-72s %8.4f %8.4f %8.4f %+8.4f\n", $$1, $$2, $$4, $$6, $$6 - $$2 }' \
+			| tee $(CORRELATION_OUT)/$$corner.txt; \
+		test $$(wc -l < $(CORRELATION_OUT)/$$corner.txt) -eq 20 || { echo "eco-correlation: fewer than 20 endpoints at $$corner"; exit 1; }; \
+	done
