@@ -25,7 +25,11 @@ proc read_views {} {
 # library instead, an older revision that sign-off times with, for reports only.
 set corners [expr {[info exists ::env(FLOW_CORNERS)] ? $::env(FLOW_CORNERS) : "slow typ fast"}]
 set cell_liberty [expr {[info exists ::env(FLOW_CELL_LIBERTY)] ? $::env(FLOW_CELL_LIBERTY) : "kit"}]
-set cell_folder [dict get [list kit $kit/sg13g2_stdcell/lib platform $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib] $cell_liberty]
+switch $cell_liberty {
+    kit { set cell_folder $kit/sg13g2_stdcell/lib }
+    platform { set cell_folder $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib }
+    default { error "setup: unknown cell Liberty $cell_liberty" }
+}
 define_corners {*}$corners
 foreach {corner cells sram} {
     slow slow_1p08V_125C slow_1p08V_125C
