@@ -5,7 +5,9 @@ DROUTE_STAMP := $(call stamp,droute,$(GROUTE_STAMP) flow/droute.tcl)
 include flow/eco.mk
 FINAL_STAMP := $(call stamp,final,$(ECO_STAMP) flow/final.tcl)
 GDS_STAMP := $(call stamp,gds,$(FINAL_STAMP) scripts/gds.py)
-VIEWS_STAMP := $(call stamp,views,$(FINAL_STAMP) flow/views.tcl constraints/func.sdc constraints/shift.sdc)
+# The run whose LEF and Liberty views are committed under views/, named on each view's first line
+VIEWS_RUN := r12
+VIEWS_STAMP := $(call stamp,views,$(FINAL_STAMP) flow/views.tcl constraints/func.sdc constraints/shift.sdc,$(VIEWS_RUN))
 VIEW_CORNERS := slow typ fast
 VIEW_MODES := func shift
 
@@ -37,7 +39,7 @@ $(BUILD)/final.gds: $(GDS_STAMP) $(BUILD)/final.odb
 $(BUILD)/views/rxbb.lef: $(VIEWS_STAMP) $(BUILD)/final.odb $(BUILD)/final.gds
 	for corner in $(VIEW_CORNERS); do for mode in $(VIEW_MODES); do \
 		echo "views: $$mode at $$corner"; \
-		FLOW_CORNERS=$$corner FLOW_MODE=$$mode $(OPENROAD) flow/views.tcl > $(LOGS)/views_$${mode}_$$corner.log 2>&1 \
+		FLOW_CORNERS=$$corner FLOW_MODE=$$mode FLOW_VIEWS_RUN=$(VIEWS_RUN) $(OPENROAD) flow/views.tcl > $(LOGS)/views_$${mode}_$$corner.log 2>&1 \
 			|| { tail -20 $(LOGS)/views_$${mode}_$$corner.log; exit 1; }; \
 		grep '^views:' $(LOGS)/views_$${mode}_$$corner.log; \
 	done; done

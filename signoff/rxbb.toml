@@ -73,3 +73,12 @@ reason = "chip reset controller pins, synchronized for assertion and release in 
 what = "unread_input"
 names = ["htrans[0]"]
 reason = "htrans[1] alone tells a transfer (NONSEQ, SEQ) from none (IDLE, BUSY); the slave treats SEQ like NONSEQ"
+
+# Hand-off views of the release, rebuilt and compared on every run
+[[rebuilt]]
+committed = "views/rxbb.lef"
+built = "$build/views/rxbb.lef"
+
+[[rebuilt]]
+committed = "views/rxbb_*.lib"
+built = "$build/views/rxbb_*.lib"
