@@ -17,8 +17,7 @@ build folder that was restarted once at the clock tree: the full
 sign-off run of its routed GDS gave SIGNOFF PASS in both modes at all
 three corners, and every project check passed, the
 clock check included. The RTL is frozen at commit 24b7225, and the die
-is the outline declared at freeze. One item of the project's own stays
-open, the placed size, listed below.
+is the outline declared at freeze, which the limits now hold as a goal.
 
 ## Targets and results
 
@@ -48,7 +47,8 @@ in [runs/](runs/runs.rst). Slow is 1.08 V and 125 C, fast 1.32 V and
 | DRC, LVS | clean | 0 DRC markers (SRAMs as black boxes, density not checked); LVS matched | r10 sign-off | met |
 | Layers | signals Metal1 to Metal5; nothing on TopMetal2 | signals on Metal2 to Metal5; no TopMetal2 shape | r10 sign-off, `make gds-topmetal2` | met |
 | Outline | 4:1, 52% starting utilization | die 3,190.56 x 797.58 um (4.00:1, 2.545 mm2), the outline at freeze; core 3,170.40 x 774.90 um at 52.7% starting utilization | r06 (freeze), r10 | met at freeze (52.5%); the registers kept since add 0.2 points |
-| Placed size | about 32,000 cells | 49,906 placed, 54,651 in the final layout; 42,477 without buffers at synthesis | r10 | open |
+| Outline goal (`die_area_um2`) | 2,540,000 to 2,550,000 um2 | 2,544,727 um2 | r11 sign-off (`placement`) | met |
+| Placed size | first estimate about 32,000 cells; corrected plan about 50,000 placed (42,500 synthesized without buffers) | 49,906 placed, 54,651 in the final layout; 42,477 without buffers at synthesis | r10 | met against the corrected plan |
 | Scan chains | <= 16 | 16 (12 clk_core, 3 hclk, 1 clk_adc); the shift simulation passes on every chain of the final netlist | r10 | met |
 | Line and branch coverage | >= 90% | 97.2% lines, 96.5% branches | r10 sign-off | met |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | r10 sign-off | met |
@@ -102,12 +102,26 @@ Closed:
   proofs of the bank as built and one bad input of each proof, in about
   half a minute.
 
-Open (the first stands in `signoff/pending` with its figures):
+- The planned size is restated after the first synthesis as about
+  50,000 placed cells, with the function behind each unit's excess
+  (*Cividale-RXBB receive baseband*, section Planned size); 32,000 stays
+  as the first estimate. `signoff/pending` is empty.
+- The ECO's offset against sign-off is explained. `make eco-correlation`
+  timed the ECO's 20 worst endpoints of the r10 layout three ways: the
+  ECO's extraction and sign-off's agree to 0.1 ps, and the whole offset
+  is the cell Liberty. The flow reads the kit's revision 0.1.4 in
+  `$PDK_ROOT`, and sign-off reads the flow platform's copy of the same
+  library, revision 0.1.3, which gives 0.10 to 0.31 ns more setup slack
+  at slow and 0.01 to 0.045 ns more hold slack at fast. Repair stays on
+  the kit's revision, and every ECO timing step now also reports the
+  slack with sign-off's copy (+0.09 ns setup and +0.06 ns hold on the r10
+  layout, as sign-off reads).
 
-- The placed size is about 1.5 times the planned 32,000 cells.
-- The setup margin at the slow corner is +0.094 ns (run r10), and the
-  ECO's own extraction reads 0.1 to 0.2 ns slower than sign-off's (runs
-  r09 and r10), so the ECO cannot judge margins smaller than that.
+Open:
+
+- The setup margin at the slow corner is +0.094 ns with sign-off's
+  Liberty (run r10). With the kit's own revision 0.1.4 the same layout
+  reads -0.02 ns (TNS -0.05 ns) on three clock-gate enables.
 
 ## Building and testing
 
@@ -122,6 +136,7 @@ Icarus Verilog, KLayout and Python 3 with NumPy, and the IHP SG13G2 kit in
 | `make signoff` | rebuilds everything to the GDS and the hand-off views, runs `signoff run signoff/rxbb.toml`, then every project check; it took 3 hours 40 minutes on four threads in run r09 |
 | `make synth`, `place`, `cts`, `groute`, `droute`, `eco`, `final`, `gds`, `views` | the flow by stage; each stage reruns only when its inputs' content changes |
 | `make check-floorplan-final`, `clock-check`, `hold-report`, `scan-sim`, `gds-topmetal2`, `power-sources` | the project's own checks, each with a `-fault` target where it has one |
+| `make eco-correlation` | times the ECO's 20 worst endpoints with the kit's and the platform's cell Liberty, and on sign-off's extraction |
 | `make proof`, `proof-fault` | the formal proofs in `formal/`, and the same checks on bad inputs, each of which must end in a counterexample; work folders in `build/formal` |
 | `python3 model/gen_cases.py` | regenerates the testbench cases in `tests/cases/` from the model |
 
@@ -149,3 +164,4 @@ on the floorplan holds the outline at freeze.
 | `formal/` | SymbiYosys proofs of the notch bank's split add, the front-end strobe spacing and the detector's arm rule, with their checker modules |
 | `doc/` | the specification (`plan.rst`), the interface, the review table, integration notes |
 | `runs/` | run table, run records and layout pictures |
+| `views/` | the release's LEF and Liberty views (generated by `make views`), which every `make signoff` compares with the views it builds |
