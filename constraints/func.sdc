@@ -11,7 +11,8 @@ create_clock -name clk_adc -period 41.664 [get_ports clk_adc]
 set_max_transition -clock_path 0.5 [all_clocks]
 
 # Mode select
-# Functional mode holds the scan enable and the test mode low.
+# Hold test_mode and scan_en low, as the chip does outside test, so the clock muxes pass the functional
+# clocks, the reset synchronizers drive the resets and every flop takes its functional input.
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
@@ -23,7 +24,8 @@ set_clock_uncertainty -hold 0.05 [get_clocks {clk_core hclk clk_adc}]
 
 # Crossings between the functional clocks
 # The three clocks reach the block edge-aligned within 0.15 ns, so that much is added to every
-# inter-clock path, setup and hold, on top of the capture clock's own uncertainty.
+# inter-clock path, setup and hold, on top of the capture clock's own uncertainty. No path runs
+# between hclk and clk_adc, so those two pairs match nothing in this netlist.
 foreach {launch capture setup} {
     clk_core hclk    0.5667
     clk_core clk_adc 1.4000
@@ -75,12 +77,18 @@ set_output_delay {*}$outside -max 7.0 $ahb_outputs
 set_output_delay {*}$outside -min 0.0 $ahb_outputs
 
 # Asynchronous resets
-# rst_core_n and rst_adc_n come from the chip's reset controller with no phase to any clock and
-# enter only the first stage of their two-flop synchronizers. Bound the wire to that stage by one
-# core period without clock latency, and drop hold, which has no meaning for an asynchronous pin.
+# rst_core_n and rst_adc_n come from the chip's reset controller with no phase to any clock. Each
+# reaches only the first flop of its two-flop synchronizer and the data input of the test-mode
+# bypass mux, which test_mode deselects in this mode.
 set resets [get_ports {rst_core_n rst_adc_n}]
 set_input_delay -clock clk_core 0.0 $resets
+
+# Bound the wire from each reset pin by one core period without clock latency, because a single-cycle
+# check against a clock has no meaning for a pin without a phase.
 set_max_delay -ignore_clock_latency -from $resets 6.944
+
+# Cut hold from the reset pins, because a reset edge may come at any time and the synchronizer
+# takes the metastability that follows.
 set_false_path -hold -from $resets
 
 # Scan ports

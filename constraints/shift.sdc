@@ -11,13 +11,17 @@ set_clock_uncertainty -hold 0.05 [get_clocks scan_clk]
 set_max_transition -clock_path 0.5 [all_clocks]
 
 # Mode select
-# Shift holds the test mode and the scan enable high, so the muxes pass scan_clk and every flop takes its scan input.
+# Hold test_mode and scan_en high, as the tester does in shift, so the clock muxes pass scan_clk, the clock
+# gates stay open and every flop takes its scan input.
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
 # Stopped clocks and held resets
-# The functional clocks are stopped and the resets held inactive while the chains shift.
+# Tie the functional clock pins low, because the tester stops those clocks while the chains shift.
 set_case_analysis 0 [get_ports {clk_core hclk clk_adc}]
+
+# Hold the three resets high. test_mode bypasses the core and ADC synchronizers, so a low pin would clear
+# those flops while they shift, and hresetn acts only in the D logic, which the scan enable deselects.
 set_case_analysis 1 [get_ports {rst_core_n rst_adc_n hresetn}]
 
 # On-chip variation
