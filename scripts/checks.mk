@@ -15,7 +15,8 @@ CHECKS_SRAMS := $(foreach macro,2P_256x32 1P_256x64 1P_256x32,$(CHECKS_KIT)/sg13
 CHECKS_ENV := FLOW_BUILD=$(BUILD) FLOW_THREADS=$(THREADS) CHECK_DATABASE=$(CHECKS_DATABASE) CHECK_PARASITICS=$(CHECKS_PARASITICS)
 SCAN_OUT := $(CHECKS_OUT)/scan
 
-.PHONY: scan-sim scan-sim-fault hold-report hold-report-fault clock-check clock-check-fault gds-topmetal2 gds-topmetal2-fault proof proof-fault
+.PHONY: scan-sim scan-sim-fault hold-report hold-report-fault clock-check clock-check-fault gds-topmetal2 gds-topmetal2-fault proof proof-fault \
+	views-readback views-readback-fault
 
 # Shift a flush and a random pattern through every chain of the layout's netlist
 scan-sim: $(CHECKS_DATABASE)
@@ -143,3 +144,42 @@ proof-fault:
 	done; \
 	if [ $$status != 0 ]; then echo "proof-fault: FAILED"; exit 1; fi
 	@echo "proof-fault: every bad input was rejected"
+
+# Read the hand-off views back as an integrator would
+# The LEF is read after the kit's technology LEF, and each Liberty view is timed as the one instance
+# of a top against the block's constraints for its mode. A warning in any session fails the target,
+# because it means that a constraint matched nothing at the top.
+READBACK_VIEWS ?= $(BUILD)/views
+READBACK_OUT ?= $(CHECKS_OUT)/views
+READBACK_LIBERTIES := $(foreach mode,$(CHECKS_MODES),$(foreach corner,$(CHECKS_CORNERS),$(mode)_$(corner)))
+READBACK_RUN = READBACK_VIEWS=$(1) READBACK_THREADS=$(THREADS) READBACK_CONSTRAINTS=constraints \
+	READBACK_REPORT=$(2).rpt READBACK_TOP=$(2)_top.v READBACK_LIBERTY=$(3) \
+	$(CHECKS_OPENROAD) scripts/read_views.tcl > $(2).log 2>&1
+
+views-readback:
+	mkdir -p $(READBACK_OUT)
+	status=0; for view in lef $(READBACK_LIBERTIES); do \
+		echo "views-readback: $$view from $(READBACK_VIEWS)"; \
+		$(call READBACK_RUN,$(READBACK_VIEWS),$(READBACK_OUT)/$${view},$${view/lef/}) || status=1; \
+		if grep -E '^\[(WARNING|ERROR) |^(Warning|Error):' $(READBACK_OUT)/$$view.log; then status=1; fi; \
+		grep -E '^(FAIL|read_views: pass)' $(READBACK_OUT)/$$view.log || { tail -5 $(READBACK_OUT)/$$view.log; status=1; }; \
+	done; \
+	cat $(READBACK_OUT)/lef.rpt $(foreach view,$(READBACK_LIBERTIES),$(READBACK_OUT)/$(view).rpt) > $(READBACK_OUT)/readback.txt; \
+	if [ $$status != 0 ]; then echo "views-readback: FAILED"; exit 1; fi
+	@echo "views-readback: the LEF and every Liberty view were read and timed"
+
+# The read-back must reject a Liberty view with a statement that it does not know, and a missing LEF
+views-readback-fault:
+	rm -rf $(READBACK_OUT)/fault && mkdir -p $(READBACK_OUT)/fault/statement $(READBACK_OUT)/fault/missing
+	cp $(READBACK_VIEWS)/rxbb.lef $(READBACK_VIEWS)/rxbb_func_slow.lib $(READBACK_OUT)/fault/statement/
+	sed -i '0,/timing_type : setup_rising;/s//timing_type : setup_rising;\n        when : "!scan_en";/' \
+		$(READBACK_OUT)/fault/statement/rxbb_func_slow.lib
+	cp $(READBACK_VIEWS)/rxbb_func_slow.lib $(READBACK_OUT)/fault/missing/
+	for fault in statement missing; do \
+		if $(call READBACK_RUN,$(READBACK_OUT)/fault/$${fault},$(READBACK_OUT)/fault/$${fault},func_slow); then \
+			echo "views-readback-fault: the views with the $$fault fault passed"; exit 1; fi; \
+		grep '^FAIL' $(READBACK_OUT)/fault/$$fault.log; \
+	done
+	grep -E "FAIL .*unparsed statement 'when" $(READBACK_OUT)/fault/statement.log
+	grep -E 'FAIL missing or empty file .*/missing/rxbb.lef' $(READBACK_OUT)/fault/missing.log
+	@echo "views-readback-fault: both bad view folders were rejected"
