@@ -8,65 +8,255 @@ neighbours, the host fabric and link controller in the north and the ADC in
 the south. The outline is fixed at RTL freeze. The planning core is about
 2,830 by 708 um. The synthesis is larger, and the die at freeze is
 3,190.56 by 797.58 um, which the floorplan holds from run r09 on. The
-README states it with the run that produced it. The ports and
-registers are specified in *Cividale-RXBB interface*, and the design in
-*Cividale-RXBB receive baseband*.
+ports and registers are specified in *Cividale-RXBB interface*, and the
+design in *Cividale-RXBB receive baseband*.
+
+Every figure below names the run that made it. Run r10 built the current
+layout and views, and run r11 repeated the sign-off command and the
+project's checks on that layout without changing it. The release run will
+renew these figures.
 
 
-Views
-=====
+Outline and pins
+================
 
-``make views`` builds the views below from the final routed database, all
-in ``build/flow/views``. Each Liberty view is written
-in an OpenROAD session that loads its corner alone, so a fast view never
-carries slow delays. The views of run r10 are the current ones.
+The LEF of run r10 gives a block of 3,190.56 by 797.58 um (2.5447 mm2)
+with 171 signal pins, 114 inputs and 57 outputs, and the two supply pins.
+Every signal pin is one shape at the die edge. Pins on Metal2 and Metal3
+are 0.20 by 0.72 um, and the three functional clock pins on Metal4 are
+0.60 by 2.00 um. A position is the centre of the pin, along the edge, in
+um from the south-west corner of the die (x on the north and south edges,
+y on the west edge).
 
-.. list-table::
+The pin placer put the bits of the scan and AHB buses in the string order
+of their names (0, 10 to 19, 1, 20 to 29, and so on), not in the order of
+their numbers, and interleaved the ADC bits. Where the table gives a range,
+the bits sit on consecutive tracks at the stated pitch in the order
+listed, so your routes to those buses must cross over.
+
+.. list-table:: Signal pins (LEF of run r10, read back by ``make views-readback``)
    :header-rows: 1
-   :widths: 20 50 30
+   :widths: 30 10 9 9 42
 
-   * - View
-     - Content
-     - Corners and modes
-   * - GDS
-     - Full layout with the six kit SRAMs as references, nothing on
-       TopMetal2
-     -
-   * - LEF
-     - Outline, pins, obstructions on Metal1 to TopMetal1
-     -
-   * - Liberty
-     - Timing model of the block
-     - Slow, typical and fast, each for ``func`` and ``shift``
-   * - Netlist
-     - Verilog netlist with scan chains inserted
-     -
-   * - SPEF
-     - Extracted parasitics
-     - Slow (max RC), typical, fast (min RC)
-   * - SDC
-     - The block's constraints
-     - ``func`` and ``shift``
+   * - Pin
+     - Direction
+     - Edge
+     - Layer
+     - Position (um)
+   * - ``scan_clk``
+     - input
+     - west
+     - Metal3
+     - 398.16
+   * - ``test_mode``
+     - input
+     - west
+     - Metal3
+     - 399.00
+   * - ``scan_en``
+     - input
+     - west
+     - Metal3
+     - 399.84
+   * - ``scan_in[15:0]``
+     - input
+     - west
+     - Metal3
+     - 600.60 to 613.20, pitch 0.84, bits 9 to 1, 15 to 10, 0
+   * - ``scan_out[15:0]``
+     - output
+     - west
+     - Metal3
+     - 614.04 to 626.64, pitch 0.84, bits 9 to 1, 15 to 10, 0
+   * - ``clk_adc``
+     - input
+     - south
+     - Metal4
+     - 1578.24
+   * - ``adc_i[11:0]``, ``adc_q[11:0]``, ``rst_adc_n``
+     - input
+     - south
+     - Metal2
+     - 1587.84 to 1610.88, pitch 0.96, in the order of the next table
+   * - ``clk_core``
+     - input
+     - north
+     - Metal4
+     - 1741.44
+   * - ``hclk``
+     - input
+     - north
+     - Metal4
+     - 1746.24
+   * - ``haddr[11:1]``
+     - input
+     - north
+     - Metal2
+     - 1752.00 to 1761.60, pitch 0.96, bits 10, 11, 1 to 9
+   * - ``hrdata[31:0]``
+     - output
+     - north
+     - Metal2
+     - 1762.56 to 1792.32, pitch 0.96, bits 0, 10 to 19, 1, 20 to 29,
+       2, 30, 31, 3 to 9
+   * - ``hready``, ``hreadyout``, ``hresetn``, ``hresp``, ``hsel``
+     - in, out, in, out, in
+     - north
+     - Metal2
+     - 1793.28 to 1797.12, pitch 0.96, in that order
+   * - ``hsize[2:0]``
+     - input
+     - north
+     - Metal2
+     - 1798.08 to 1800.00, pitch 0.96, bits 0 to 2
+   * - ``htrans[1]``
+     - input
+     - north
+     - Metal2
+     - 1800.96
+   * - ``hwdata[31:0]``
+     - input
+     - north
+     - Metal2
+     - 1801.92 to 1831.68, pitch 0.96, bits 0, 10 to 19, 1, 20 to 29,
+       2, 30, 31, 3 to 9
+   * - ``hwrite``
+     - input
+     - north
+     - Metal2
+     - 1832.64
+   * - ``haddr[0]``
+     - input
+     - north
+     - Metal2
+     - 1833.60
+   * - ``htrans[0]``
+     - input
+     - north
+     - Metal2
+     - 2427.84
+   * - ``lc_channel[6:1]``
+     - input
+     - north
+     - Metal2
+     - 2428.80 to 2433.60, pitch 0.96, bits 1 to 6
+   * - ``lc_payload_mod[1:0]``
+     - input
+     - north
+     - Metal2
+     - 2434.56 to 2435.52, pitch 0.96, bits 0 to 1
+   * - ``lc_payload_mod_valid``, ``lc_rx_start``, ``lc_rx_stop``
+     - input
+     - north
+     - Metal2
+     - 2436.48 to 2438.40, pitch 0.96, in that order
+   * - ``lc_sym_data[2:0]``
+     - output
+     - north
+     - Metal2
+     - 2439.36 to 2441.28, pitch 0.96, bits 0 to 2
+   * - ``lc_sym_kind[1:0]``
+     - output
+     - north
+     - Metal2
+     - 2442.24 to 2443.20, pitch 0.96, bits 0 to 1
+   * - ``lc_sym_ready``, ``lc_sym_valid``, ``lc_sync_found``
+     - in, out, out
+     - north
+     - Metal2
+     - 2444.16 to 2446.08, pitch 0.96, in that order
+   * - ``rst_core_n``
+     - input
+     - north
+     - Metal2
+     - 2447.04
+   * - ``lc_channel[0]``
+     - input
+     - north
+     - Metal2
+     - 2448.00
 
-The SRAM timing in every view comes from the kit's Liberty for each corner.
+The ADC pins share 25 tracks of the south gap with ``rst_adc_n``. From west
+to east, at 0.96 um pitch from x = 1587.84 um:
+
+.. list-table:: South-edge track order (LEF of run r10)
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Tracks
+     - Pins, west to east
+   * - 1 to 9
+     - ``adc_q[11]``, ``adc_q[0]``, ``adc_q[6]``, ``adc_i[5]``,
+       ``adc_q[1]``, ``adc_i[2]``, ``adc_i[6]``, ``adc_i[11]``,
+       ``adc_q[4]``
+   * - 10
+     - ``rst_adc_n`` (1596.48)
+   * - 11 to 25
+     - ``adc_q[5]``, ``adc_q[10]``, ``adc_i[3]``, ``adc_q[7]``,
+       ``adc_i[10]``, ``adc_i[4]``, ``adc_i[9]``, ``adc_i[8]``,
+       ``adc_q[8]``, ``adc_i[1]``, ``adc_i[7]``, ``adc_q[3]``,
+       ``adc_q[9]``, ``adc_q[2]``, ``adc_i[0]`` (1610.88)
+
+In all, 35 pins are on the west edge, 26 on the south edge and 110 on the
+north edge. The block does not read ``htrans[0]``, because ``htrans[1]``
+alone tells a transfer from none, but the pin must be driven like any
+other input.
+
+The abstract obstructs Metal1 to TopMetal1 from x = 0 to 3,180.48 um over
+the full height. The east 10.08 um of the die is not obstructed. A read of
+the GDS of run r10 with KLayout found no metal there, only NWell and pSD
+of the last cell rows, which end at x = 3,180.72 um. Nothing of the block
+is on TopMetal2.
 
 
 Supplies and power grid
 =======================
 
 The block has one supply pair, VDD and VSS, on vertical TopMetal1 straps,
-which are its supply pins. The SRAM array supply (``VDDARRAY!``) is tied to
-VDD inside the block. Nothing in the block is drawn on TopMetal2, so the
-chip can route its own TopMetal2 grid over the whole block.
+which are its supply pins. Each net has 40 straps, 3 um wide, at 80 um
+pitch, from y = 11.12 um to about 786.5 um. The SRAM array supply
+(``VDDARRAY!``) is tied to VDD inside the block. Nothing in the block is
+drawn on TopMetal2, so the chip can route its own TopMetal2 grid over the
+whole block.
 
 The block's IR analysis assumes that your TopMetal2 straps cross it east to
 west every 100 um, alternating VDD and VSS, with vias down to every
 TopMetal1 strap of the same net at each crossing. The block keeps its static
-drop within 2% of the supply on each rail, counted from those crossings.
-Your own drop down to the crossings adds to it and must fit the chip's
-share of the supply budget. Where your straps are wider than 5 um and run
-side by side over 50 um, they must keep 5 um apart (the kit's rule
-TM2.bR).
+drop within 2% of the supply on each rail, counted from those crossings
+(0.134%, 1.61 mV, in the sign-off of run r11). Your own drop down to the
+crossings adds to it and must fit the chip's share of the supply budget.
+Where your TopMetal2 lines are wider than 5 um and run side by side for
+over 50 um, they must keep 5 um apart (the kit's rule TM2.bR). This holds
+for power straps and rings as well.
+
+The sign-off power check of run r11 gives 68.5 mW at the typical corner in
+``func``, from the activity of the testbench run ``workload``. That run
+receives six windows back to back (DH1, 2-DH1, 3-DH1, DH3, 2-DH3 and
+3-DH3) with up to three interferers and carrier offsets up to 30 kHz, at
+the full clock rates, over 3.11 ms of simulated time.
+
+.. list-table:: Power at the typical corner (sign-off power check, run r11)
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Part
+     - Power (mW)
+   * - Total
+     - 68.5
+   * - Clock network
+     - 33.9
+   * - Registers
+     - 26.3
+   * - Combinational logic
+     - 7.6
+   * - SRAMs
+     - 0.72
+   * - Leakage
+     - 0.015
+
+The activity comes from a simulation without cell delays, so glitch power
+is left out. Use the total as the block's average while it receives, not
+as a peak.
 
 
 Clocks
@@ -76,43 +266,79 @@ The three functional clocks must arrive edge-aligned within 0.15 ns at the
 block's pins, because every crossing between them is timed as a
 single-cycle path. The port budgets count from the mean arrival of each
 clock at the block's registers, so when you time a neighbour against the
-block, use that mean insertion as the block's clock latency. The table
-gives it on the final layout of run r10, with sign-off's extracted
-parasitics, as the project's clock check measures it.
+block, use that mean insertion as the block's clock latency.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 12 22 12 38
+   :widths: 16 12 30 12
 
    * - Clock
      - Frequency
      - Pin
      - Insertion limit
-     - Mean insertion, slow / typical / fast
    * - ``clk_core``
      - 144 MHz
-     - North, west end of the gap
+     - North, x = 1741.44 um
      - 2.7 ns
-     - 2.290 / 1.454 / 0.970 ns (latest sink 2.387 ns at slow)
    * - ``hclk``
      - 72 MHz
-     - North, west end of the gap
+     - North, x = 1746.24 um
      - 2.7 ns
-     - 2.331 / 1.483 / 1.023 ns
    * - ``clk_adc``
      - 24 MHz
-     - South, west end of the gap
+     - South, x = 1578.24 um
      - 2.7 ns
-     - 2.449 / 1.553 / 1.071 ns
    * - ``scan_clk``
      - 50 MHz
-     - West, middle band
+     - West, y = 398.16 um
      -
-     - 2.775 / 1.775 / 1.210 ns to the ``clk_core`` flops
 
-The three means stay within 0.159 ns of each other at every corner.
-Every clock-tree pin keeps its edge within 0.5 ns in both modes (0.220 ns
-at worst, at the slow corner).
+The latency to use is the mean insertion of the next table. The project's
+clock check (``make clock-check``, run r11 on the layout of run r10)
+measures it from the clock pin to every flip-flop of the tree, with the
+sign-off parasitics. The sign-off command's own means, over every register
+of the tree, differ from it by 4 ps or less.
+
+.. list-table:: Clock insertion in ns (clock check, run r11 on the r10 layout)
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Clock
+     - Slow: mean (sign-off), earliest to latest
+     - Typical: mean (sign-off), earliest to latest
+     - Fast: mean (sign-off), earliest to latest
+   * - ``clk_core``
+     - 2.290 (2.291), 1.958 to 2.387
+     - 1.454 (1.456), 1.230 to 1.516
+     - 0.970 (0.972), 0.817 to 1.021
+   * - ``hclk``
+     - 2.331 (2.332), 2.315 to 2.346
+     - 1.483 (1.484), 1.467 to 1.497
+     - 1.023 (1.024), 1.007 to 1.037
+   * - ``clk_adc``
+     - 2.449 (2.451), 2.439 to 2.457
+     - 1.553 (1.555), 1.543 to 1.561
+     - 1.071 (1.072), 1.059 to 1.078
+   * - ``scan_clk`` (shift)
+     - 2.775 (2.779), 2.443 to 2.872
+     - 1.775 (1.779), 1.552 to 1.837
+     - 1.210 (1.213), 1.056 to 1.260
+
+The ``clk_core`` earliest pins are the eight SRAM clock pins, which the
+tree takes about 0.32 ns ahead of the flip-flop mean at the slow corner.
+The ``scan_clk`` row is measured to the ``clk_core`` tree, which holds
+most registers. In shift the ``hclk`` and ``clk_adc`` trees follow at
+2.839 and 2.971 ns at the slow corner.
+The three functional means stay within 0.159 ns of each other at every
+corner (0.159 slow, 0.099 typical, 0.100 fast), and every clock-tree pin
+keeps its edge within 0.5 ns in both modes (0.220 ns at worst, at the slow
+corner).
+
+The Liberty views carry their own clock-tree paths (``min_clock_tree_path``
+and ``max_clock_tree_path``), which come from the views' own extraction.
+For ``clk_core`` at the slow corner they give 1.771 to 2.263 ns for a rising
+edge, so they are not the mean above. Use the table when you balance the
+chip's trees.
 
 
 Port budgets
@@ -151,6 +377,385 @@ assumed to be driven by sg13g2_buf_4, and each output drives 10 fF.
      - 8.0 ns
      - Mean clock arrival
 
+``rst_core_n`` and ``rst_adc_n`` have no budget against a clock, and
+``test_mode`` and ``scan_en`` are static. The next section gives their
+constraints.
+
+
+Constraints
+===========
+
+The constraint set has one file per mode, ``constraints/func.sdc`` and
+``constraints/shift.sdc``. Each file sources the sign-off command's SDC procedures
+(``/opt/signoff/sdc.tcl``), whose ``at_mean_arrival`` sets a port budget
+against the register nearest the mean clock arrival of the built tree.
+Without a clock tree it counts from the clock edge at the pin.
+
+The sign-off command of run r11 counts 11 exceptions, six in ``func`` and
+five in ``shift``, every one with a reason and every one matching a path.
+It counts 8 excepted endpoints, the same 4 for each of the two path
+exceptions. The tables list each exception
+with the reason that stands in the SDC comment above it, and the paths
+that it matches on the layout of run r10. The pin counts come from an
+OpenROAD session that read ``final.odb`` of run r10 with each SDC and
+walked the netlist from each port through buffers. The path counts come
+from the same session at the slow corner with the sign-off parasitics of
+run r11, and they agree with the audit files of the sign-off command
+(``timing/<mode>/slow_1p08V_125C/audit.tsv``). Other constraints that
+carry a written reason without being exceptions follow each table.
+
+Functional mode
+---------------
+
+.. list-table:: Exceptions in ``func.sdc``
+   :header-rows: 1
+   :widths: 26 38 36
+
+   * - Constraint
+     - Reason
+     - What it matches (run r10 layout)
+   * - Test pins: ``set_case_analysis 0`` on ``test_mode`` and, as a
+       second exception, on ``scan_en``
+     - Hold ``test_mode`` and ``scan_en`` low, as the chip does outside
+       test, so the clock muxes pass the functional clocks, the reset
+       synchronizers drive the resets and every flop takes its functional
+       input.
+     - ``test_mode`` drives the select of 5 muxes, the three clock muxes
+       (``u_clock_mux_core.u_mux/S``) and the two reset bypass muxes.
+       ``scan_en`` drives 7,136 scan enable pins (``SCE``) of the flops and
+       clock gates through its buffer tree.
+   * - Scan clock: ``set_case_analysis 0`` on ``scan_clk``
+     - ``scan_clk`` is stopped in this mode, and the clock muxes select
+       the functional clocks.
+     - 3 pins, the scan inputs of the clock muxes
+       (``u_clock_mux_core.u_mux/A1`` and the two others).
+   * - Scan inputs: ``set_case_analysis 0`` on ``scan_in[*]``
+     - ``scan_in`` reaches only the flops' scan inputs, which the scan
+       enable deselects in this mode, so its value never matters here.
+     - 16 ports. The two that were walked reach one ``SCD`` pin each,
+       ``scan_in[0]`` that of ``spec0_write_data[0]`` and ``scan_in[15]``
+       that of ``capture_q[4]``.
+   * - Resets: ``set_max_delay -ignore_clock_latency -from`` ``rst_core_n``
+       and ``rst_adc_n`` ``6.944``
+     - Bound the wire from each reset pin by one core period without
+       clock latency, because a single-cycle check against a clock has no
+       meaning for a pin without a phase.
+     - 4 endpoints, 8 paths with rise and fall: the D pin of
+       ``u_reset_sync_core.stage1`` and ``u_reset_sync_adc.stage1``, and
+       the A1 pin of each synchronizer's bypass mux. Worst slack +5.536 ns
+       (``rst_core_n`` to ``u_reset_sync_core.stage1``, slow).
+   * - Resets: ``set_false_path -hold -from`` ``rst_core_n`` and
+       ``rst_adc_n``
+     - Cut hold from the reset pins, because a reset edge may come at any
+       time and the synchronizer takes the metastability that follows.
+     - The same 4 endpoints. No hold path from the reset pins remains.
+
+The reset pins reach only the first flop of their two-flop synchronizer
+and the data input of the test-mode bypass mux, which ``test_mode``
+deselects in this mode. They also carry ``set_input_delay -clock clk_core
+0.0``, which the max delay overrides, so the sign-off command notes them
+as timed by the max delay alone. The max delay bounds only the wire inside
+the block. In the Liberty views it appears as a setup arc against the
+pin's clock (``rst_core_n`` against ``clk_core``, ``rst_adc_n`` against
+``clk_adc``) with no hold arc. Treat your wires from the reset controller
+as asynchronous and give them your own bound.
+
+.. list-table:: Other constraints with a reason in ``func.sdc``
+   :header-rows: 1
+   :widths: 26 38 36
+
+   * - Constraint
+     - Reason
+     - What it matches (run r10 layout, slow corner)
+   * - Crossings: ``set_clock_uncertainty -from -to`` for the six pairs of
+       functional clocks, setup 0.3584 to 1.4 ns, hold 0.20 ns
+     - The three clocks reach the block edge-aligned within 0.15 ns, so
+       that much is added to every inter-clock path, setup and hold, on
+       top of the capture clock's own uncertainty. No path runs between
+       ``hclk`` and ``clk_adc``, so those two pairs match nothing in this
+       netlist.
+     - ``hclk`` to ``clk_core``: 259 endpoints, worst setup +0.099 ns
+       (``read_address[1]`` to ``register_read_data[29]``), worst hold
+       +0.577 ns. ``clk_core`` to ``hclk``: 38 endpoints (``hrdata``),
+       setup +2.188 ns, hold +0.722 ns. ``clk_adc`` to ``clk_core``: 26
+       endpoints (``adc_taken_*``, ``u_front_end.toggle_*``), setup
+       +4.095 ns, hold +0.827 ns. ``clk_core`` to ``clk_adc``: 1 endpoint,
+       the ``rst_adc_n`` port path into ``u_reset_sync_adc.stage1``, which
+       the max delay overrides.
+   * - Scan outputs: ``set_output_delay`` on ``scan_out[*]``, half of the
+       chain's clock period (3.472 ns for chains 0 to 11 on ``clk_core``,
+       6.944 ns for 12 to 14 on ``hclk``, 20.832 ns for 15 on
+       ``clk_adc``)
+     - ``scan_out`` shows its chain's last flop in this mode and is
+       sampled only in shift. Each is given half of its chain's clock
+       period outside, like a slow observation pin, so that every output
+       is constrained.
+     - 16 outputs. Worst setup +1.068 ns at ``scan_out[11]`` (from
+       ``u_notch_bank.state_valid[99]``), worst hold +0.775 ns at
+       ``scan_out[1]``.
+
+Shift mode
+----------
+
+.. list-table:: Exceptions in ``shift.sdc``
+   :header-rows: 1
+   :widths: 26 38 36
+
+   * - Constraint
+     - Reason
+     - What it matches (run r10 layout)
+   * - Test pins: ``set_case_analysis 1`` on ``test_mode`` and, as a
+       second exception, on ``scan_en``
+     - Hold ``test_mode`` and ``scan_en`` high, as the tester does in
+       shift, so the clock muxes pass ``scan_clk``, the clock gates stay
+       open and every flop takes its scan input.
+     - The same 5 mux selects and 7,136 ``SCE`` pins as in ``func``.
+   * - Functional clocks: ``set_case_analysis 0`` on ``clk_core``,
+       ``hclk`` and ``clk_adc``
+     - Tie the functional clock pins low, because the tester stops those
+       clocks while the chains shift.
+     - 3 pins, the functional inputs of the clock muxes
+       (``u_clock_mux_core.u_mux/A0`` and the two others).
+   * - Resets: ``set_case_analysis 1`` on ``rst_core_n``, ``rst_adc_n``
+       and ``hresetn``
+     - Hold the three resets high. ``test_mode`` bypasses the core and
+       ADC synchronizers, so a low pin would clear those flops while they
+       shift, and ``hresetn`` acts only in the D logic, which the scan
+       enable deselects.
+     - ``rst_core_n`` and ``rst_adc_n``: 2 pins each, the synchronizer's
+       first D pin and the bypass mux input. ``hresetn``: 87 cell inputs
+       in the host logic.
+   * - Functional inputs: ``set_case_analysis 0`` on the 89 ADC, link
+       controller and AHB inputs other than ``hresetn``
+     - They reach only the flops' functional inputs, which the scan enable
+       deselects, so their values never matter while the chains shift.
+     - 89 ports. Each ADC bit drives one capture flop D pin (``adc_i[0]``
+       to ``u_adc_capture.pin_i[0]``), ``lc_rx_start`` drives
+       ``u_window.start_seen``, and ``hwdata[0]`` and ``haddr[0]`` each
+       drive one gate of the host logic. The other ports were not walked.
+
+.. list-table:: Other constraints with a reason in ``shift.sdc``
+   :header-rows: 1
+   :widths: 26 38 36
+
+   * - Constraint
+     - Reason
+     - What it matches (run r10 layout, slow corner)
+   * - Functional outputs: ``set_output_delay`` 8.0 / 0.0 ns on the
+       ``lc_*`` and ``h*`` outputs
+     - They toggle while the chains shift and take the scan output budget,
+       so that every output is constrained.
+     - 41 outputs. Worst setup +9.608 ns at ``hrdata[13]``, worst hold
+       +0.602 ns at ``lc_sym_kind[0]``.
+   * - Scan ports: ``set_input_delay`` 8.0 / 1.0 ns on ``scan_in``,
+       ``set_output_delay`` 8.0 / 0.0 ns on ``scan_out``
+     - The tester side takes 8.0 ns of the 20 ns period at each end,
+       counted from the mean clock arrival.
+     - 16 chains from ``scan_in[n]`` to ``scan_out[n]``.
+
+Both files also set the 0.5 ns limit on every clock-tree edge
+(``set_max_transition -clock_path``), the 5% early and late derates and
+the port drive and load. None of these is an exception.
+
+
+Views
+=====
+
+``make views`` builds the views below from the final routed database, all
+in ``build/flow/views``. Each Liberty view is written in an OpenROAD
+session that loads its corner alone, so a fast view never carries slow
+delays. The views of run r10 are the current ones.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - View
+     - Content
+     - Corners and modes
+   * - GDS (``rxbb.gds``)
+     - Full layout with the six kit SRAMs as references, nothing on
+       TopMetal2
+     -
+   * - LEF (``rxbb.lef``)
+     - Outline, pins, obstructions on Metal1 to TopMetal1
+     -
+   * - Liberty (``rxbb_<mode>_<corner>.lib``)
+     - Timing model of the block, cell ``rxbb``
+     - Slow, typical and fast, each for ``func`` and ``shift``
+   * - Netlist (``rxbb.v``)
+     - Verilog netlist with scan chains inserted, without supply ports
+     -
+   * - SPEF (``rxbb_<corner>.spef``)
+     - Extracted parasitics
+     - Slow (max RC), typical, fast (min RC)
+   * - SDC (``rxbb_<mode>.sdc``)
+     - The block's constraints as the timer holds them at the slow corner
+     - ``func`` and ``shift``
+
+The SRAM timing in every view comes from the kit's Liberty for each corner.
+The resolved SDC names an internal register pin as the reference of every
+port budget (``-reference_pin``), so it reads only against the block's own
+netlist. At the chip level, read the port budgets from the table above and
+add the clock latency from the section Clocks.
+
+Timing views by mode and corner
+-------------------------------
+
+Each Liberty view is written from the SDC of its mode without the port
+drivers, with the clocks propagated and their source latency at zero,
+because the model includes the insertion. The corners are the kit's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 18 22 20
+
+   * - Liberty view
+     - Corner
+     - Constraints assumed
+     - Sign-off setup / hold (run r11)
+     - Views' own report (run r10)
+   * - ``rxbb_func_slow``
+     - 1.08 V, 125 C
+     - ``func.sdc``
+     - +0.094 / +0.218 ns
+     - -0.02 / +0.16 ns
+   * - ``rxbb_func_typ``
+     - 1.20 V, 25 C
+     - ``func.sdc``
+     - +1.948 / +0.130 ns
+     - +1.94 / +0.09 ns
+   * - ``rxbb_func_fast``
+     - 1.32 V, -40 C
+     - ``func.sdc``
+     - +2.412 / +0.059 ns
+     - +2.40 / +0.04 ns
+   * - ``rxbb_shift_slow``
+     - 1.08 V, 125 C
+     - ``shift.sdc``
+     - +8.828 / +0.218 ns
+     - +8.75 / +0.16 ns
+   * - ``rxbb_shift_typ``
+     - 1.20 V, 25 C
+     - ``shift.sdc``
+     - +9.881 / +0.130 ns
+     - +9.82 / +0.09 ns
+   * - ``rxbb_shift_fast``
+     - 1.32 V, -40 C
+     - ``shift.sdc``
+     - +10.477 / +0.059 ns
+     - +10.42 / +0.04 ns
+
+The sign-off figures are the worst slack of the whole block with the
+sign-off command's extraction and 5% OCV. The views' own reports come from
+the session that wrote each view. That session extracts with the kit's
+nominal rules and scales only the capacitance for the slow and fast
+corners, so its figures are not sign-off figures. At the slow corner in
+``func`` it reads -0.02 ns (total -0.05 ns) where sign-off reads
++0.094 ns. The SRAM fast view is characterized at -55 C, the nearest to
+the cells' -40 C.
+
+A ``shift`` view times only the scan path (``scan_in`` to ``scan_out`` on
+``scan_clk``) and the functional outputs, which toggle during shift. Its
+functional inputs, ``test_mode`` and ``scan_en`` carry no arc, so use it
+only with the shift settings of the section Resets and test pins. In the
+``func`` views, ``scan_clk``, ``test_mode``, ``scan_en``, ``scan_in`` and
+``htrans[0]`` carry no setup arc.
+
+Read-back of the views
+----------------------
+
+``make views-readback`` reads the views as you would. It reads the LEF
+after the kit's technology LEF in OpenROAD and reports the size, the pins
+by direction, edge and layer, and the obstructions. For each Liberty view
+it parses every statement of the cell, holds its pins to the LEF's, and
+times a one-instance top (``rxbb_top``, with the block's port names) in
+OpenROAD against the block's SDC for that mode. A missing file, a Liberty
+statement that it does not know, a pin that the LEF and the Liberty do not
+share, or a tool warning fails it. ``make views-readback-fault`` shows it
+rejecting a Liberty view with an unknown ``when`` statement and a folder
+without the LEF. The views are read from ``build/flow/views`` unless
+``READBACK_VIEWS`` names another folder.
+
+It was run on the views of run r10, with ``READBACK_VIEWS`` set to that
+run's views folder, and passed. The LEF gave 3,190.56 by 797.58 um, 171 signal pins
+(114 inputs, 57 outputs) on Metal2 (133), Metal3 (35) and Metal4 (3), 35
+on the west edge, 26 on the south and 110 on the north, and VDD and VSS
+with 40 TopMetal1 shapes each. Every Liberty view holds the same 171 pins
+as the LEF, with the same directions.
+
+.. list-table:: Read-back of the Liberty views of run r10
+   :header-rows: 1
+   :widths: 14 18 18 16 18 16
+
+   * - View
+     - Largest setup / hold constraint (ns)
+     - Clock-tree path, rising (ns)
+     - Latest output (ns after the clock edge at the top)
+     - Worst setup at the top (ns)
+     - Worst hold at the top (ns)
+   * - ``func_slow``
+     - 0.986 (``hresetn``) / 1.871 (``lc_payload_mod[0]``)
+     - ``clk_core`` 1.771 to 2.263
+     - 4.562 (``scan_out[11]``)
+     - -1.299 (``scan_out[11]``)
+     - -1.722 (``lc_payload_mod[0]``)
+   * - ``func_typ``
+     - 0.556 / 1.209, same pins
+     - ``clk_core`` 1.122 to 1.454
+     - 2.849 (``scan_out[11]``)
+     - +0.415 (``scan_out[11]``)
+     - -1.018 (``lc_payload_mod[0]``)
+   * - ``func_fast``
+     - 0.266 / 0.837, same pins
+     - ``clk_core`` 0.755 to 0.993
+     - 1.894 (``scan_out[9]``)
+     - +1.370 (``scan_out[9]``)
+     - -0.621 (``lc_payload_mod[0]``)
+   * - ``shift_slow``
+     - -0.483 (``scan_in[4]``) / 2.404 (``scan_in[0]``)
+     - ``scan_clk`` 2.360 to 2.951
+     - 5.107 (``scan_out[11]``)
+     - +6.293 (``scan_out[11]``)
+     - -1.475 (``scan_in[0]``)
+   * - ``shift_typ``
+     - -0.423 / 1.550, same pins
+     - ``scan_clk`` 1.497 to 1.890
+     - 3.205 (``scan_out[11]``)
+     - +8.195 (``scan_out[11]``)
+     - -0.615 (``scan_in[0]``)
+   * - ``shift_fast``
+     - -0.385 / 1.077, same pins
+     - ``scan_clk`` 1.018 to 1.328
+     - 2.161 (``scan_out[15]``)
+     - +9.239 (``scan_out[15]``)
+     - -0.138 (``scan_in[0]``)
+
+In ``func`` the views hold 91 setup arcs, 89 hold arcs (the reset pins have
+none) and 57 clock-to-output arcs. In ``shift`` they hold 16 setup and 16
+hold arcs, all on ``scan_in``, and 57 clock-to-output arcs from
+``scan_clk``.
+
+The negative slacks at the top come from the reference of the budgets,
+not from the block. The top has no register, so ``at_mean_arrival`` falls back to the clock edge at the
+block pin, and each budget is counted from that edge instead of from the
+mean insertion. An input's hold slack is therefore lower, and an output's
+setup slack is lower, by about the mean insertion of its clock. For
+example, ``lc_payload_mod[0]`` at the slow corner reads -1.722 ns, and
+counted from the ``clk_core`` mean of 2.291 ns it has about +0.57 ns.
+``scan_out[11]`` reads -1.299 ns and would have about +0.99 ns, against
++1.068 ns in the session on the routed database. These conversions were
+worked out by hand and not timed. When you time the chip, add the latency
+from the section Clocks to the neighbour's launch or capture clock, as the
+budgets assume.
+
+The Liberty ``area`` is 2,223,873 um2. That is about the summed area of
+the placed instances, fillers and decaps included (2,224,265 um2 in
+``final.odb`` of run r10), not the outline. Use the LEF size
+(2,544,727 um2) for floorplanning. The Liberty lists VDD and VSS as plain
+inputs without a function, while the netlist has no supply ports, so leave
+them unconnected in a timing netlist.
+
 
 Resets and test pins
 ====================
@@ -168,7 +773,42 @@ end of ``hresetn`` as the end of the block's reset.
 For scan shift both are 1, ``scan_clk`` clocks every register through the
 block's clock muxes, and all three resets must be held high. The core and
 ADC resets matter most, because ``test_mode`` bypasses their
-synchronizers. The functional outputs toggle during shift.
+synchronizers. The functional clocks must be stopped low during shift, and
+``scan_clk`` low in functional operation. The functional outputs toggle
+during shift.
+
+.. list-table:: Test and reset pins by mode
+   :header-rows: 1
+   :widths: 24 18 18 40
+
+   * - Pin
+     - ``func``
+     - ``shift``
+     - Note
+   * - ``test_mode``
+     - 0
+     - 1
+     - Static, no timing arc
+   * - ``scan_en``
+     - 0
+     - 1
+     - Static, no timing arc
+   * - ``scan_clk``
+     - 0
+     - 50 MHz
+     - West edge
+   * - ``clk_core``, ``hclk``, ``clk_adc``
+     - running
+     - 0
+     -
+   * - ``rst_core_n``, ``rst_adc_n``
+     - any time
+     - 1
+     - Synchronized in ``func``, direct in ``shift``
+   * - ``hresetn``
+     - synchronous to ``hclk``
+     - 1
+     - AHB input budget
 
 
 Scan chains
@@ -177,11 +817,22 @@ Scan chains
 The block has 16 scan chains, from ``scan_in[n]`` to ``scan_out[n]``.
 Chains 0 to 11 hold the ``clk_core`` flip-flops, gated clocks included,
 chains 12 to 14 the ``hclk`` flip-flops and chain 15 the ``clk_adc``
-flip-flops. Each chain
-stays inside one functional domain and has no lockup latch. The chain
-order and lengths are written by the flow with the netlist. Capture with
-``scan_clk`` is not signed off, so the test-mode timing views cover shift
-only.
+flip-flops. Each chain stays inside one functional domain and has no
+lockup latch. In run r10 chains 0 to 11 hold 561 or 562 flip-flops, chains
+12 to 14 hold 31 and chain 15 holds 52. The chain order is written by the
+flow with the netlist. Capture with ``scan_clk`` is not signed off, so the
+test-mode timing views cover shift only.
+
+
+Hold
+====
+
+The *Hold report*, which ``make hold-report`` writes, gives at each corner
+the worst hold slack of every pair of functional clocks in ``func``, of
+every SRAM in both modes and of every scan chain in ``shift``, and the hold
+buffers' share of the standard-cell area. The release run commits it. In
+run r11 on the layout of run r10 the hold buffers take 2.11% of the cell
+area (1,252 cells) in every mode and corner, under the limit of 8%.
 
 
 Formal proofs
@@ -276,7 +927,10 @@ The RTL is frozen at commit 24b7225. Run r10 (*Scan clock feed and the
 clock edge limit* in the runs folder) built it from an empty build folder
 to the signed-off GDS with ``make signoff SIGNOFF_FLAGS="--record -j
 6"``, restarted once at the clock tree after a fix to the tree script,
-and gave SIGNOFF PASS. The table gives the r10 result by check.
+and gave SIGNOFF PASS. Run r11 (*Sign-off repeated with the formal proofs*
+in the runs folder) repeated ``make signoff`` on commit 279be0f in the
+same build folder, kept every stage, and gave SIGNOFF PASS again with every
+figure equal to those of r10. The table gives the result by check.
 
 .. list-table::
    :header-rows: 1
@@ -322,7 +976,7 @@ and gave SIGNOFF PASS. The table gives the r10 result by check.
    * - parasitics, corners, clocks, sdc, constrained, exceptions
      - Passed
      - Clock-pin slew 60 ps at typical, port skew 0.133 ns in ``func`` and
-       0.222 ns in ``shift``, 11 exceptions.
+       0.222 ns in ``shift``, 11 exceptions with 8 excepted endpoints.
    * - slack
      - Passed
      - Setup +0.094 ns and hold +0.218 ns at slow, hold +0.059 ns at fast, in
@@ -332,11 +986,12 @@ and gave SIGNOFF PASS. The table gives the r10 result by check.
      - No pin over its slew, capacitance or fanout limit. The ECO upsized
        13 SRAM input drivers and buffered seven SRAM outputs for this.
    * - record
-     - Written
-     - ``runs/signoff.csv`` holds the run's figures.
+     - Written in r10, matched in r11
+     - ``runs/signoff.csv`` holds the figures of r10, and r11 matched all
+       17 of them.
 
-The project's own checks ran on the same routed database, with the
-sign-off run's extracted parasitics where they time:
+The project's own checks ran on the same routed database in run r11, with
+the sign-off run's extracted parasitics where they time:
 
 .. list-table::
    :header-rows: 1
@@ -370,13 +1025,23 @@ sign-off run's extracted parasitics where they time:
    * - ``scripts/four_state_sim.sh``
      - Passed
      - On the frozen RTL, 6,650 cycles without an unknown control output.
+   * - ``make proof``
+     - Passed
+     - Every proof of the section Formal proofs.
 
 Each of these checks was also seen to fail on a bad input by its
 ``-fault`` target. ``make views`` wrote the hand-off views of r10: the
 abstract LEF, Liberty for each mode and corner, SPEF for each corner, the
-netlist, the resolved SDC of each mode and the GDS.
+netlist, the resolved SDC of each mode and the GDS. ``make
+views-readback`` was run on those views after run r11 and is not part of
+``make signoff``.
 
-These weaknesses are known:
+
+Known weaknesses
+================
+
+These weaknesses are known. The first group concerns the design, the
+second the views and what you see at the chip level.
 
 * The reset value of ``NOTCH_CONFIG`` was chosen on the testbench's own
   stimulus, and the 3-DH3 window of ``workload`` has little margin
@@ -385,10 +1050,16 @@ These weaknesses are known:
   ports. They are the read request of a refused AHB read in ``rx_host``,
   the read flag of the payload SRAM wrapper stuck at 1, and the notch
   bank's count of armed samples without its reset.
+* The per-sample occupancy is 18 cycles against a limit of 18, so the
+  demodulator has no margin.
+* The placed size is about 1.5 times the planned 32,000 cells, so the die
+  is 2.545 mm2 instead of about 2.0 mm2.
 * The SRAM clock lead set at placement grows by up to 0.1 ns after
   routing, and the flop arrivals spread further. The ECO resets both on
   the extracted parasitics, and the routed skew at slow is 0.429 ns
-  against 0.5, which leaves little room.
+  against 0.5, which leaves little room. The lead is set at slow only and
+  is 0.19 to 0.22 ns at typical and 0.11 to 0.15 ns at fast, where hold is
+  worst.
 * The ECO's own extraction reads the slow setup 0.1 to 0.2 ns worse than
   sign-off's (run r09: -0.13 against +0.107 ns on the same endpoint; run
   r10: -0.02 against +0.094 ns), so its repair can stop short of what
@@ -396,6 +1067,33 @@ These weaknesses are known:
 * The setup margin at sign-off has been under 0.2 ns in every routed
   run. The worst endpoint was in the notch coefficient add up to run r09,
   and in run r10 it is the clock gating check of ``clock_gate_80``.
+* The views' own reports scale only the capacitance for the slow and fast
+  corners and are not sign-off figures. At slow in ``func`` they read
+  -0.02 ns of setup where sign-off reads +0.094 ns.
+* The Liberty clock-tree paths (``clk_core`` 1.771 to 2.263 ns at slow)
+  come from the views' own extraction and do not equal the mean insertion
+  that the port budgets count from (2.291 ns). Use the section Clocks.
+* The Liberty ``area`` is the placed instance area, not the outline, and
+  the Liberty lists VDD and VSS as plain inputs while the netlist has no
+  supply ports.
+* The resolved SDC of each mode refers to internal register pins and
+  cannot be read at a top that holds the block as a Liberty cell. The
+  block's own SDC read at such a top counts every budget from the pin
+  edge, so hold on inputs and setup on outputs read low by about the mean
+  insertion (section Views).
+* The scan and AHB bus bits are placed in the string order of their names,
+  the ADC bits are interleaved, and ``haddr[0]``, ``htrans[0]`` and
+  ``lc_channel[0]`` sit apart from the rest of their bus.
+* The reset wires outside the block have no bound from the block.
+* ``make hold-report`` and ``make clock-check`` join every report in their
+  folders, so in run r11 the combined files (``hold_report.txt`` and
+  ``clock_tree.txt``) also held the section of the ``-fault`` database
+  left by run r10. The per-mode and per-corner reports are correct.
+
+These were not checked here: the read-back covers the LEF and the Liberty
+views only, and the netlist, SPEF, GDS and resolved SDC were not read back
+at a chip-level top. Of the GDS, only the unobstructed east strip was
+inspected. No chip-level timing or IR analysis was run.
 
 The README lists what is closed and what is open, and which commit its
 figures come from.
