@@ -66,7 +66,9 @@ clock-check: $(CHECKS_DATABASE)
 		tail -1 $(CHECKS_OUT)/clock/$${mode}_$$corner.log; \
 		test -s $(CHECKS_OUT)/clock/$${mode}_$$corner.rpt || { echo "clock-check: no report for $$mode at $$corner"; status=1; }; \
 	done; done; \
-	cat $(CHECKS_OUT)/clock/*.rpt > $(CHECKS_OUT)/clock_tree.txt; exit $$status
+	for mode in $(CHECKS_MODES); do for corner in $(CHECKS_CORNERS); do \
+		cat $(CHECKS_OUT)/clock/$${mode}_$$corner.rpt; \
+	done; done > $(CHECKS_OUT)/clock_tree.txt; exit $$status
 
 # No shape on TopMetal2, and TM2.bR if there is one
 gds-topmetal2: $(CHECKS_GDS)
