@@ -129,7 +129,7 @@ check-floorplan-fault: $(BUILD)/place.odb
 SIGNOFF_OUT ?= build/signoff/rxbb
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := power-sources power-sources-fault check-floorplan-final clock-check hold-report hold-report-fault clock-check-fault \
-	scan-sim scan-sim-fault gds-topmetal2 gds-topmetal2-fault ci-four-state proof proof-fault
+	scan-sim scan-sim-fault gds-topmetal2 gds-topmetal2-fault ci-four-state proof proof-fault views-readback views-readback-fault
 
 signoff: gds views
 	status=0; \

@@ -136,6 +136,7 @@ Icarus Verilog, KLayout and Python 3 with NumPy, and the IHP SG13G2 kit in
 | `make signoff` | rebuilds everything to the GDS and the hand-off views, runs `signoff run signoff/rxbb.toml`, then every project check; it took 3 hours 40 minutes on four threads in run r09 |
 | `make synth`, `place`, `cts`, `groute`, `droute`, `eco`, `final`, `gds`, `views` | the flow by stage; each stage reruns only when its inputs' content changes |
 | `make check-floorplan-final`, `clock-check`, `hold-report`, `scan-sim`, `gds-topmetal2`, `power-sources` | the project's own checks, each with a `-fault` target where it has one |
+| `make views-readback`, `views-readback-fault` | reads the built LEF after the kit's technology LEF, and times each Liberty view as the one instance of a top against the mode's constraints (*Cividale-RXBB integration notes*, section Views) |
 | `make eco-correlation` | times the ECO's 20 worst endpoints with the kit's and the platform's cell Liberty, and on sign-off's extraction |
 | `make proof`, `proof-fault` | the formal proofs in `formal/`, and the same checks on bad inputs, each of which must end in a counterexample; work folders in `build/formal` |
 | `python3 model/gen_cases.py` | regenerates the testbench cases in `tests/cases/` from the model |
