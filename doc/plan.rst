@@ -229,6 +229,76 @@ partial payload word, zero-filled, within 36 cycles. A new
 ``lc_rx_start`` is refused until the write-back and that flush are done,
 so one window can never arm or save another channel's state.
 
+Held-out stimulus
+-----------------
+
+The reset value of ``NOTCH_CONFIG`` and the acquisition setting of the
+notch bank were chosen on the testbench's own cases. A second set of 48
+packets checks them on stimulus that played no part in that choice. It is
+drawn by ``model/gen_heldout.py`` from the bit-exact model, with seeds
+(4001 for the draw, 4100 and up for noise, 4200 and up for packet bodies)
+and channels that no other case uses, and kept in
+``tests/cases/heldout/``, one case folder per packet. ``packets.csv`` in
+that folder lists each packet's drawn parameters and the model's own
+result. You run the set on the RTL with ``make heldout``.
+
+Modulation, interferer count and carrier offset band are crossed, one
+packet in each of the 48 cells. The rest is drawn at random.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Parameter
+     - Draw
+   * - Modulation
+     - GFSK (DH1, DH3), pi/4-DQPSK (2-DH1, 2-DH3) and 8DPSK (3-DH1, 3-DH3),
+       16 packets each. One-slot and three-slot types alternate, so that
+       each modulation and interferer count has two of each.
+   * - Payload
+     - Body length uniform from half the type's largest body to the
+       largest, random bytes, and a random LAP, UAP, LT_ADDR and whitening
+       clock.
+   * - Channel
+     - The 38 channels that no other case visits, each used once before
+       any is used again.
+   * - Carrier offset
+     - Uniform within the packet's band (-75 to -37.5, -37.5 to 0, 0 to
+       37.5, 37.5 to 75 kHz), with a drift uniform within +/-20 Hz/us from
+       the first preamble symbol.
+   * - Interferers
+     - None to three continuous tones, uniform from -453 to +453 kHz of
+       the channel centre and at least 94 kHz (three detector bins) apart,
+       so that they seldom fall on a bin centre. Each lies 0 to 14 dB below
+       the packet.
+   * - Noise
+     - Signal to noise ratio in the 1 MHz channel uniform from 20 to 34 dB.
+   * - Level
+     - Packet amplitude log-uniform from 300 to 900 codes. Every level is
+       scaled down together where the packet, the tones and three noise
+       deviations would pass 1,900 codes.
+
+The pass rule was fixed before the set was first run on the RTL:
+
+* Every window matches the model bit for bit, as the testbench compares
+  it: ``WINDOW_SAMPLE``, ``ARM_CYCLES``, ``PEAKS``, ``NOTCH_STATUS``,
+  ``DETECTOR_STATUS``, the three coefficients, every symbol delivered
+  until 2,000 cycles before the window ends, and the payload words those
+  symbols fill.
+* In every window ``ARM_CYCLES`` lies from 1 to 1,400 and
+  ``SAMPLE_BUSY_MAX`` from 1 to 18.
+* Every packet that the model decodes without a wrong or missing symbol
+  (trailer, header and payload against the sent bits) decodes on the RTL
+  with every symbol and every stored payload bit equal to the sent ones.
+
+A packet that the model itself fails is held to the first two rules only.
+For it the model's wrong or missing symbols against the sent bits are
+reported, and the RTL's are the same wherever the comparison with the
+model reaches. The set passes when every packet passes. A packet that
+fails stays in the set and is listed here with its cause.
+
+The set has not yet been run on the RTL.
+
 
 Memories
 ========

@@ -101,6 +101,8 @@ def symbol_code(kind, bits):
 
 
 class Case:
+    header = HEADER
+
     def __init__(self, name, seed, watchdog=None):
         self.name = name
         self.seed = seed
@@ -337,12 +339,12 @@ class Case:
         adc_i, adc_q = radio.adc_stream(self.segments, seed=self.seed)
         self.resolve(adc_i, adc_q)
         adc = (radio.to_twos_complement(adc_i) << 12) | radio.to_twos_complement(adc_q)
-        write_hex(folder / "adc.hex", [int(value) for value in adc], 6)
+        write_hex(folder / "adc.hex", [int(value) for value in adc], 6, self.header)
         script = [(cycle << 96) | (op << 88) | (argument << 64) | (data << 32) | extra
                   for cycle, op, argument, data, extra in self.lines]
-        write_hex(folder / "script.hex", script, 32)
-        write_hex(folder / "symbols.hex", self.symbols or [0], 2)
-        write_hex(folder / "payload.hex", self.payload or [0], 8)
+        write_hex(folder / "script.hex", script, 32, self.header)
+        write_hex(folder / "symbols.hex", self.symbols or [0], 2, self.header)
+        write_hex(folder / "payload.hex", self.payload or [0], 8, self.header)
         print(f"gen_cases: {self.name}: {'model checks, ' if self.modelled else 'no model checks, '}{len(adc)} ADC samples, {len(self.lines)} script lines, "
               f"{len(self.symbols)} symbols, {len(self.payload)} payload words, watchdog {self.watchdog}")
 
@@ -394,9 +396,9 @@ def bits_of(kind):
     return 2 if kind == 1 else 3 if kind == 2 else 1
 
 
-def write_hex(path, values, digits):
+def write_hex(path, values, digits, header=HEADER):
     with open(path, "w") as handle:
-        handle.write(HEADER + "\n")
+        handle.write(header + "\n")
         for value in values:
             handle.write(f"{value:0{digits}x}\n")
 
