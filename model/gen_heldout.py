@@ -98,7 +98,7 @@ def draw_plan():
     return plan
 
 
-def build(entry):
+def build(entry, variant=None):
     body_random = np.random.default_rng(PACKET_SEED + entry["index"])
     body = body_random.integers(0, 256, entry["length"]).tolist()
     packet = radio.Packet(entry["packet_type"], body=body, lap=entry["lap"], uap=entry["uap"], clock=entry["clock"],
@@ -106,9 +106,20 @@ def build(entry):
     case = HeldoutCase(f"heldout/{entry['name']}", seed=NOISE_SEED + entry["index"])
     case.write(gen_cases.SAMPLE_BUSY_MAX, 0)
 
-    # one window with the packet after the capture
+    # change one condition of the drawn packet, for the model alone
     tones = list(zip(entry["tone_bins"], entry["tone_levels"]))
-    info = gen_cases.busy_window(case, entry["channel"], packet, tones=tones, noise_rms=entry["noise_rms"],
+    noise_rms = entry["noise_rms"]
+    if variant == "no_interferers":
+        tones = []
+    elif variant == "on_grid":
+        tones = [(round(bin_index), level) for bin_index, level in tones]
+    elif variant == "low_noise":
+        noise_rms = 4.0
+    elif variant == "notch_off":
+        case.write(gen_cases.CTRL, gen_cases.RX_ENABLE)
+
+    # one window with the packet after the capture
+    info = gen_cases.busy_window(case, entry["channel"], packet, tones=tones, noise_rms=noise_rms,
                                  amplitude=entry["amplitude"], carrier_offset_hz=entry["offset_hz"],
                                  drift_hz_per_us=entry["drift"], mod_delay=entry["mod_delay"], tag=entry["index"])
 
@@ -123,8 +134,29 @@ def build(entry):
     case.defer(lambda results: checks(results, info, packet, outcome))
     case.advance(300 + 256 * gen_cases.PAYLOAD_WORD_CYCLES)
     case.finish()
-    case.write_files()
+    if variant is None:
+        case.write_files()
+    else:
+        case.resolve(*radio.adc_stream(case.segments, seed=case.seed))
     return manifest_row(entry, outcome)
+
+
+def build_variant(arguments):
+    return build(*arguments)
+
+
+def compare(plan, variant, jobs):
+    """Print the model's wrong symbols for each packet as drawn and with one condition changed."""
+    with multiprocessing.Pool(jobs) as pool:
+        drawn = pool.map(build_variant, [(entry, "as_drawn") for entry in plan])
+        changed = pool.map(build_variant, [(entry, variant) for entry in plan])
+    print(f"gen_heldout: model wrong symbols as drawn and with {variant}")
+    for before, after in zip(drawn, changed):
+        print(f"gen_heldout: {before['packet']} {before['type']:5} {before['interferers']} interferers "
+              f"{before['offset_khz']:>6} kHz {before['snr_db']:>4} dB: {before['model_wrong']:>4} -> "
+              f"{after['model_wrong']:>4} of {before['sent_symbols']}")
+    decoded = sum(1 for row in changed if row["model_decodes"] == "yes")
+    print(f"gen_heldout: with {variant} the model decodes {decoded} of {len(changed)} packets")
 
 
 def checks(results, info, packet, outcome):
@@ -177,7 +209,12 @@ def manifest_row(entry, outcome):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--variant", choices=("no_interferers", "on_grid", "low_noise", "notch_off"),
+                        help="run the model with one condition changed and write nothing")
     arguments = parser.parse_args()
+    if arguments.variant:
+        compare(draw_plan(), arguments.variant, arguments.jobs)
+        return
 
     # start from an empty folder, so that no case of an older draw is left behind
     if FOLDER.exists():

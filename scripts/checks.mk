@@ -143,3 +143,40 @@ proof-fault:
 	done; \
 	if [ $$status != 0 ]; then echo "proof-fault: FAILED"; exit 1; fi
 	@echo "proof-fault: every bad input was rejected"
+
+# Held-out stimulus
+# The set is run outside the sign-off bench, so that mutants and netlists do not repeat it.
+HELDOUT_OUT ?= build/heldout
+HELDOUT_ROOT ?= .
+HELDOUT_BENCH := $(HELDOUT_OUT)/obj/rxbb_tb
+HELDOUT_SRAMS := $(foreach macro,1P_256x32_c2_bm_bist 1P_256x64_c2_bm_bist 2P_256x32_c2_bm_bist 1P_core_behavioral_bm_bist \
+	2P_core_behavioral_bm_bist_ideal,$(CHECKS_KIT)/sg13g2_sram/verilog/RM_IHPSG13_$(macro).v)
+HELDOUT_CELLS := $(CHECKS_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(CHECKS_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+
+.PHONY: heldout heldout-fault
+
+$(HELDOUT_BENCH): $(RTL_FILES) $(wildcard tb/rxbb_tb*.sv*)
+	mkdir -p $(HELDOUT_OUT)
+	verilator --binary --timing --timescale 1ns/1ps -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
+		-DFUNCTIONAL --top-module rxbb_tb -Itb -Mdir $(HELDOUT_OUT)/obj -o rxbb_tb \
+		$(HELDOUT_SRAMS) $(HELDOUT_CELLS) $(RTL_FILES) tb/rxbb_tb.sv > $(HELDOUT_OUT)/build.log 2>&1 \
+		|| { tail -30 $(HELDOUT_OUT)/build.log; exit 1; }
+
+# Run every held-out packet on the RTL and hold it to the pass rule of the specification
+heldout: $(HELDOUT_BENCH)
+	python3 scripts/heldout.py --bench $(HELDOUT_BENCH) --root $(HELDOUT_ROOT) --jobs $(THREADS) \
+		--out $(HELDOUT_OUT)/run$(if $(filter .,$(HELDOUT_ROOT)),,_$(notdir $(HELDOUT_ROOT)))
+
+# The run must reject a copy of the set with one expected symbol of packet_00 flipped
+heldout-fault: $(HELDOUT_BENCH)
+	rm -rf $(HELDOUT_OUT)/fault
+	mkdir -p $(HELDOUT_OUT)/fault/tests/cases
+	cp -r tests/cases/heldout $(HELDOUT_OUT)/fault/tests/cases/
+	python3 -c 'import sys; path = sys.argv[1]; lines = open(path).read().splitlines(); \
+		lines[1] = f"{int(lines[1], 16) ^ 1:02x}"; open(path, "w").write("\n".join(lines) + "\n")' \
+		$(HELDOUT_OUT)/fault/tests/cases/heldout/packet_00/symbols.hex
+	if $(MAKE) --no-print-directory heldout HELDOUT_ROOT=$(HELDOUT_OUT)/fault > $(HELDOUT_OUT)/fault.log 2>&1; then \
+		tail -5 $(HELDOUT_OUT)/fault.log; echo "heldout-fault: the flipped symbol passed"; exit 1; fi
+	grep -E 'FAIL packet_00 .*BENCH FAIL heldout/packet_00 .*symbol' $(HELDOUT_OUT)/fault.log
+	grep -E '^HELDOUT FAIL$$' $(HELDOUT_OUT)/fault.log
+	@echo "heldout-fault: the flipped symbol was rejected"
