@@ -297,7 +297,139 @@ reported, and the RTL's are the same wherever the comparison with the
 model reaches. The set passes when every packet passes. A packet that
 fails stays in the set and is listed here with its cause.
 
-The set has not yet been run on the RTL.
+Run of commit 4830b26 (``make heldout``, Verilator 5.046, RTL with one
+notch multiplier, four processes, 8 s): every one of the 48 packets
+passed. ``ARM_CYCLES`` read 1,152 in every window (minimum and maximum)
+and ``SAMPLE_BUSY_MAX`` read 18 in every window.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Group
+     - Packets
+     - RTL passes
+     - Model decodes
+     - RTL decodes
+   * - GFSK
+     - 16
+     - 16
+     - 7
+     - 7
+   * - pi/4-DQPSK
+     - 16
+     - 16
+     - 7
+     - 7
+   * - 8DPSK
+     - 16
+     - 16
+     - 4
+     - 4
+   * - No interferer
+     - 12
+     - 12
+     - 12
+     - 12
+   * - One interferer
+     - 12
+     - 12
+     - 6
+     - 6
+   * - Two interferers
+     - 12
+     - 12
+     - 0
+     - 0
+   * - Three interferers
+     - 12
+     - 12
+     - 0
+     - 0
+   * - Offset -75 to -37.5 kHz
+     - 12
+     - 12
+     - 5
+     - 5
+   * - Offset -37.5 to 0 kHz
+     - 12
+     - 12
+     - 5
+     - 5
+   * - Offset 0 to 37.5 kHz
+     - 12
+     - 12
+     - 3
+     - 3
+   * - Offset 37.5 to 75 kHz
+     - 12
+     - 12
+     - 5
+     - 5
+
+The RTL has no miss. The model itself fails 30 packets, and the RTL
+repeats each of them bit for bit as far as the comparison reaches. In the
+nine packets where the model finds no sync word, the RTL delivers no
+symbol either. These
+are limits of the receiver's algorithm and of the ``NOTCH_CONFIG`` reset
+value, not faults of the RTL. No packet with two or three interferers
+decodes, and none of the six 3-DH3 packets with interferers does. To find
+the causes, the model was run again with one condition changed for every
+packet (``python3 model/gen_heldout.py --variant NAME`` at commit
+4830b26).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Condition
+     - Variant
+     - Model decodes
+   * - As drawn
+     -
+     - 18 of 48
+   * - Interferers removed
+     - ``no_interferers``
+     - 45
+   * - Interferers moved to the nearest bin centre
+     - ``on_grid``
+     - 24
+   * - Noise lowered to 4 codes per rail
+     - ``low_noise``
+     - 21
+   * - Notches disabled (``notch_enable`` clear)
+     - ``notch_off``
+     - 16
+
+The 30 misses of the model fall into three groups:
+
+* Notch not converged on a tone between bins (13 packets). With the
+  tones moved to the bin centres, packets 06, 10, 11, 15, 22 and 27
+  decode, and packets 08, 09, 12, 24, 25, 30 and 38 keep 1 to 3 wrong
+  symbols. A section starts from its peak bin, so this points to an
+  acquisition that, with the reset ``NOTCH_CONFIG``, does not reach a tone
+  a fraction of a bin away before the access code ends. The convergence
+  itself was not measured. The testbench's own cases put every tone on a
+  bin centre, where this cannot show.
+* Noise (3 packets). The 8DPSK packets 40, 44 and 45, at 21.9 to 23.4 dB,
+  keep 1, 6 and 41 wrong symbols with the interferers removed.
+* Notch inside the packet's spectrum (14 packets). Packets 13, 14, 26,
+  28, 29, 31, 36, 37, 39, 41, 42, 43, 46 and 47 fail with the tones on
+  the bin centres as well, and with the notches disabled. Eight of them
+  are 8DPSK, which suffers most from the slice that a converged notch
+  cuts out of the packet's spectrum (case B1 of *Cividale-RXBB design
+  review*). That reading rests on the variants above and was not
+  measured further. Packet_39, with one tone 8.4 dB below the packet at
+  -362 kHz, finds no sync word with the tone on the bin centre, with low
+  noise or with the notches disabled, and decodes only with the tone
+  removed. Its cause was not found.
+
+In 13 packets the RTL delivers one symbol fewer than the model's
+window (the testbench's symbol count against ``packets.csv``). The
+missing symbol comes after the packet's last sent symbol, in the last
+2,000 cycles of the window, which the testbench leaves uncompared, and
+its cause was not examined further. The set was run on the RTL only,
+with one notch multiplier, and not on the synthesized or final netlists.
 
 
 Memories
