@@ -119,6 +119,16 @@ Closed:
 
 Open:
 
+- A held-out set of 48 packets, drawn from the model with seeds and
+  channels that no other case uses (tones between detector bins, two and
+  three interferers, offsets to +/-75 kHz with drift, SNR 20 to 34 dB),
+  ran on the RTL with `make heldout`: the RTL matched the model on all 48
+  and the pass rule held, but the model itself decodes only 18 (12 of 12
+  with no interferer, 6 of 12 with one, none with two or three). The
+  other 30 stay in the set as listed misses with their causes
+  (*Cividale-RXBB receive baseband*, section Held-out stimulus). The reset
+  value of `NOTCH_CONFIG` was chosen on cases whose tones sit on bin
+  centres and does not carry over. The RTL is unchanged.
 - The setup margin at the slow corner is +0.094 ns with sign-off's
   Liberty (run r10). With the kit's own revision 0.1.4 the same layout
   reads -0.02 ns (TNS -0.05 ns) on three clock-gate enables.
