@@ -6,8 +6,9 @@ The plan was reviewed before design work from the requirements and the
 plan alone. The review worked concrete cases through the plan, recomputed
 its budgets and kept only faults that a failing case could show. Cases R1
 to R15 come from that review and S1 to S6 from a second reading of the
-plan. Case B1 was found later by the top-level testbench. Each fix is now
-part of *Cividale-RXBB receive baseband*.
+plan. Case B1 was found later by the top-level testbench, and cases M1 to
+M3 are the three mutants that survived the mutant check of run r11. Each
+fix is now part of *Cividale-RXBB receive baseband*.
 
 The last column names the test or run that covers each case, with its
 result. Top-level testbench runs are named by their ``+test`` name. Their
@@ -259,6 +260,57 @@ for the RTL that it describes.
        testbench's own stimulus, and that window has little margin
        against the acquisition setting, as the section Demodulator of
        *Cividale-RXBB receive baseband* states.
+   * - M1
+     - A refused read still raises ``read_request`` (mutant 17,
+       ``~refused`` stuck at 1 in ``rx_host``). A refused read of the
+       payload range then enables the payload SRAM for a cycle and delays
+       a buffer write by one, and a refused register read loads the read
+       word. Neither shows in ``hrdata`` or any register, so every run
+       passed on the mutant.
+     - Minor, a gap in the testbench
+     - The interface now states that a refused transfer reads no register
+       and no payload word, and that each payload read answered OKAY reads
+       the SRAM exactly once. The testbench logs the SRAM's enabled cycles
+       at the macro pins and matches its reads to the host's payload reads.
+     - ``registers`` fails on the mutant at each refused payload read
+       ("payload SRAM read 1 times for 0 payload reads answered OKAY").
+       In ``signoff run signoff/rxbb.toml --only bench,mutants`` on
+       commit e4930da every run passed on the RTL, ``registers`` caught
+       the mutant, and the scores were 29 of 30 and 19 of 20.
+   * - M2
+     - The payload wrapper's read flag stuck at 1 (mutant 30) reloads the
+       read register in every cycle instead of after a read only.
+     - None
+     - None. The register is loaded at core edge 1.5 of a payload read in
+       both designs, and ``hrdata`` takes it at the next ``hclk`` edge
+       before any reload. Nothing else reads it. A core reset of at least
+       the minimum length that meets the read covers one of its check
+       edges, so the read gets ERROR and ``hrdata`` is not loaded. Only a
+       one-cycle core reset, below the minimum, could show the mutant. The
+       flag drives no macro pin, so the SRAM monitor of M1 cannot see it
+       either.
+     - Argued, not tested, and still a survivor in that check. Tried on a
+       copy of the RTL with the flag stuck at 1 and a copy of the
+       testbench that prints every change of ``hreadyout``, ``hresp``,
+       ``hrdata``, the ``lc_*`` outputs and ``scan_out``: all eleven runs,
+       started from all ones as in the mutant check, printed the same
+       trace as the unchanged RTL.
+   * - M3
+     - The notch bank's count of samples since arming without its reset
+       (mutant 100) keeps its value through a core reset.
+     - None
+     - None. The count only selects the acquisition step for armed
+       sections. No section is armed after a core reset, and the arm that
+       arms one clears the count before the first update uses the step (an
+       arm comes with a sample strobe, and the step is first used in cycle
+       5 of the slot), so the old count is never used. No port or register
+       shows the count.
+     - Argued, not tested, and still a survivor in that check. Tried with
+       the same trace comparison on a copy of the RTL without the reset,
+       where the count starts at 255 instead of 0 and keeps it until the
+       first arm: all eleven runs printed the same trace as the unchanged
+       RTL. The ``resets`` run also asserts the core reset in armed
+       windows and arms again after it.
 
 The status of coverage, mutants and the other sign-off checks is given in
 *Cividale-RXBB integration notes*, section Status.

@@ -483,6 +483,13 @@ The ERROR response takes two cycles. In the first ``hreadyout`` is low and
 ``hresp`` high, and in the second both are high. A refused write changes
 nothing, and ``hrdata`` keeps its value after any ERROR.
 
+A refused transfer issues no request to the core, so it reads no register
+and no payload word. A payload read that is answered OKAY reads its word
+from the payload SRAM exactly once, and the SRAM is read for nothing else.
+Apart from those reads the SRAM is enabled only for the writes of the
+demodulator and the debug capture. Whether a payload read that a core
+reset ends after its address phase has read the SRAM is free.
+
 A write is visible to every later read, including a read whose address
 phase overlaps the write's data phase. The effects of a write on other
 registers appear one core cycle later. For example, a ``STATUS`` read right

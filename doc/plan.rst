@@ -283,6 +283,12 @@ that meets it is held in a one-word register and written in the next free
 cycle, at most one cycle later, so no write is lost. A host read of a word
 that is waiting in that register returns the old contents.
 
+The payload wrapper loads its read register only in the core cycle after a
+read, and the register holds the word until ``hrdata`` takes it at the next
+``hclk`` edge. Nothing else reads that register, and every host read loads
+it again before it is taken, so a load at any other time would not be seen
+at the ports.
+
 The SRAM clock-to-output is 5.15 to 5.40 ns in the kit's slow Liberty. With
 the 5% late derate (5.67 ns), 0.21 ns of uncertainty and about 0.1 ns of
 early derate on the capture clock, about 0.9 ns is left for wire and setup.

@@ -122,12 +122,14 @@ when any of these holds:
 * ``core_rst_n``, the output of the core reset synchronizer, is low
 
 A refused write changes nothing, and ``hrdata`` keeps its value after any
-ERROR. The AHB inputs pass through the decode into the response registers,
-and every ``hclk`` register has ``hresetn`` in its D logic, so the AHB
-inputs are not captured in plain port registers as the other ports are.
-The address-phase path has about 7 ns after the 6.2 ns input budget, which
-is ample for that decode. ``haddr`` and ``hwdata`` are loaded into the
-request registers on every edge and only gated by the reset term.
+ERROR. A refused read raises no ``read_request``, so it reads no register,
+does not take the payload port and does not delay a buffer write. The AHB
+inputs pass through the decode into the response registers, and every
+``hclk`` register has ``hresetn`` in its D logic, so the AHB inputs are not
+captured in plain port registers as the other ports are. The address-phase
+path has about 7 ns after the 6.2 ns input budget, which is ample for that
+decode. ``haddr`` and ``hwdata`` are loaded into the request registers on
+every edge and only gated by the reset term.
 
 
 Clock crossings
@@ -384,6 +386,15 @@ A later read always returns the new word. One held word is enough, because
 host reads are at least two ``hclk`` cycles (four core cycles) apart and
 the fastest writer, the capture of ADC samples, writes every sixth core
 cycle.
+
+A register read has no side effect, so a register read that reached the
+core by mistake could not be seen. A payload read can, because it enables
+the SRAM. The top-level testbench therefore logs every enabled cycle at the
+pins of the payload macro, with a monitor bound to the macro's module type
+so that it also runs on the netlists, and after each run of host transfers
+it matches the SRAM reads, in order and by word, to the payload reads
+answered OKAY. A run in which a core reset ends a payload read after its
+address phase is not compared.
 
 
 Receive window
