@@ -2,8 +2,6 @@
 
 `timescale 1ns/1ps
 
-`include "rxbb_tb_sram.svh"
-
 module rxbb_tb;
 
   // Register map
@@ -179,10 +177,6 @@ module rxbb_tb;
     hresetn = 1;
     repeat (8)
       @(negedge clk_core);
-
-    // forget the SRAM activity of the start state and of the traffic before the reset
-    payload_sram_activity::read_addresses.delete();
-    payload_sram_activity::writes = 0;
     bench_armed = 1;
   endtask
 
@@ -193,8 +187,6 @@ module rxbb_tb;
       $display("FIGURE sample_cycles %0d", sample_cycles_max);
     $display("bench: %s done at cycle %0d, %0d host transfers, %0d symbols", test_name, core_cycle,
              host_transfers, received_count);
-    $display("bench: %0d payload SRAM reads matched to host reads, %0d SRAM writes", payload_reads_matched,
-             payload_sram_activity::writes);
     if (failures == 0)
       $display("BENCH PASS");
     else

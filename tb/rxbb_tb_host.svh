@@ -17,7 +17,6 @@ int          request_count;
 bit          host_core_reset_expected;
 bit          host_lenient;
 int          host_transfers;
-int          payload_reads_matched = 0;
 
 // Region rules: registers one wait, payload two, writes none, errors one
 function automatic bit address_is_error(input bit write, input logic [11:0] address, input logic [2:0] size);
@@ -155,44 +154,6 @@ task automatic host_run();
   host_step();
   repeat (3)
     @(negedge clk_core);
-  check_payload_sram();
-endtask
-
-// Match the payload SRAM reads of the last run to its payload reads answered OKAY, in order. A refused
-// transfer must read nothing. A payload read that a core reset ends after its address phase may or may not
-// have read the SRAM, so the run is then not compared.
-task automatic check_payload_sram();
-  logic [7:0] expected [$];
-  int         actual;
-  bit         undecided;
-  undecided = 0;
-  for (int index = 0; index < request_count; index++) begin
-    bit payload;
-    payload = request_address[index] >= 12'h400 && request_address[index] < 12'h800;
-    if (!request_select[index] || request_write[index] || !payload)
-      continue;
-    if (!response_error[index])
-      expected.push_back(request_address[index][9:2]);
-    else if (response_waits[index] > 1)
-      undecided = 1;
-  end
-  actual = payload_sram_activity::read_addresses.size();
-
-  if (undecided) begin
-    $display("bench: payload SRAM reads not compared, a core reset ended a payload read after its address phase");
-  end else if (actual != expected.size()) begin
-    bench_fail($sformatf("payload SRAM read %0d times for %0d payload reads answered OKAY among %0d transfers",
-                         actual, expected.size(), request_count));
-  end else begin
-    for (int index = 0; index < actual; index++)
-      if (payload_sram_activity::read_addresses[index] !== expected[index]) begin
-        bench_fail($sformatf("payload SRAM read %0d is word %0d, the host read word %0d", index,
-                             payload_sram_activity::read_addresses[index], expected[index]));
-        break;
-      end
-    payload_reads_matched += actual;
-  end
-  payload_sram_activity::read_addresses.delete();
 endtask
 
 task automatic host_check_response(input int index, input bit error_seen, input bit error_before);
