@@ -8,7 +8,8 @@ its budgets and kept only faults that a failing case could show. Cases R1
 to R15 come from that review and S1 to S6 from a second reading of the
 plan. Case B1 was found later by the top-level testbench, and cases M1 to
 M3 are the three mutants that survived the mutant check of run r11. Each
-fix is now part of *Cividale-RXBB receive baseband*.
+fix, and each rule that a surviving mutant breaks, is now part of
+*Cividale-RXBB receive baseband*.
 
 The last column names the test or run that covers each case, with its
 result. Top-level testbench runs are named by their ``+test`` name. Their
@@ -262,55 +263,57 @@ for the RTL that it describes.
        *Cividale-RXBB receive baseband* states.
    * - M1
      - A refused read still raises ``read_request`` (mutant 17,
-       ``~refused`` stuck at 1 in ``rx_host``). A refused read of the
-       payload range then enables the payload SRAM for a cycle and delays
-       a buffer write by one, and a refused register read loads the read
-       word. Neither shows in ``hrdata`` or any register, so every run
-       passed on the mutant.
-     - Minor, a gap in the testbench
-     - The interface now states that a refused transfer reads no register
-       and no payload word, and that each payload read answered OKAY reads
-       the SRAM exactly once. The testbench logs the SRAM's enabled cycles
-       at the macro pins and matches its reads to the host's payload reads.
-     - ``registers`` fails on the mutant at each refused payload read
-       ("payload SRAM read 1 times for 0 payload reads answered OKAY").
-       In ``signoff run signoff/rxbb.toml --only bench,mutants`` on
-       commit e4930da every run passed on the RTL, ``registers`` caught
-       the mutant, and the scores were 29 of 30 and 19 of 20.
+       ``~refused`` stuck at 1 in ``rx_host``). A refused register read
+       then loads the read word, and a refused read of the payload range
+       enables the payload SRAM for a cycle, loads the wrapper's read
+       register and delays a buffer write by one cycle.
+     - None at the ports
+     - None. The next accepted read loads both read registers again before
+       ``hrdata`` takes them, a register read has no side effect, and the
+       held write lands before any later read takes the port. The rule
+       that a refused transfer reads nothing is stated in the interface,
+       which also says that it cannot be seen at the ports. The sign-off
+       command did not set the mutant aside as a read that no output uses,
+       because the change also reaches those registers.
+     - Argued, not tested, and still a survivor. A monitor bound to the
+       payload macro's module type, which matched the SRAM reads to the
+       host's payload reads, caught the mutant in ``registers`` ("payload
+       SRAM read 1 times for 0 payload reads answered OKAY"). With it
+       ``signoff run signoff/rxbb.toml --only bench,mutants`` on commit
+       e4930da scored 29 of 30 and 19 of 20, and gatesim passed on both
+       netlists of run r10. The sign-off design check rejects a bench that
+       binds into the design (``bench/inside``), so the monitor was
+       removed.
    * - M2
      - The payload wrapper's read flag stuck at 1 (mutant 30) reloads the
        read register in every cycle instead of after a read only.
-     - None
+     - None at the ports
      - None. The register is loaded at core edge 1.5 of a payload read in
        both designs, and ``hrdata`` takes it at the next ``hclk`` edge
        before any reload. Nothing else reads it. A core reset of at least
        the minimum length that meets the read covers one of its check
        edges, so the read gets ERROR and ``hrdata`` is not loaded. Only a
-       one-cycle core reset, below the minimum, could show the mutant. The
-       flag drives no macro pin, so the SRAM monitor of M1 cannot see it
-       either.
-     - Argued, not tested, and still a survivor in that check. Tried on a
-       copy of the RTL with the flag stuck at 1 and a copy of the
-       testbench that prints every change of ``hreadyout``, ``hresp``,
-       ``hrdata``, the ``lc_*`` outputs and ``scan_out``: all eleven runs,
-       started from all ones as in the mutant check, printed the same
-       trace as the unchanged RTL.
+       one-cycle core reset, below the minimum, could show the mutant.
+     - Argued, not tested, and still a survivor. Tried on a copy of the
+       RTL with the flag stuck at 1 and a copy of the testbench that
+       prints every change of ``hreadyout``, ``hresp``, ``hrdata``, the
+       ``lc_*`` outputs and ``scan_out``: all eleven runs, started from all
+       ones as in the mutant check, printed the same trace as the
+       unchanged RTL.
    * - M3
      - The notch bank's count of samples since arming without its reset
        (mutant 100) keeps its value through a core reset.
-     - None
-     - None. The count only selects the acquisition step for armed
-       sections. No section is armed after a core reset, and the arm that
-       arms one clears the count before the first update uses the step (an
-       arm comes with a sample strobe, and the step is first used in cycle
-       5 of the slot), so the old count is never used. No port or register
-       shows the count.
-     - Argued, not tested, and still a survivor in that check. Tried with
-       the same trace comparison on a copy of the RTL without the reset,
-       where the count starts at 255 instead of 0 and keeps it until the
-       first arm: all eleven runs printed the same trace as the unchanged
-       RTL. The ``resets`` run also asserts the core reset in armed
-       windows and arms again after it.
+     - None at the ports
+     - None. The count stops at 255, and an arm comes at least 320 sample
+       strobes after the accepted start, with the bank's clock running, so
+       the count is 255 at every arm in both designs. Only the arm clears
+       it, and nothing but the acquisition step of armed sections reads
+       it.
+     - Argued, not tested, and still a survivor. The same trace comparison
+       on a copy of the RTL without the reset gave the same trace in all
+       eleven runs. A probe in that copy of the testbench printed the count
+       at each of the seven arms of ``resets``, three of them after a core
+       reset, and it was 255 at every arm in both designs.
 
 The status of coverage, mutants and the other sign-off checks is given in
 *Cividale-RXBB integration notes*, section Status.

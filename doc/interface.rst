@@ -487,8 +487,11 @@ A refused transfer issues no request to the core, so it reads no register
 and no payload word. A payload read that is answered OKAY reads its word
 from the payload SRAM exactly once, and the SRAM is read for nothing else.
 Apart from those reads the SRAM is enabled only for the writes of the
-demodulator and the debug capture. Whether a payload read that a core
-reset ends after its address phase has read the SRAM is free.
+demodulator and the debug capture. Note that these rules cannot be seen at
+the ports. A register read has no side effect, and every accepted read
+loads the read word again before ``hrdata`` takes it, so a read that
+reached the core by mistake would change no port and no register that
+you can read. The top-level testbench does not check them.
 
 A write is visible to every later read, including a read whose address
 phase overlaps the write's data phase. The effects of a write on other

@@ -387,14 +387,13 @@ host reads are at least two ``hclk`` cycles (four core cycles) apart and
 the fastest writer, the capture of ADC samples, writes every sixth core
 cycle.
 
-A register read has no side effect, so a register read that reached the
-core by mistake could not be seen. A payload read can, because it enables
-the SRAM. The top-level testbench therefore logs every enabled cycle at the
-pins of the payload macro, with a monitor bound to the macro's module type
-so that it also runs on the netlists, and after each run of host transfers
-it matches the SRAM reads, in order and by word, to the payload reads
-answered OKAY. A run in which a core reset ends a payload read after its
-address phase is not compared.
+A read that reached the core by mistake, such as a refused one, would not
+be seen at the ports or in any register that the host can read. The
+register read has no side effect, and the payload read only enables the
+SRAM and loads the wrapper's read register, which the next accepted read
+loads again before ``hrdata`` takes it. The rule is therefore checked by no
+testbench, because the top-level testbench sees the block at its ports
+only.
 
 
 Receive window
