@@ -122,12 +122,14 @@ when any of these holds:
 * ``core_rst_n``, the output of the core reset synchronizer, is low
 
 A refused write changes nothing, and ``hrdata`` keeps its value after any
-ERROR. The AHB inputs pass through the decode into the response registers,
-and every ``hclk`` register has ``hresetn`` in its D logic, so the AHB
-inputs are not captured in plain port registers as the other ports are.
-The address-phase path has about 7 ns after the 6.2 ns input budget, which
-is ample for that decode. ``haddr`` and ``hwdata`` are loaded into the
-request registers on every edge and only gated by the reset term.
+ERROR. A refused read raises no ``read_request``, so it reads no register,
+does not take the payload port and does not delay a buffer write. The AHB
+inputs pass through the decode into the response registers, and every
+``hclk`` register has ``hresetn`` in its D logic, so the AHB inputs are not
+captured in plain port registers as the other ports are. The address-phase
+path has about 7 ns after the 6.2 ns input budget, which is ample for that
+decode. ``haddr`` and ``hwdata`` are loaded into the request registers on
+every edge and only gated by the reset term.
 
 
 Clock crossings
@@ -384,6 +386,14 @@ A later read always returns the new word. One held word is enough, because
 host reads are at least two ``hclk`` cycles (four core cycles) apart and
 the fastest writer, the capture of ADC samples, writes every sixth core
 cycle.
+
+A read that reached the core by mistake, such as a refused one, would not
+be seen at the ports or in any register that the host can read. The
+register read has no side effect, and the payload read only enables the
+SRAM and loads the wrapper's read register, which the next accepted read
+loads again before ``hrdata`` takes it. The rule is therefore checked by no
+testbench, because the top-level testbench sees the block at its ports
+only.
 
 
 Receive window
