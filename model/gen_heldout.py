@@ -49,9 +49,9 @@ class HeldoutCase(gen_cases.Case):
     header = HEADER
 
 
-def draw_plan():
+def draw_plan(draw_seed=DRAW_SEED, noise_seed=NOISE_SEED, packet_seed=PACKET_SEED, prefix="packet"):
     """Cross modulation, interferer count and offset band, and draw the rest of each packet."""
-    random = np.random.default_rng(DRAW_SEED)
+    random = np.random.default_rng(draw_seed)
     channels = list(random.permutation(FREE_CHANNELS)) + list(random.permutation(FREE_CHANNELS))
     plan = []
     for modulation, types in enumerate(MODULATIONS):
@@ -88,7 +88,8 @@ def draw_plan():
                 scale = min(1.0, PEAK_LIMIT / peak)
 
                 plan.append(dict(
-                    name=f"packet_{index:02d}", index=index, packet_type=packet_type, length=length, lap=lap,
+                    name=f"{prefix}_{index:02d}", index=index, noise_seed=noise_seed + index,
+                    packet_seed=packet_seed + index, packet_type=packet_type, length=length, lap=lap,
                     uap=int(random.integers(0, 256)), clock=int(random.integers(0, 128)),
                     lt_addr=int(random.integers(1, 8)), channel=int(channels[index]), interferers=interferers,
                     band=band, snr_db=snr_db, amplitude=amplitude * scale, noise_rms=noise_rms * scale,
@@ -98,13 +99,18 @@ def draw_plan():
     return plan
 
 
-def build(entry, variant=None):
-    body_random = np.random.default_rng(PACKET_SEED + entry["index"])
+def stage(entry, variant=None, notch_config=None):
+    """Script one packet's window and its checks without running the model."""
+    body_random = np.random.default_rng(entry["packet_seed"])
     body = body_random.integers(0, 256, entry["length"]).tolist()
     packet = radio.Packet(entry["packet_type"], body=body, lap=entry["lap"], uap=entry["uap"], clock=entry["clock"],
-                          lt_addr=entry["lt_addr"], seed=PACKET_SEED + entry["index"])
-    case = HeldoutCase(f"heldout/{entry['name']}", seed=NOISE_SEED + entry["index"])
+                          lt_addr=entry["lt_addr"], seed=entry["packet_seed"])
+    case = HeldoutCase(f"heldout/{entry['name']}", seed=entry["noise_seed"])
     case.write(gen_cases.SAMPLE_BUSY_MAX, 0)
+
+    # hand the model a NOTCH_CONFIG write without a script line, so that the window keeps its drawn timing
+    if notch_config is not None:
+        case.events.append((case.cycle, "config.notch", notch_config))
 
     # change one condition of the drawn packet, for the model alone
     tones = list(zip(entry["tone_bins"], entry["tone_levels"]))
@@ -134,6 +140,11 @@ def build(entry, variant=None):
     case.defer(lambda results: checks(results, info, packet, outcome))
     case.advance(300 + 256 * gen_cases.PAYLOAD_WORD_CYCLES)
     case.finish()
+    return case, info, packet, outcome
+
+
+def build(entry, variant=None):
+    case, info, packet, outcome = stage(entry, variant)
     if variant is None:
         case.write_files()
     else:
