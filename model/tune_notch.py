@@ -79,9 +79,22 @@ def choose(words, decoded, wrong):
 class RecordingNotchBank(notch_model.NotchBank):
     """Notch bank model that keeps each sample's coefficients, arming and pole."""
 
-    def __init__(self, multipliers=1):
+    def __init__(self, multipliers=1, tones=None):
         super().__init__(multipliers)
         self.trace = []
+        self.tones = tones
+
+    def arm(self, channel, peak_valid, peak_bin, config):
+        super().arm(channel, peak_valid, peak_bin, config)
+        if self.tones is None:
+            return
+
+        # start each section on the drawn frequency of the tone nearest its peak, as a bound for a finer start
+        for section in range(notch_model.SECTIONS):
+            if peak_valid[section] and self.tones:
+                tone = min(self.tones, key=lambda value: abs(value - peak_bin[section]))
+                angle = 2 * math.pi * (tone - 16) / notch_model.POINTS
+                self.accumulator[section] = (round(math.cos(angle) * (1 << 24)), round(math.sin(angle) * (1 << 24)))
 
     def push(self, fe_i, fe_q, sync_found=False):
         self.trace.append((self.coefficients(), list(self.armed), self.config.pole(bool(sync_found))))
@@ -179,12 +192,12 @@ def notch_bin(coefficient):
     return 16 + math.atan2(coefficient[1], coefficient[0]) * notch_model.POINTS / (2 * math.pi)
 
 
-def run_packet(entry, notch_config):
+def run_packet(entry, notch_config, true_start=False):
     """Run the top model on one drawn packet and return its wrong symbols."""
     case, info, packet, _ = gen_heldout.stage(entry, notch_config=notch_config)
     adc_i, adc_q = radio.adc_stream(case.segments, seed=case.seed)
     receiver = rxbb.Receiver(adc_i, adc_q)
-    receiver.notch = RecordingNotchBank(1)
+    receiver.notch = RecordingNotchBank(1, entry["tone_bins"] if true_start else None)
     window = receiver.run(case.events, gen_cases.FIRST_TAKEN_SAMPLE, len(adc_i))[info["window"]]
     wrong, sent = wrong_symbols(packet, window.symbols)
     return dict(case=case, info=info, packet=packet, adc=(adc_i, adc_q), receiver=receiver, window=window,
@@ -373,29 +386,55 @@ def causes(arguments):
     for result in results:
         if result["replay"]["actual"]["wrong"] != result["wrong"]:
             raise SystemExit(f"tune_notch: {result['name']}: the demodulator replay does not repeat the run")
-    counts = {}
+    # tone tracking over every packet
+    tracks = [(offsets, suppression) for result in results
+              for offsets, suppression in zip(result["offset_khz"], result["suppression"])]
+    if tracks:
+        for mark in ("arm", "sync_end", "payload"):
+            offsets = sorted(abs(offset[mark]) for offset, _ in tracks if offset.get(mark) is not None)
+            deep = sum(1 for _, suppression in tracks if suppression.get(mark, 0) >= 20)
+            print(f"tune_notch: tones at {mark}: median notch distance {offsets[len(offsets) // 2]:.1f} kHz, "
+                  f"{deep} of {len(tracks)} held 20 dB down")
+        missed = sum(len(result["missed_tones"]) for result in results)
+        false = sum(len(result["false_peaks"]) for result in results)
+        print(f"tune_notch: detector: {missed} tones without a peak within one bin, {false} peaks without a tone")
+
+    # where the demodulator first goes wrong, and the cause of each miss
+    failing = [result for result in results if result["wrong"]]
+    no_sync = sum(1 for result in failing if result["lock"] is None)
+    places = {}
+    for result in failing:
+        if result["lock"] is not None:
+            place = region(result["first_wrong"]).split()[1]
+            places[place] = places.get(place, 0) + 1
+    print(f"tune_notch: {len(failing)} misses: {no_sync} without sync, first wrong symbol in "
+          + ", ".join(f"{place} {count}" for place, count in sorted(places.items())))
+    causes_found = {}
     for result in results:
-        counts[result["cause"]] = counts.get(result["cause"], 0) + 1
-    print("tune_notch: causes " + ", ".join(f"{name} {count}" for name, count in sorted(counts.items())))
+        causes_found.setdefault(result["cause"], []).append(result["name"][-2:])
+    for name, packets in sorted(causes_found.items()):
+        print(f"tune_notch: {name}: {len(packets)} ({' '.join(packets)})")
 
 
 def score(arguments):
-    entry, notch_config = arguments
-    run = run_packet(entry, notch_config)
+    entry, notch_config, true_start = arguments
+    run = run_packet(entry, notch_config, true_start)
     return entry["name"], notch_config, len(run["wrong"])
 
 
-def evaluate(plan, words, jobs, label):
-    jobs_list = [(entry, word) for word in words for entry in plan]
+def evaluate(plan, words, jobs, label, true_start=False):
+    jobs_list = [(entry, word, true_start) for word in words for entry in plan]
     decoded = {word: 0 for word in words}
     wrong = {word: 0 for word in words}
+    packets = {}
     with multiprocessing.Pool(jobs) as pool:
         for done, (name, word, count) in enumerate(pool.imap_unordered(score, jobs_list, chunksize=4), 1):
             decoded[word] += count == 0
             wrong[word] += count
+            packets[name, word] = count
             if done % len(plan) == 0:
                 print(f"tune_notch: {label}: {done} of {len(jobs_list)} runs", flush=True)
-    return decoded, wrong
+    return decoded, wrong, packets
 
 
 def tuning_plan():
@@ -410,20 +449,43 @@ def tune(arguments):
     plan = tuning_plan()
     words = candidate_configs() if not arguments.configs else [int(word, 0) for word in arguments.configs]
     print(f"tune_notch: {len(words)} settings on {len(plan)} tuning packets", flush=True)
-    decoded, wrong = evaluate(plan, words, arguments.jobs, "tuning set")
+    decoded, wrong, packets = evaluate(plan, words, arguments.jobs, "tuning set")
     for word in words:
         print(f"tune_notch: {word:#010x} decodes {decoded[word]} of {len(plan)}, {wrong[word]} wrong symbols")
 
     best = choose(words, decoded, wrong)
+    for word in dict.fromkeys((notch_model.CONFIG_RESET, best)):
+        groups = []
+        for interferers in range(4):
+            group = [entry for entry in plan if entry["interferers"] == interferers]
+            groups.append(f"{sum(1 for entry in group if packets[entry['name'], word] == 0)} of {len(group)}")
+        print(f"tune_notch: {word:#010x} by interferer count 0 to 3: {', '.join(groups)}")
     print(f"tune_notch: chosen {best:#010x}: {decoded[best]} of {len(plan)} decoded, {wrong[best]} wrong symbols, "
           f"against {decoded[notch_model.CONFIG_RESET]} at reset")
+
+
+def true_start(arguments):
+    plan = tuning_plan()
+    words = [int(word, 0) for word in arguments.configs] or [notch_model.CONFIG_RESET]
+    print(f"tune_notch: {len(plan)} tuning packets with every section started on its tone", flush=True)
+    decoded, wrong, packets = evaluate(plan, words, arguments.jobs, "tuning set, true start", True)
+    for word in words:
+        print(f"tune_notch: {word:#010x} with a true start decodes {decoded[word]} of {len(plan)}, "
+              f"{wrong[word]} wrong symbols")
 
 
 def heldout(arguments):
     plan = gen_heldout.draw_plan()
     word = int(arguments.config, 0)
     print(f"tune_notch: NOTCH_CONFIG {word:#010x} on the {len(plan)} held-out packets", flush=True)
-    decoded, wrong = evaluate(plan, [word], arguments.jobs, "held-out set")
+    decoded, wrong, packets = evaluate(plan, [word], arguments.jobs, "held-out set")
+    for entry in plan:
+        print(f"tune_notch: {entry['name']} {entry['packet_type']:5} {entry['interferers']} tones: "
+              f"{packets[entry['name'], word]} wrong symbols")
+    for interferers in range(4):
+        group = [entry for entry in plan if entry["interferers"] == interferers]
+        count = sum(1 for entry in group if packets[entry["name"], word] == 0)
+        print(f"tune_notch: {interferers} interferers: {count} of {len(group)} decoded")
     print(f"tune_notch: {word:#010x} decodes {decoded[word]} of {len(plan)} held-out packets, "
           f"{wrong[word]} wrong symbols")
 
@@ -438,10 +500,13 @@ def main():
     command.add_argument("--tuning", action="store_true", help="measure the tuning packets")
     command = commands.add_parser("tune")
     command.add_argument("configs", nargs="*", help="NOTCH_CONFIG words to try instead of the candidate list")
+    command = commands.add_parser("true-start")
+    command.add_argument("configs", nargs="*")
     command = commands.add_parser("heldout")
     command.add_argument("config")
     arguments = parser.parse_args()
-    dict(causes=causes, tune=tune, heldout=heldout)[arguments.command](arguments)
+    commands = {"causes": causes, "tune": tune, "true-start": true_start, "heldout": heldout}
+    commands[arguments.command](arguments)
 
 
 if __name__ == "__main__":
