@@ -31,12 +31,11 @@ FRONT_END_DELAY_ADC = (len(front_end_model.TAPS) - 1) / 2
 ACCESS_CODE_SYMBOLS = 72
 SYMBOL_SAMPLES = 8
 SMOOTH_SAMPLES = 64
-HEADER_END_SYMBOL = 4 + 54
 
 # A setting replaces the reset value only when it decodes this many more tuning packets
 CHOICE_MARGIN = 5
 
-# Candidate NOTCH_CONFIG words for the tuning set, reset value first
+# NOTCH_CONFIG field positions
 FIELD_SHIFTS = dict(pole_shift=0, mu_shift=4, normalize=8, restore=9, acquisition_shift=10, acquisition_length=14,
                     payload_pole_step=18, payload_step=20)
 
@@ -69,7 +68,7 @@ def candidate_configs():
 
 
 def choose(words, decoded, wrong):
-    """Most tuning packets decoded, then fewest wrong symbols; the reset value stays unless beaten by MARGIN."""
+    """Most tuning packets decoded, then fewest wrong symbols; the reset value stays unless beaten by CHOICE_MARGIN."""
     best = max(words, key=lambda word: (decoded[word], -wrong[word]))
     if decoded[best] < decoded[notch_model.CONFIG_RESET] + CHOICE_MARGIN:
         return notch_model.CONFIG_RESET
@@ -218,7 +217,7 @@ def measure(arguments):
     first_adc = (window.first_strobe - rxbb.STROBE_CYCLE) // 6 - 1
     packet_sample = int(round((info["packet_at"] + FRONT_END_DELAY_ADC - first_adc) / DECIMATION))
     sync_end = packet_sample + ACCESS_CODE_SYMBOLS * SYMBOL_SAMPLES
-    payload_start = sync_end + HEADER_END_SYMBOL * SYMBOL_SAMPLES
+    payload_start = sync_end + (rxbb.HEADER_SYMBOLS - 4) * SYMBOL_SAMPLES
     packet_end = min(len(trace), packet_sample + (packet.length - packet.start) // radio.OVERSAMPLE * SYMBOL_SAMPLES)
     arm_sample = arm["arm_offset_samples"] if arm is not None and arm["arm"] else None
     result.update(packet_sample=packet_sample, sync_end=sync_end, arm_sample=arm_sample)
