@@ -446,28 +446,135 @@ packet (``python3 model/gen_heldout.py --variant NAME`` at commit
      - ``notch_off``
      - 16
 
-The 30 misses of the model fall into three groups:
+The variants change the stimulus, so they only point at the causes.
+``python3 model/tune_notch.py causes`` measures them on each packet as
+drawn, with the reset ``NOTCH_CONFIG`` and one notch multiplier. It runs
+the top model and records every section's coefficient at every sample,
+and it runs the front-end model once more on each part of the ADC stream
+alone (packet, tones, noise). The recorded coefficient track is then
+applied to each part in floating point. This gives the residual tone after
+the bank and the damage that the notches do to the packet (the packet
+after the bank minus the packet), both against the packet's power. In
+every packet the parts add up to the model's own notch output within
+−35 dB of the packet's power. Last, the demodulator model is run again on
+the bank output with the residual tone taken out, with the packet
+undamaged, and with both. On the unchanged output the replay repeats the
+run's symbols in all 48 packets. The script stops when it does not, and it
+was seen to stop on a replay that was cut short.
 
-* Notch not converged on a tone between bins (13 packets). With the
-  tones moved to the bin centres, packets 06, 10, 11, 15, 22 and 27
-  decode, and packets 08, 09, 12, 24, 25, 30 and 38 keep 1 to 3 wrong
-  symbols. A section starts from its peak bin, so this points to an
-  acquisition that, with the reset ``NOTCH_CONFIG``, does not reach a tone
-  a fraction of a bin away before the access code ends. The convergence
-  itself was not measured. The testbench's own cases put every tone on a
-  bin centre, where this cannot show.
-* Noise (3 packets). The 8DPSK packets 40, 44 and 45, at 21.9 to 23.4 dB,
-  keep 1, 6 and 41 wrong symbols with the interferers removed.
-* Notch inside the packet's spectrum (14 packets). Packets 13, 14, 26,
-  28, 29, 31, 36, 37, 39, 41, 42, 43, 46 and 47 fail with the tones on
-  the bin centres as well, and with the notches disabled. Eight of them
-  are 8DPSK, which suffers most from the slice that a converged notch
-  cuts out of the packet's spectrum (case B1 of *Cividale-RXBB design
-  review*). That reading rests on the variants above and was not
-  measured further. Packet_39, with one tone 8.4 dB below the packet at
-  -362 kHz, finds no sync word with the tone on the bin centre, with low
-  noise or with the notches disabled, and decodes only with the tone
-  removed. Its cause was not found.
+The detector is not the cause. Each of the 72 tones has a peak within one
+bin, 71 of them on the nearest bin, and the one spurious peak (packet_19,
+no tone) did not stop that packet from decoding. The notches, however, are
+not on their tones while the access code is received. A section starts on
+its bin centre, up to 18.7 kHz from the tone (median 8.3 kHz), and with
+pole shift 7 the notch is only about 20 kHz wide at −3 dB. Arming comes
+about 43 samples before the first preamble symbol, and at step shift 13 a
+section moves only a few kHz in the 576 samples of the access code. At the
+end of the access code the median distance is still 5.2 kHz, and only 3 of
+the 72 tones are held 20 dB down. At the end of the header only 5 are,
+because after the sync word the pole shift of 9 narrows the notch to about
+5 kHz and the tone leaks past it again. Of the 30 misses, 9 find no sync
+word. The others first go wrong in the trailer (9), the header (5) or the
+payload (7).
+
+Each miss is classed by the replays:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 36 30 10
+
+   * - Cause
+     - Replay that decodes
+     - Packets
+     - Count
+   * - Residual tone
+     - Tone taken out, not packet undamaged
+     - 06, 08, 10, 11, 12, 14, 15, 24, 25, 26, 27, 29, 30, 31
+     - 14
+   * - Residual tone or damage
+     - Either one
+     - 09, 22
+     - 2
+   * - Residual tone and damage
+     - Only both
+     - 13, 28, 37, 38, 39, 40, 41, 42, 43, 46, 47
+     - 11
+   * - Damage alone
+     - Packet undamaged, not tone taken out
+     - 36
+     - 1
+   * - Noise
+     - None, not even both
+     - 44, 45
+     - 2
+
+The residual tone takes part in 27 of the 30 misses, so the main cause is
+a notch that has not reached its tone before the access code ends. In the
+class that needs both, taking out the tone leaves 1 to 21 wrong symbols,
+and 9 of its 11 packets are 8DPSK, which loses symbols to the slice that
+even a misplaced notch cuts out of the packet. The replays hold the
+coefficient track fixed, so they do not show how the bank would have
+adapted without the tone.
+
+Because the host can write ``NOTCH_CONFIG`` before a window, a better
+setting would need no RTL change. To keep the held-out set out of the
+choice, ``python3 model/tune_notch.py tune`` draws a tuning set of 96
+packets by the same rules with other seeds (5001 and 5002 for the draw,
+and so another channel order, 5100 and up for noise and 5200 and up for
+bodies). It tries 29 settings: the reset value, five wider notches (pole
+shift 4 to 6, step shift 11 or 12) that narrow by 3 in the payload, and
+pole shift 6 or 7 with step shift 11 to 13 under four acquisitions (the
+reset 128 samples at shift 10, 32 samples at shift 6 or 7 that end before
+the packet, or none). Six of them were tried on the tuning set first, and
+then the grid and the rule were fixed in the script before the run. The
+setting that decodes the most tuning packets, then the one with the fewest
+wrong symbols, replaces the reset value only if it decodes at least 5
+more. Over the 29 settings the tuning set decoded 22 to 34 packets, and
+none of the wider notches decoded more than the reset value. A faster
+acquisition held into the packet was tried on four tuning packets only
+(``causes --tuning --config``). With an acquisition step shift of 2 to 7
+for 160 or 240 samples the packet pulled sections up to 440 kHz off their
+tones.
+
+The rule chose 0x0028_2BB7 (pole shift 7, step shift 11, no acquisition),
+and that setting was then run once on the held-out set
+(``python3 model/tune_notch.py heldout 0x00282bb7``). The grid ran at
+commit 655c4f5. The other rows below come from commit 7f1bfe3, where the
+two tuning rows were repeated with the same result, and the causes above
+come from commit 01e0897. Every run used four processes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Setting
+     - Tuning set decodes
+     - By interferer count (0, 1, 2, 3)
+     - Held-out set decodes
+   * - Reset value 0x002A_2BD7
+     - 28 of 96
+     - 21, 5, 1, 1 of 24 each
+     - 18 of 48 (6,773 wrong symbols)
+   * - Chosen 0x0028_2BB7
+     - 34 of 96
+     - 21, 9, 2, 2 of 24 each
+     - 19 of 48 (4,220 wrong symbols), by count 12, 7, 0, 0
+   * - Reset value, each section started on its drawn tone (model only)
+     - 48 of 96
+     - not counted
+     - not run
+
+The chosen setting decodes one held-out packet more than the reset value
+and none with two or three interferers, so no ``NOTCH_CONFIG`` setting in
+the grid mends the main cause. The reset value in the RTL is unchanged
+(0x002A_2BD7). The last row bounds what a finer start would gain (for
+example a section started on a peak frequency interpolated between bins),
+and even then half of the tuning packets fail. Such a change alters the
+bit-exact model, so it must be reviewed as an architecture change, built
+in the RTL, and taken through the full flow to sign-off again, with every
+testbench case regenerated from the changed model. None of this was done.
+The chosen setting was not run on the RTL, and the tuning set was run on
+the model only.
 
 In 13 packets the RTL delivers one symbol fewer than the model's
 window (the testbench's symbol count against ``packets.csv``). The
