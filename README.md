@@ -126,9 +126,15 @@ Open:
   and the pass rule held, but the model itself decodes only 18 (12 of 12
   with no interferer, 6 of 12 with one, none with two or three). The
   other 30 stay in the set as listed misses with their causes
-  (*Cividale-RXBB receive baseband*, section Held-out stimulus). The reset
-  value of `NOTCH_CONFIG` was chosen on cases whose tones sit on bin
-  centres and does not carry over. The RTL is unchanged.
+  (*Cividale-RXBB receive baseband*, section Held-out stimulus). Measured
+  in the model, a tone left in the signal takes part in 27 of them: each
+  section starts on the detector's bin centre, up to 18.7 kHz from its
+  tone, and moves only a few kHz during the access code, so 3 of 72 tones
+  are 20 dB down when it ends. The testbench's own tones sit on bin
+  centres, which hid this. No `NOTCH_CONFIG` setting mends it: the best
+  of 29 settings chosen on a separate tuning draw decoded 19 of the 48.
+  The reset value and the RTL are unchanged. A fix (a start between bins,
+  faster acquisition) changes the architecture and needs the full flow.
 - The setup margin at the slow corner is +0.094 ns with sign-off's
   Liberty (run r10). With the kit's own revision 0.1.4 the same layout
   reads -0.02 ns (TNS -0.05 ns) on three clock-gate enables.
