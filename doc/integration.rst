@@ -1043,27 +1043,34 @@ Known weaknesses
 These weaknesses are known. The first group concerns the design, the
 second the views and what you see at the chip level.
 
-* The reset value of ``NOTCH_CONFIG`` was chosen on the testbench's own
-  stimulus, and the 3-DH3 window of ``workload`` has little margin
-  against the acquisition setting.
+* The notches do not reach tones that lie between detector bins within
+  the access code. On a held-out set of 48 packets the model and the RTL
+  alike decode 18 (none with two or three interferers), and no
+  ``NOTCH_CONFIG`` setting mends it (*Cividale-RXBB receive baseband*,
+  section Held-out stimulus). The reset value was chosen on the
+  testbench's own stimulus, whose tones sit on bin centres.
 * Three mutants survive, and by reasoning none of them can be seen at the
   ports. They are the read request of a refused AHB read in ``rx_host``,
   the read flag of the payload SRAM wrapper stuck at 1, and the notch
   bank's count of armed samples without its reset.
 * The per-sample occupancy is 18 cycles against a limit of 18, so the
   demodulator has no margin.
-* The placed size is about 1.5 times the planned 32,000 cells, so the die
-  is 2.545 mm2 instead of about 2.0 mm2.
+* The placed size is about 1.5 times the first estimate of 32,000 cells,
+  so the die is 2.545 mm2 instead of about 2.0 mm2. The plan was
+  corrected to about 50,000 placed cells after the first synthesis.
 * The SRAM clock lead set at placement grows by up to 0.1 ns after
   routing, and the flop arrivals spread further. The ECO resets both on
   the extracted parasitics, and the routed skew at slow is 0.429 ns
   against 0.5, which leaves little room. The lead is set at slow only and
   is 0.19 to 0.22 ns at typical and 0.11 to 0.15 ns at fast, where hold is
   worst.
-* The ECO's own extraction reads the slow setup 0.1 to 0.2 ns worse than
-  sign-off's (run r09: -0.13 against +0.107 ns on the same endpoint; run
-  r10: -0.02 against +0.094 ns), so its repair can stop short of what
-  sign-off would accept, or run past it.
+* The flow repairs with the kit's cell Liberty (revision 0.1.4), and
+  sign-off times with the flow platform's copy of the same library
+  (revision 0.1.3), which gives 0.10 to 0.31 ns more setup slack at slow
+  on the same endpoints. The extractions agree. On the layout of run r10
+  the kit's revision reads -0.02 ns of setup at slow (three clock-gate
+  enables), where sign-off reads +0.094 ns. If you time the block with
+  the kit's revision, expect that.
 * The setup margin at sign-off has been under 0.2 ns in every routed
   run. The worst endpoint was in the notch coefficient add up to run r09,
   and in run r10 it is the clock gating check of ``clock_gate_80``.
@@ -1085,10 +1092,6 @@ second the views and what you see at the chip level.
   the ADC bits are interleaved, and ``haddr[0]``, ``htrans[0]`` and
   ``lc_channel[0]`` sit apart from the rest of their bus.
 * The reset wires outside the block have no bound from the block.
-* ``make hold-report`` and ``make clock-check`` join every report in their
-  folders, so in run r11 the combined files (``hold_report.txt`` and
-  ``clock_tree.txt``) also held the section of the ``-fault`` database
-  left by run r10. The per-mode and per-corner reports are correct.
 
 These were not checked here: the read-back covers the LEF and the Liberty
 views only, and the netlist, SPEF, GDS and resolved SDC were not read back
