@@ -116,9 +116,12 @@ FORMAL_OUT := build/formal
 FORMAL_PROOFS := notch_split_add:one_multiplier notch_split_add:two_multipliers \
 	notch_split_add:one_multiplier_arm_only notch_split_add:two_multipliers_arm_only \
 	notch_split_add:one_multiplier_margin notch_split_add:two_multipliers_margin notch_split_add:one_multiplier_reach \
-	front_end_spacing:adc_locked front_end_spacing:adc_loose front_end_spacing:reach detector_arm:proof
+	front_end_spacing:adc_locked front_end_spacing:adc_loose front_end_spacing:reach detector_arm:proof \
+	host_request:proof payload_read:proof notch_armed_count:proof
 FORMAL_FAULTS := notch_split_add:one_multiplier_short notch_split_add:two_multipliers_short \
-	notch_split_add:one_multiplier_free_arm front_end_spacing:overclaim detector_arm:reversed
+	notch_split_add:one_multiplier_free_arm front_end_spacing:overclaim detector_arm:reversed \
+	host_request:refused_read payload_read:read_flag_stuck notch_armed_count:count_not_reset
+FORMAL_MUTANTS := $(FORMAL_OUT)/mutants
 
 proof:
 	mkdir -p $(FORMAL_OUT)
@@ -133,7 +136,28 @@ proof:
 	if [ $$status != 0 ]; then echo "proof: FAILED"; exit 1; fi
 	@echo "proof: every proof passed"
 
-proof-fault:
+# Write the three survivors of the sign-off mutant check as copies of their RTL files
+# Each rule checks that its edit changed exactly the one line of the mutant.
+$(FORMAL_MUTANTS)/rx_host_refused_read.sv: rtl/rx_host.sv
+	mkdir -p $(@D)
+	sed "s/read_request <= address_phase & ~refused & ~hwrite;/read_request <= address_phase \& 1'b1 \& ~hwrite;/" $< > $@.tmp
+	test "$$(diff $< $@.tmp | grep -c '^[<>]')" = 2 || { echo "proof-fault: the refusal was not dropped from rx_host"; exit 1; }
+	mv $@.tmp $@
+
+$(FORMAL_MUTANTS)/rx_sram_1p_256x32_read_flag_stuck.sv: rtl/rx_sram_1p_256x32.sv
+	mkdir -p $(@D)
+	sed "s/end else if (read_issued) begin/end else if (1'b1) begin/" $< > $@.tmp
+	test "$$(diff $< $@.tmp | grep -c '^[<>]')" = 2 || { echo "proof-fault: the read flag was not stuck in rx_sram_1p_256x32"; exit 1; }
+	mv $@.tmp $@
+
+$(FORMAL_MUTANTS)/rx_notch_bank_count_not_reset.sv: rtl/rx_notch_bank.sv
+	mkdir -p $(@D)
+	sed "/if (!rst_n) begin/{n;/samples_armed <= '0;/d;}" $< > $@.tmp
+	test "$$(diff $< $@.tmp | grep -c '^[<>]')" = 1 || { echo "proof-fault: the count reset was not removed from rx_notch_bank"; exit 1; }
+	mv $@.tmp $@
+
+proof-fault: $(FORMAL_MUTANTS)/rx_host_refused_read.sv $(FORMAL_MUTANTS)/rx_sram_1p_256x32_read_flag_stuck.sv \
+	$(FORMAL_MUTANTS)/rx_notch_bank_count_not_reset.sv
 	mkdir -p $(FORMAL_OUT)
 	status=0; for run in $(FORMAL_FAULTS); do \
 		job=$${run%%:*}; task=$${run#*:}; work=$(FORMAL_OUT)/$${job}_$$task; \

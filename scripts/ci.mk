@@ -22,8 +22,10 @@ ci-four-state:
 # CI runs the proofs of the built bank and one bad input of each check; make proof runs them all.
 ci-proof:
 	$(MAKE) proof proof-fault \
-		FORMAL_PROOFS="notch_split_add:one_multiplier front_end_spacing:adc_locked detector_arm:proof" \
-		FORMAL_FAULTS="notch_split_add:one_multiplier_short front_end_spacing:overclaim detector_arm:reversed"
+		FORMAL_PROOFS="notch_split_add:one_multiplier front_end_spacing:adc_locked detector_arm:proof \
+			host_request:proof payload_read:proof notch_armed_count:proof" \
+		FORMAL_FAULTS="notch_split_add:one_multiplier_short front_end_spacing:overclaim detector_arm:reversed \
+			host_request:refused_read payload_read:read_flag_stuck notch_armed_count:count_not_reset"
 
 # Build through placement, hold it to the floorplan, and see the floorplan check fail once
 ci-place:
