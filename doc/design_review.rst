@@ -278,7 +278,11 @@ for the RTL that it describes.
        which also says that it cannot be seen at the ports. The sign-off
        command did not set the mutant aside as a read that no output uses,
        because the change also reaches those registers.
-     - Argued, not tested, and still a survivor. A monitor bound to the
+     - The rule is proved on ``rx_host`` by ``make proof``
+       (``host_request``), and ``make proof-fault`` sees that proof fail on
+       a copy of the RTL with the mutant. At the ports it is argued, not
+       tested, and it stays a survivor of the sign-off mutant check because
+       no port-level run can see it. A monitor bound to the
        payload macro's module type, which matched the SRAM reads to the
        host's payload reads, caught the mutant in ``registers`` ("payload
        SRAM read 1 times for 0 payload reads answered OKAY"). With it
@@ -297,12 +301,16 @@ for the RTL that it describes.
        the minimum length that meets the read covers one of its check
        edges, so the read gets ERROR and ``hrdata`` is not loaded. Only a
        one-cycle core reset, below the minimum, could show the mutant.
-     - Argued, not tested, and still a survivor. Tried on a copy of the
-       RTL with the flag stuck at 1 and a copy of the testbench that
-       prints every change of ``hreadyout``, ``hresp``, ``hrdata``, the
-       ``lc_*`` outputs and ``scan_out``: all eleven runs, started from all
-       ones as in the mutant check, printed the same trace as the
-       unchanged RTL.
+     - The rule is proved on ``rx_sram_1p_256x32`` with the macro output
+       free by ``make proof`` (``payload_read``), and ``make proof-fault``
+       sees that proof fail on a copy of the RTL with the mutant. At the
+       ports it is argued, not tested, and it stays a survivor of the
+       sign-off mutant check because no port-level run can see it. Tried
+       on a copy of the RTL with the flag stuck at 1 and a copy of the
+       testbench that prints every change of ``hreadyout``, ``hresp``,
+       ``hrdata``, the ``lc_*`` outputs and ``scan_out``: all eleven runs,
+       started from all ones as in the mutant check, printed the same
+       trace as the unchanged RTL.
    * - M3
      - The notch bank's count of samples since arming without its reset
        (mutant 100) keeps its value through a core reset.
@@ -312,11 +320,16 @@ for the RTL that it describes.
        the count is 255 at every arm in both designs. Only the arm clears
        it, and nothing but the acquisition step of armed sections reads
        it.
-     - Argued, not tested, and still a survivor. The same trace comparison
-       on a copy of the RTL without the reset gave the same trace in all
-       eleven runs. A probe in that copy of the testbench printed the count
-       at each of the seven arms of ``resets``, three of them after a core
-       reset, and it was 255 at every arm in both designs.
+     - The rule is proved on ``rx_notch_bank`` by ``make proof``
+       (``notch_armed_count``), and ``make proof-fault`` sees that proof
+       fail on a copy of the RTL with the mutant. At the ports it is
+       argued, not tested, and it stays a survivor of the sign-off mutant
+       check because no port-level run can see it. The same trace
+       comparison on a copy of the RTL without the reset gave the same
+       trace in all eleven runs. A probe in that copy of the testbench
+       printed the count at each of the seven arms of ``resets``, three of
+       them after a core reset, and it was 255 at every arm in both
+       designs.
 
 The status of coverage, mutants and the other sign-off checks is given in
 *Cividale-RXBB integration notes*, section Status.

@@ -897,12 +897,60 @@ confirms that it is never asserted without it.
      - Proved
      - 1 s
 
+Three more proofs check the rules that the three surviving mutants of the
+sign-off mutant check break, each on its own unit as built. In ``rx_host``,
+``read_request`` is raised in the cycle after every accepted read address
+phase, with that read's word address, and in no other cycle. The refusal is
+decoded in the checker from the rules of *Cividale-RXBB interface*, section
+AHB behaviour (size, alignment, address range, payload write and core
+reset), and not taken from the RTL. In ``rx_sram_1p_256x32``, the read
+register loads the macro word in the cycle after a read and holds its value
+in every other cycle out of reset, and the macro is enabled only through
+its functional port. The kit macro is replaced by a module with the same
+pins whose output word is cut, so it is free in every cycle. In
+``rx_notch_bank`` with one multiplier, the count of samples since arming is
+0 in every cycle with the core reset asserted and in the cycle after it
+ends, is cleared by an accepted arm, and otherwise goes up by one on each
+sample strobe until it stops at 255. This proof runs on the whole bank
+without a cut.
+
+.. list-table:: ``make proof`` on commit 2d3e762, RTL of commit 24b7225, wall time per proof
+   :header-rows: 1
+   :widths: 50 20 15 15
+
+   * - Proof
+     - Engine
+     - Result
+     - Time
+   * - ``host_request``: a refused read raises no read request
+     - ABC PDR
+     - Proved
+     - under 1 s
+   * - ``payload_read``: read register loaded only after a read
+     - ABC PDR
+     - Proved
+     - under 1 s
+   * - ``notch_armed_count``: core reset clears the armed-sample count
+     - ABC PDR
+     - Proved
+     - 1 s
+
+Each of these proofs is seen to fail on its mutant. ``make proof-fault``
+writes the mutant as a copy of the RTL file in ``build/formal/mutants``
+with exactly the one line of the mutant changed, and ends each run in a
+counterexample: ``~refused`` replaced by 1 in ``read_request`` (mutant 17),
+the read flag stuck at 1 where it enables the load (mutant 30), and the
+reset assignment of the count removed (mutant 100). The mutants stay listed
+as survivors of the sign-off mutant check, because no run of the port-level
+testbench can see them.
+
 Two cover runs with Yices show that a split write that lands is reached
 within 24 cycles and that two strobes exactly 18 cycles apart are reached
 within 80. No proof rests on Yices. ``make proof-fault`` must end each of its runs in a
 counterexample, and it does: the bank with strobes 15 cycles apart (one
 multiplier) and 12 apart (two), the bank with an arm that needs no strobe,
-a front-end claim of 19 cycles and a reversed arm rule. In the 15-cycle
+a front-end claim of 19 cycles, a reversed arm rule and the three mutants
+above. In the 15-cycle
 counterexample, a second arm comes in the cycle where the normalization
 update of section 2 reads its word, and the write in the next cycle
 overwrites the word that the arm loaded. The design therefore has two
@@ -1027,7 +1075,9 @@ the sign-off run's extracted parasitics where they time:
      - On the frozen RTL, 6,650 cycles without an unknown control output.
    * - ``make proof``
      - Passed
-     - Every proof of the section Formal proofs.
+     - The split add, front-end spacing and detector arm proofs of the
+       section Formal proofs. The three proofs of the mutant rules came
+       after r11 and were run on commit 2d3e762 only.
 
 Each of these checks was also seen to fail on a bad input by its
 ``-fault`` target. ``make views`` wrote the hand-off views of r10: the
@@ -1049,7 +1099,10 @@ second the views and what you see at the chip level.
 * Three mutants survive, and by reasoning none of them can be seen at the
   ports. They are the read request of a refused AHB read in ``rx_host``,
   the read flag of the payload SRAM wrapper stuck at 1, and the notch
-  bank's count of armed samples without its reset.
+  bank's count of armed samples without its reset. The rule that each one
+  breaks is proved on its unit by ``make proof``, and ``make proof-fault``
+  sees each of those proofs fail on its mutant. The top-level testbench
+  does not check these rules.
 * The per-sample occupancy is 18 cycles against a limit of 18, so the
   demodulator has no margin.
 * The placed size is about 1.5 times the planned 32,000 cells, so the die
