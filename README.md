@@ -161,7 +161,8 @@ Icarus Verilog, KLayout and Python 3 with NumPy, and the IHP SG13G2 kit in
 | `make views-readback`, `views-readback-fault` | reads the built LEF after the kit's technology LEF, and times each Liberty view as the one instance of a top against the mode's constraints (*Cividale-RXBB integration notes*, section Views) |
 | `make eco-correlation` | times the ECO's 20 worst endpoints with the kit's and the platform's cell Liberty, and on sign-off's extraction |
 | `make proof`, `proof-fault` | the formal proofs in `formal/`, and the same checks on bad inputs, each of which must end in a counterexample; work folders in `build/formal` |
-| `python3 model/gen_cases.py` | regenerates the testbench cases in `tests/cases/` from the model |
+| `make heldout`, `heldout-fault` | runs the held-out packets of `tests/cases/heldout/` on the RTL against the pass rule of the specification (not part of `make ci` or `make signoff`) |
+| `python3 model/gen_cases.py`, `python3 model/gen_heldout.py` | regenerate the testbench cases and the held-out set in `tests/cases/` from the model |
 
 ## RTL freeze
 
