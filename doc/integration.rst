@@ -13,8 +13,10 @@ design in *Cividale-RXBB receive baseband*.
 
 Every figure below names the run that made it. Run r10 built the current
 layout and views, and run r11 repeated the sign-off command and the
-project's checks on that layout without changing it. The release run will
-renew these figures.
+project's checks on that layout without changing it. Run r12, the release
+run of release 1.0, rebuilt the layout from an empty build folder and
+gave the same layout, netlist and views byte for byte, so every figure of
+runs r10 and r11 below is also a figure of the release.
 
 
 Outline and pins
@@ -827,12 +829,17 @@ test-mode timing views cover shift only.
 Hold
 ====
 
-The *Hold report*, which ``make hold-report`` writes, gives at each corner
-the worst hold slack of every pair of functional clocks in ``func``, of
+The *Hold report of rxbb*, which ``make hold-report`` writes, gives at
+each corner the worst hold slack of every pair of functional clocks, of
 every SRAM in both modes and of every scan chain in ``shift``, and the hold
-buffers' share of the standard-cell area. The release run commits it. In
-run r11 on the layout of run r10 the hold buffers take 2.11% of the cell
-area (1,252 cells) in every mode and corner, under the limit of 8%.
+buffers' share of the standard-cell area. The report of the release run
+r12 is kept in the runs folder. The hold buffers take 2.11% of the cell
+area (1,252 cells, 20,445 um2) in both modes at every corner, under the
+limit of 8%. At the fast corner the worst pair of clocks is ``clk_core``
+to ``hclk`` (+0.097 ns), the worst SRAM is ``u_notch_state`` (+0.043 ns) and the
+worst chain has +0.038 ns. The report times with the kit's cell Liberty,
+which reads hold up to 0.045 ns lower than sign-off's copy (section Known
+weaknesses), so its figures lie below sign-off's +0.059 ns.
 
 
 Formal proofs
@@ -971,14 +978,12 @@ are cut.
 Status
 ======
 
-The RTL is frozen at commit 24b7225. Run r10 (*Scan clock feed and the
-clock edge limit* in the runs folder) built it from an empty build folder
-to the signed-off GDS with ``make signoff SIGNOFF_FLAGS="--record -j
-6"``, restarted once at the clock tree after a fix to the tree script,
-and gave SIGNOFF PASS. Run r11 (*Sign-off repeated with the formal proofs*
-in the runs folder) repeated ``make signoff`` on commit 279be0f in the
-same build folder, kept every stage, and gave SIGNOFF PASS again with every
-figure equal to those of r10. The table gives the result by check.
+The RTL is frozen at commit 24b7225. Run r12 (*Release run* in the runs
+folder) built release 1.0, commit cb82caa, from a fresh clone with an
+empty build folder, and the sign-off command with ``--release`` gave
+SIGNOFF PASS on it. Its layout is that of run r10 (*Scan clock feed and
+the clock edge limit*) byte for byte, and every sign-off figure equals
+r10's. The table gives the result by check.
 
 .. list-table::
    :header-rows: 1
@@ -1033,12 +1038,20 @@ figure equal to those of r10. The table gives the result by check.
      - Passed
      - No pin over its slew, capacitance or fanout limit. The ECO upsized
        13 SRAM input drivers and buffered seven SRAM outputs for this.
+   * - rebuilt
+     - Passed
+     - The committed LEF and six Liberty views equal the ones that r12
+       built.
+   * - goals
+     - Passed
+     - ``die_area_um2`` 2,544,727 um2, inside 2,540,000 to 2,550,000.
    * - record
-     - Written in r10, matched in r11
-     - ``runs/signoff.csv`` holds the figures of r10, and r11 matched all
-       17 of them.
+     - Matched in r12
+     - The release run matched every figure of the record of r10, and a
+       ``--record`` run on the same build wrote ``runs/signoff.csv``
+       again.
 
-The project's own checks ran on the same routed database in run r11, with
+The project's own checks ran on the same routed database in run r12, with
 the sign-off run's extracted parasitics where they time:
 
 .. list-table::
@@ -1075,16 +1088,17 @@ the sign-off run's extracted parasitics where they time:
      - On the frozen RTL, 6,650 cycles without an unknown control output.
    * - ``make proof``
      - Passed
-     - The split add, front-end spacing and detector arm proofs of the
-       section Formal proofs. The three proofs of the mutant rules came
-       after r11 and were run on commit 2d3e762 only.
+     - The split add, front-end spacing and detector arm proofs and the
+       proofs of the three mutant rules (section Formal proofs).
+   * - ``make views-readback``
+     - Passed
+     - The LEF and the six Liberty views that r12 built, read as in the
+       section Read-back of the views.
 
 Each of these checks was also seen to fail on a bad input by its
-``-fault`` target. ``make views`` wrote the hand-off views of r10: the
+``-fault`` target. ``make views`` wrote the hand-off views of r12: the
 abstract LEF, Liberty for each mode and corner, SPEF for each corner, the
-netlist, the resolved SDC of each mode and the GDS. ``make
-views-readback`` was run on those views after run r11 and is not part of
-``make signoff``.
+netlist, the resolved SDC of each mode and the GDS.
 
 
 Known weaknesses

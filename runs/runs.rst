@@ -138,3 +138,13 @@ routing run.
      - 0 (router and DRC)
      - 54,651
      - 967,717
+   * - :doc:`r12_release`
+     - cb82caa
+     - release 1.0: ``make signoff`` from a fresh clone and an empty build folder, then sign-off with ``--release`` and a ``--record`` run on that build; layout equal to r10
+     - -0.40 global route, +0.094 sign-off
+     - 0 sign-off
+     - +0.059 fast (func and shift)
+     - 0
+     - 0 (router and DRC)
+     - 54,651
+     - 967,717

@@ -10,48 +10,51 @@ controller. A host reads its registers and a 256-word payload buffer over
 AHB-Lite. It is one flat block in IHP SG13G2 (`rxbb`) with six kit SRAMs,
 at a 144 MHz core clock.
 
-![Routed layout of run r10](runs/r10_routed.png)
+![Routed layout of run r12](runs/r12_routed.png)
 
-The block is signed off on run r10, a `make signoff` from an empty
-build folder that was restarted once at the clock tree: the full
-sign-off run of its routed GDS gave SIGNOFF PASS in both modes at all
-three corners, and every project check passed, the
-clock check included. The RTL is frozen at commit 24b7225, and the die
-is the outline declared at freeze, which the limits now hold as a goal.
+Release 1.0 of the block is commit cb82caa, signed off by run r12.
+`make signoff` built it from a fresh clone with an empty build folder,
+and the sign-off command, run with `--release` on that build, gave
+SIGNOFF PASS with the release bars, in both modes at all three corners,
+with the outline goal judged and the committed views compared. Every
+project check passed on the same layout. The sign-off command refuses
+`--record` together with `--release`, so the record was written by a
+sign-off run of its own on the same build (*Release run* in the runs
+folder). The RTL is
+frozen at commit 24b7225, and the die is the outline declared at freeze.
+What is still open is listed below.
 
 ## Targets and results
 
-The figures come from run r10 (RTL of commit 24b7225, flow of commit
-f4bd7f7, `make signoff SIGNOFF_FLAGS="--record -j 6"` from an empty build
-folder) unless a row names another run. The testbench figures come from
-commit 24b7225. Runs are recorded
-in [runs/](runs/runs.rst). Slow is 1.08 V and 125 C, fast 1.32 V and
--40 C.
+The figures come from run r12 on commit cb82caa (RTL of commit
+24b7225) unless a row names another source. Its layout is bit for bit
+that of run r10, so every figure equals r10's. Runs are recorded in
+[runs/](runs/runs.rst). Slow is 1.08 V and 125 C, fast 1.32 V and -40 C.
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
-| Setup, func | >= 0 | +0.094 ns slow, +1.948 typical, +2.412 fast | r10 sign-off | met |
-| Setup, shift | >= 0 | +8.828 ns slow, +9.881 typical, +10.477 fast | r10 sign-off | met |
-| Hold, func and shift | >= 0 | +0.218 ns slow, +0.130 typical, +0.059 fast in both modes | r10 sign-off | met |
-| Hold buffers, both modes, three corners | < 8% of cell area | 2.11% (1,252 cells, 20,445 um2) | r10, `make hold-report` | met |
-| Insertion delay per functional clock | <= 2.7 ns | slow: clk_core mean 2.290, latest 2.387; hclk 2.331, clk_adc 2.449 | r10, `make clock-check` | met |
-| Spread of the three mean insertions | <= 0.4 ns | 0.159 slow, 0.099 typical, 0.100 fast | r10, `make clock-check` | met |
-| Skew in a domain, SRAM clock pins included | <= 0.5 ns | clk_core 0.429 slow, 0.285 typical, 0.203 fast | r10, `make clock-check` | met |
-| SRAM clock pins ahead of the flops | 0.3 to 0.4 ns | 0.316 to 0.332 ns at slow | r10, `make clock-check` | met |
-| Clock edge at every clock-tree pin, both modes | <= 0.5 ns (own constraint) | 0.220 ns slow, 0.170 typical, 0.141 fast | r10, `make clock-check` | met |
-| Port budgets (ADC, link controller, AHB) | specification | every port path met; port skew 0.133 ns in func, 0.222 in shift | r10 sign-off (`slack`, `clocks`) | met |
-| Slew, capacitance, fanout | Liberty and SDC limits | none over | r10 sign-off (`electrical`) | met |
+| Setup, func | >= 0 | +0.094 ns slow, +1.948 typical, +2.412 fast | r12 sign-off | met |
+| Setup, shift | >= 0 | +8.828 ns slow, +9.881 typical, +10.477 fast | r12 sign-off | met |
+| Hold, func and shift | >= 0 | +0.218 ns slow, +0.130 typical, +0.059 fast in both modes | r12 sign-off | met |
+| Hold buffers, both modes, three corners | < 8% of cell area | 2.11% (1,252 cells, 20,445 um2) | r12, `make hold-report` | met |
+| Insertion delay per functional clock | <= 2.7 ns | slow: clk_core mean 2.290, latest 2.387; hclk 2.331, clk_adc 2.449 | r12, `make clock-check` | met |
+| Spread of the three mean insertions | <= 0.4 ns | 0.159 slow, 0.099 typical, 0.100 fast | r12, `make clock-check` | met |
+| Skew in a domain, SRAM clock pins included | <= 0.5 ns | clk_core 0.429 slow, 0.285 typical, 0.203 fast | r12, `make clock-check` | met |
+| SRAM clock pins ahead of the flops | 0.3 to 0.4 ns | 0.316 to 0.332 ns at slow | r12, `make clock-check` | met |
+| Clock edge at every clock-tree pin, both modes | <= 0.5 ns (own constraint) | 0.220 ns slow, 0.170 typical, 0.141 fast | r12, `make clock-check` | met |
+| Port budgets (ADC, link controller, AHB) | specification | every port path met; port skew 0.133 ns in func, 0.222 in shift | r12 sign-off (`slack`, `clocks`) | met |
+| Slew, capacitance, fanout | Liberty and SDC limits | none over | r12 sign-off (`electrical`) | met |
 | Arming after the last captured sample | <= 1,400 cycles | 1,152 (`FIGURE arm_cycles`) | testbench workload | met |
 | Per-sample occupancy | <= 18 cycles | 18 (`FIGURE sample_cycles`); the notch loop takes 17 | testbench workload | met, no margin |
-| Static IR drop per rail | <= 2% | 0.134% (1.61 mV) at 68.5 mW, fed at the 160 TopMetal2 crossings of each rail | r10 sign-off | met |
-| DRC, LVS | clean | 0 DRC markers (SRAMs as black boxes, density not checked); LVS matched | r10 sign-off | met |
-| Layers | signals Metal1 to Metal5; nothing on TopMetal2 | signals on Metal2 to Metal5; no TopMetal2 shape | r10 sign-off, `make gds-topmetal2` | met |
-| Outline | 4:1, 52% starting utilization | die 3,190.56 x 797.58 um (4.00:1, 2.545 mm2), the outline at freeze; core 3,170.40 x 774.90 um at 52.7% starting utilization | r06 (freeze), r10 | met at freeze (52.5%); the registers kept since add 0.2 points |
-| Outline goal (`die_area_um2`) | 2,540,000 to 2,550,000 um2 | 2,544,727 um2 | r11 sign-off (`placement`) | met |
-| Placed size | first estimate about 32,000 cells; corrected plan about 50,000 placed (42,500 synthesized without buffers) | 49,906 placed, 54,651 in the final layout; 42,477 without buffers at synthesis | r10 | met against the corrected plan |
-| Scan chains | <= 16 | 16 (12 clk_core, 3 hclk, 1 clk_adc); the shift simulation passes on every chain of the final netlist | r10 | met |
-| Line and branch coverage | >= 90% | 97.2% lines, 96.5% branches | r10 sign-off | met |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20; survivors 17, 30 and 100 unseen at the ports, their rules proved on the units | r10 sign-off, `make proof` | met |
+| Static IR drop per rail | <= 2% | 0.134% (1.61 mV) at 68.5 mW, fed at the 160 TopMetal2 crossings of each rail | r12 sign-off | met |
+| DRC, LVS | clean | 0 DRC markers (SRAMs as black boxes, density not checked; the kit's extra rules, which sign-off leaves out of a release, passed on the same layout in r10 and r11); LVS matched | r12 sign-off | met |
+| Layers | signals Metal1 to Metal5; nothing on TopMetal2 | signals on Metal2 to Metal5; no TopMetal2 shape | r12 sign-off, `make gds-topmetal2` | met |
+| Outline | 4:1, 52% starting utilization | die 3,190.56 x 797.58 um (4.00:1, 2.545 mm2), the outline at freeze; core 3,170.40 x 774.90 um at 52.7% starting utilization | r06 (freeze), r12 | met at freeze (52.5%); the registers kept since add 0.2 points |
+| Outline goal (`die_area_um2`) | 2,540,000 to 2,550,000 um2 | 2,544,727 um2 | r12 sign-off (`placement`) | met |
+| Placed size | first estimate about 32,000 cells; corrected plan about 50,000 placed (42,500 synthesized without buffers) | 49,906 placed, 54,651 in the final layout; 42,477 without buffers at synthesis | r12 | met against the corrected plan |
+| Scan chains | <= 16 | 16 (12 clk_core, 3 hclk, 1 clk_adc); the shift simulation passes on every chain of the final netlist | r12 | met |
+| Line and branch coverage | >= 90% | 97.2% lines, 96.5% branches | r12 sign-off | met |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20; survivors 17, 30 and 100 unseen at the ports, their rules proved on the units | r12 sign-off, `make proof` | met |
 
 ## What is closed and what is open
 
@@ -64,33 +67,28 @@ Closed:
 - `make signoff` runs as one target from synthesis to a routed, filled
   GDS with a two-round timing ECO and the hand-off views (LEF, Liberty per
   mode and corner, SPEF per corner, netlist, SDC), then the sign-off
-  command and the project's checks. Run r10 ran it from an empty build
-  folder. Its first attempt was stopped at global route for a fault in
-  the tree balance, and after the fix `make signoff` went on from the
-  clock tree, keeping the earlier stages, whose inputs had not changed;
-  the stages took about 3 hours 35 minutes in all. Every check of the
-  sign-off command passed and it gave SIGNOFF PASS (29 checks passed;
-  frozen, rebuilt, levels, faults and record had nothing to judge, the
-  last because the run wrote the record). `runs/signoff.csv` holds the
-  figures of r10. Run r09 (flow of commit 1b6d455) ran without a stop
-  in 3 hours 40 minutes, and the flow of run r08 was rebuilt the same way
-  beside it and gave the figures of r08 again, so the runs repeat at four
-  threads.
-- Run r11 repeated `make signoff` on commit 279be0f in the build folder of
-  r10, whose stages were all kept. The command gave SIGNOFF PASS again (30
-  checks passed, its record check matching all 17 figures of r10), and
-  every project check passed, the formal proofs included.
-- The project's own checks pass on the final layout of r10: the clock
+  command and the project's checks. Run r12 ran it from a fresh clone of
+  the release commit with an empty build folder. The flow ran from
+  synthesis to the views without a stop in 2 hours 27 minutes on four
+  threads, and the sign-off command, which had refused the flags
+  `--record --release` together, was then run again on that build with
+  `--release`. Every check passed, and it gave SIGNOFF PASS (31 checks
+  passed; frozen, levels and faults had nothing to judge). Its layout,
+  views and netlist equal those of runs r10 and r11 bit for bit (the GDS
+  differs only in its date stamps), so the flow repeats exactly at four
+  threads. `runs/signoff.csv` holds the
+  figures that a `--record` run wrote on the same build.
+- The project's own checks passed on the final layout of r12: the clock
   check in both modes at every corner, with the 0.5 ns clock edge limit
   that both constraint files set, the hold report, the scan shift
   simulation, the floorplan and chain check, the TopMetal2 check, the
-  feed-point check and the four-state simulation. Each was seen to fail
-  on a bad input.
-- The floorplan holds the die at the outline declared at freeze.
-- `make ci` (the `.ci/run` test command) passed from a fresh clone of
-  commit 279be0f, which holds the flow of run r10 and the formal proofs,
-  with an empty build folder and an empty HOME, in 18.2 minutes on four
-  threads.
+  feed-point check, the four-state simulation, the formal proofs and the
+  read-back of the views. Each was seen to fail on a bad input.
+- The floorplan holds the die at the outline declared at freeze, and
+  sign-off judges it as a goal (`die_area_um2` 2,544,727 um2).
+- `make ci` (the `.ci/run` test command) passed from a fresh clone of the
+  release commit with an empty build folder and an empty HOME, in 21.8
+  minutes on four threads while run r12 shared the machine.
 - The review findings R1 to R15 are settled (`doc/design_review.rst`).
 - `make proof` proves with SymbiYosys, on the RTL of commit 24b7225, that
   the notch bank's split add never reads a word that changes before its
@@ -107,20 +105,19 @@ Closed:
   sign-off's mutant check, because no port-level run can see them and
   the sign-off bench may not reach inside the design (review table, rows
   M1 to M3).
-
 - The planned size is restated after the first synthesis as about
   50,000 placed cells, with the function behind each unit's excess
   (*Cividale-RXBB receive baseband*, section Planned size); 32,000 stays
   as the first estimate. `signoff/pending` is empty.
 - The ECO's offset against sign-off is explained. `make eco-correlation`
-  timed the ECO's 20 worst endpoints of the r10 layout three ways: the
+  timed the ECO's 20 worst endpoints of the r12 layout three ways: the
   ECO's extraction and sign-off's agree to 0.1 ps, and the whole offset
   is the cell Liberty. The flow reads the kit's revision 0.1.4 in
   `$PDK_ROOT`, and sign-off reads the flow platform's copy of the same
   library, revision 0.1.3, which gives 0.10 to 0.31 ns more setup slack
   at slow and 0.01 to 0.045 ns more hold slack at fast. Repair stays on
   the kit's revision, and every ECO timing step now also reports the
-  slack with sign-off's copy (+0.09 ns setup and +0.06 ns hold on the r10
+  slack with sign-off's copy (+0.09 ns setup and +0.06 ns hold on the r12
   layout, as sign-off reads).
 
 Open:
@@ -141,9 +138,39 @@ Open:
   of 29 settings chosen on a separate tuning draw decoded 19 of the 48.
   The reset value and the RTL are unchanged. A fix (a start between bins,
   faster acquisition) changes the architecture and needs the full flow.
+- Three mutants survive sign-off's mutant check (17, 30 and 100). Each
+  is invisible at the ports, and its rule is proved on its unit instead.
+- Other weaknesses are listed in *Cividale-RXBB integration notes*,
+  section Known weaknesses: `clk_core` skew 0.429 ns against 0.5, the
+  sample occupancy at 18 of 18 cycles, an SRAM clock lead of only 0.114
+  to 0.153 ns at fast, and scan and AHB bus pins placed in the string
+  order of their names.
 - The setup margin at the slow corner is +0.094 ns with sign-off's
-  Liberty (run r10). With the kit's own revision 0.1.4 the same layout
+  Liberty (run r12). With the kit's own revision 0.1.4 the same layout
   reads -0.02 ns (TNS -0.05 ns) on three clock-gate enables.
+
+## Release 1.0
+
+Release 1.0 is commit cb82caa, and run r12 signed it off
+(*Release run* in the runs folder). Chip integration takes these views:
+
+| View | Where | Size |
+|---|---|---|
+| Abstract LEF | `views/rxbb.lef`, committed | 30,607 bytes, 171 signal pins and 2 supply pins |
+| Liberty, `func` and `shift` at slow, typical and fast | `views/rxbb_{func,shift}_{slow,typ,fast}.lib`, committed | 116,632 to 116,663 bytes (`func`), 80,529 to 80,532 bytes (`shift`) |
+| GDS | `build/flow/views/rxbb.gds`, rebuilt by make | 60.4 MB |
+| Netlist | `build/flow/views/rxbb.v`, rebuilt by make | 7.0 MB |
+| SPEF, slow, typical and fast | `build/flow/views/rxbb_{slow,typ,fast}.spef`, rebuilt by make | 53.3 MB each |
+| SDC, `func` and `shift` | `constraints/func.sdc`, `constraints/shift.sdc`, committed, and resolved in `build/flow/views/` | |
+| Hold report | `runs/r12_hold_report.txt`, generated by `make hold-report` | |
+
+To rebuild them, clone the repository at the release commit and run
+`make views` (or `make signoff`, which also compares the committed LEF and
+Liberty with the ones it builds, in sign-off's `rebuilt` check). The flow
+runs at four threads, which the Makefile pins, and repeats bit for bit.
+The integration notes (*Cividale-RXBB integration notes*) give the pins,
+clock latencies, constraints and their exceptions, power and supplies,
+resets, test pins and the known weaknesses.
 
 ## Building and testing
 
@@ -155,7 +182,7 @@ Icarus Verilog, KLayout and Python 3 with NumPy, and the IHP SG13G2 kit in
 | Command | What it does |
 |---|---|
 | `make ci` | the test command (`.ci/run`): testbench, coverage and mutants through `signoff`, the four-state check, the formal proofs, the flow through placement with the floorplan check, `signoff --early` on the placed database, and the scan shift simulation |
-| `make signoff` | rebuilds everything to the GDS and the hand-off views, runs `signoff run signoff/rxbb.toml`, then every project check; it took 3 hours 40 minutes on four threads in run r09 |
+| `make signoff` | rebuilds everything to the GDS and the hand-off views, runs `signoff run signoff/rxbb.toml`, then every project check; it took about 3 hours 16 minutes on four threads in run r12 (the flow 2 hours 27 minutes, sign-off with `--release` 33 minutes at `-j 6`, the project checks 16 minutes) |
 | `make synth`, `place`, `cts`, `groute`, `droute`, `eco`, `final`, `gds`, `views` | the flow by stage; each stage reruns only when its inputs' content changes |
 | `make check-floorplan-final`, `clock-check`, `hold-report`, `scan-sim`, `gds-topmetal2`, `power-sources` | the project's own checks, each with a `-fault` target where it has one |
 | `make views-readback`, `views-readback-fault` | reads the built LEF after the kit's technology LEF, and times each Liberty view as the one instance of a top against the mode's constraints (*Cividale-RXBB integration notes*, section Views) |
