@@ -152,7 +152,8 @@ Open:
 ## Release 1.0
 
 Release 1.0 is commit cb82caa, and run r12 signed it off
-(*Release run* in the runs folder). Chip integration takes these views:
+(*Release run* in the runs folder). The commits after it change only the
+README, the documents and the run records. Chip integration takes these views:
 
 | View | Where | Size |
 |---|---|---|
