@@ -50,11 +50,24 @@ committed LEF and the six Liberty views equal to the ones just built, the
 to 2,550,000, and the ``record`` check matched all 17 figures of run r10.
 Unlike runs r10 and r11, the DRC check did not run the kit's extra rules,
 which sign-off leaves out of a release of over 10,000 cells, so the check
-took 19 minutes instead of 61 in run r11, and found 0 markers as before. ``frozen``,
+took 19 minutes instead of 61 in run r11, and found 0 markers as before.
+The ``--record`` run below ran them on the same build. ``frozen``,
 ``levels`` and ``faults`` had nothing to judge. The mutant check caught 28
 of 30 and 19 of 20, with the same survivors as before. Their rules are
 proved on the units by ``make proof``, which ran among the project's
 checks below.
+
+The ``--record`` run gave SIGNOFF PASS as well (30 passed; frozen,
+levels, faults and record had nothing to judge, the last because it wrote
+the record). Its DRC check ran the kit's extra rules too and found 0
+markers in 63 minutes. The 15 figures that it wrote to ``runs/signoff.csv``
+equal the committed ones of run r10, so the file is unchanged.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 3794 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS rxbb: 30 passed; not applicable: frozen, levels, faults, record
 
 The layout is bit for bit that of run r10. ``place.odb`` and ``cts.odb``
 have the same checksums, every log of global and detailed routing reads
@@ -207,7 +220,7 @@ and the final layout, GDS and views 15.7. The sign-off command with
 ``--release`` took 33 minutes at ``-j 6`` and the project's checks 16, so
 the flow and the release sign-off took about 3 hours 16 minutes, apart
 from the refused first start of the command and the stop. The
-``--record`` run took RECORD_MINUTES minutes beside it.
+``--record`` run took 63 minutes beside it.
 
 Not checked in this run: the held-out set (``make heldout``), which is not
 part of ``make signoff`` and ran on the RTL only, and the netlist, SPEF

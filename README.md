@@ -47,7 +47,7 @@ that of run r10, so every figure equals r10's. Runs are recorded in
 | Arming after the last captured sample | <= 1,400 cycles | 1,152 (`FIGURE arm_cycles`) | testbench workload | met |
 | Per-sample occupancy | <= 18 cycles | 18 (`FIGURE sample_cycles`); the notch loop takes 17 | testbench workload | met, no margin |
 | Static IR drop per rail | <= 2% | 0.134% (1.61 mV) at 68.5 mW, fed at the 160 TopMetal2 crossings of each rail | r12 sign-off | met |
-| DRC, LVS | clean | 0 DRC markers (SRAMs as black boxes, density not checked; the kit's extra rules, which sign-off leaves out of a release, passed on the same layout in r10 and r11); LVS matched | r12 sign-off | met |
+| DRC, LVS | clean | 0 DRC markers (SRAMs as black boxes, density not checked; the kit's extra rules, which sign-off leaves out of a release, passed in the `--record` run of r12 on the same build); LVS matched | r12 sign-off | met |
 | Layers | signals Metal1 to Metal5; nothing on TopMetal2 | signals on Metal2 to Metal5; no TopMetal2 shape | r12 sign-off, `make gds-topmetal2` | met |
 | Outline | 4:1, 52% starting utilization | die 3,190.56 x 797.58 um (4.00:1, 2.545 mm2), the outline at freeze; core 3,170.40 x 774.90 um at 52.7% starting utilization | r06 (freeze), r12 | met at freeze (52.5%); the registers kept since add 0.2 points |
 | Outline goal (`die_area_um2`) | 2,540,000 to 2,550,000 um2 | 2,544,727 um2 | r12 sign-off (`placement`) | met |
@@ -77,7 +77,9 @@ Closed:
   views and netlist equal those of runs r10 and r11 bit for bit (the GDS
   differs only in its date stamps), so the flow repeats exactly at four
   threads. `runs/signoff.csv` holds the
-  figures that a `--record` run wrote on the same build.
+  figures that a `--record` run wrote on the same build, equal to those of
+  r10; that run also gave SIGNOFF PASS (30 passed) with the kit's extra
+  DRC rules.
 - The project's own checks passed on the final layout of r12: the clock
   check in both modes at every corner, with the 0.5 ns clock edge limit
   that both constraint files set, the hold report, the scan shift
