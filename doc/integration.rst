@@ -566,7 +566,8 @@ Views
 ``make views`` builds the views below from the final routed database, all
 in ``build/flow/views``. Each Liberty view is written in an OpenROAD
 session that loads its corner alone, so a fast view never carries slow
-delays. The views of run r10 are the current ones.
+delays. The views of the release run r12, equal to those of run r10, are the
+current ones, and the LEF and Liberty files are committed under ``views/``.
 
 .. list-table::
    :header-rows: 1
