@@ -583,6 +583,93 @@ missing symbol comes after the packet's last sent symbol, in the last
 its cause was not examined further. The set was run on the RTL only,
 with one notch multiplier, and not on the synthesized or final netlists.
 
+Release 1.1 held-out draw
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 starts a fresh notch section between detector bins (the
+``fine_start`` ECO). The first set of 48 showed the fault that the ECO
+mends, so it cannot judge the fix. A second set of 96 packets judges it
+instead. It is drawn by ``eco/fine_start/gen_heldout.py``, which takes the
+packet, channel and case helpers of the release 1.0 model by import, and
+is kept in ``tests/cases/heldout_fine_start/``. The draw and the rule below
+were committed before the changed model was first run on the draw.
+
+The draw follows the first set, with these differences:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Parameter
+     - Draw
+   * - Seeds
+     - 7001 for the draw, 7100 and up for noise, 7300 and up for packet
+       bodies. No case, tuning draw or the first set uses them.
+   * - Crossing
+     - Modulation, interferer count, carrier offset band and visit (first
+       visit or revisit), one packet in each of the 96 cells. One-slot and
+       three-slot types alternate over the interferer count, band and visit.
+   * - Channel
+     - All 80 channels in a new random order, each used once before any is
+       used again. Every packet is its own testbench run, so no state is
+       carried between packets.
+   * - Interferer position
+     - A bin centre from 2 to 30 plus a fraction of a bin. The fraction
+       range from -1/2 to +1/2 is split into eight bands of 1/8 bin, and
+       each band holds 18 of the 144 tones, in a random order. Tones stay
+       at least three bins apart.
+   * - Revisit
+     - One or two windows without a packet on the packet's channel come
+       first and write its history. They hold a random part of the
+       packet's tones that leaves at least one out. In half of the
+       revisits one more window follows with all of the packet's tones, so
+       that the history has averaged the new tones once. With no
+       interferer in the packet, the earlier windows hold one tone that
+       has gone by the packet's window. Each earlier window ends 6,600 to
+       18,000 cycles after its start, after arming, with the packet's noise
+       and level.
+
+``packets.csv`` lists every packet's drawn parameters: visit, type,
+channel, interferer count, each tone as a bin position, in Hz from the
+channel centre and as a fraction of a bin, tone levels, the tones that are
+new to the history, the earlier windows and their tones, SNR, level,
+carrier offset and drift. Its columns that begin with ``release_1_0_model``
+are the results of the release 1.0 model. In each case folder the ADC
+stimulus does not depend on the model. The script, symbol and payload
+files hold the checks that the release 1.0 model writes, and say so in
+their first line. The checks of release 1.1 need the changed model, so
+they are written into the build folder when the set is run and are not
+kept in the repository.
+
+The pass rule was fixed before the changed model was first run on the
+draw:
+
+* The RTL matches the patched model bit for bit in every window, as the
+  testbench compares it for the first set, the earlier windows of a
+  revisit included.
+* ``ARM_CYCLES`` is between 1 and 1,400 and ``SAMPLE_BUSY_MAX`` between 1
+  and 18, in every window.
+* No packet that release 1.0 decodes fails on release 1.1.
+* The figures are reported beside release 1.0's on the same draw: tones
+  20 dB down at the end of the access code, packets decoded by interferer
+  count and modulation, and the estimate's error against the drawn tone
+  (median and largest).
+
+A packet decodes when its model delivers every sent symbol (trailer,
+header and payload) without a wrong or missing one, and the RTL then
+matches every symbol and stored payload bit. Release 1.0's result comes
+from its own model and RTL on the committed checks. A tone is 20 dB down
+when the notch bank's power gain for a unit tone at the drawn frequency,
+with the model's coefficient track applied in floating point and averaged
+over 64 samples as for the first set, is below -20 dB at the sample where
+the 72-symbol access code ends. The estimate of a peak is its bin centre
+plus its fraction (the bin centre alone on release 1.0), and its error is
+the distance in kHz to the nearest drawn tone of the packet's window,
+taken over every peak with a tone within one bin. Peaks without such a
+tone are counted apart. The set passes when every packet passes the first
+three rules. A run that cannot decide a packet (a crash, a missing file
+or a time-out) fails it.
+
 
 Memories
 ========
