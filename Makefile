@@ -113,14 +113,24 @@ check-floorplan: $(BUILD)/place.odb
 check-floorplan-final: $(BUILD)/final.odb
 	time FLOW_CHECK_DB=$(BUILD)/final.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan_final.log
 
-# The check must reject a placement with a turned SRAM and a pin on the wrong edge
+# The check must reject a placement with a turned SRAM and a pin on the wrong edge, and one with a
+# plain flop and a bypassed scan flop off their chains
 check-floorplan-fault: $(BUILD)/place.odb
 	$(OPENROAD) scripts/break_floorplan.tcl 2>&1 | tee $(LOGS)/break_floorplan.log
 	@if FLOW_CHECK_DB=$(BUILD)/broken.odb $(OPENROAD) scripts/check_floorplan.tcl > $(LOGS)/check_broken.log 2>&1; then \
 		echo "check-floorplan-fault: the broken floorplan passed"; exit 1; fi
 	grep -E 'u_fft_bank0.*orientation' $(LOGS)/check_broken.log
 	grep -E 'scan_en.*edge' $(LOGS)/check_broken.log
-	@echo "check-floorplan-fault: the broken floorplan was rejected"
+	FAULT_DATABASE=$(BUILD)/place.odb FAULT_OUTPUT=$(BUILD)/unchained.odb $(OPENROAD) tests/faults/unchain_flops.tcl \
+		> $(LOGS)/unchain_flops.log 2>&1 || { tail -20 $(LOGS)/unchain_flops.log; exit 1; }
+	grep '^unchain_flops:' $(LOGS)/unchain_flops.log
+	@if FLOW_CHECK_DB=$(BUILD)/unchained.odb $(OPENROAD) scripts/check_floorplan.tcl > $(LOGS)/check_unchained.log 2>&1; then \
+		echo "check-floorplan-fault: the flops off their chains passed"; exit 1; fi
+	grep -F "FAIL chains: $$(sed -n 's/^unchain_flops: plain //p' $(LOGS)/unchain_flops.log) (sg13g2_dfrbpq_1) is a flip-flop on no chain" \
+		$(LOGS)/check_unchained.log
+	grep -F "FAIL chains: $$(sed -n 's/^unchain_flops: skipped //p' $(LOGS)/unchain_flops.log) (sg13g2_sdfrbpq_1) is a flip-flop on no chain" \
+		$(LOGS)/check_unchained.log
+	@echo "check-floorplan-fault: the broken floorplan and the flops off their chains were rejected"
 
 # Sign-off
 # Rebuild to the GDS and the hand-off views, run the sign-off command, then the project's own checks.

@@ -2,6 +2,13 @@
 
 set build $::env(FLOW_BUILD)
 set database [expr {[info exists ::env(FLOW_CHECK_DB)] ? $::env(FLOW_CHECK_DB) : "$build/place.odb"}]
+
+# Read the typical Liberty, so that the chain check can ask which cells are flip-flops
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+foreach sram {2P_256x32 1P_256x64 1P_256x32} {
+    read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_${sram}_c2_bm_bist_typ_1p20V_25C.lib
+}
 read_db $database
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -244,10 +251,23 @@ foreach port {rst_core_n rst_adc_n} {
     }
 }
 puts "chains: synchronizer first stages [lsort $first_stages]"
-set scan_flops 0
-foreach inst [$block getInsts] {
-    if {[string match sg13g2_sdfrbp* [[$inst getMaster] getName]]} { incr scan_flops }
+
+# List every flip-flop that must be on a chain
+# The SRAMs count as edge-triggered registers in their Liberty, but their storage sits inside the
+# macro and is tested by its own BIST, so macros are left out. Integrated clock gates are not
+# registers to STA. Every other edge-triggered cell, scan or plain, must be reached by a chain.
+set flops {}
+set macro_registers 0
+foreach cell [all_registers -edge_triggered -cells] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {[[$inst getMaster] isBlock]} {
+        incr macro_registers
+        continue
+    }
+    lappend flops $inst
 }
+set scan_flops [llength $flops]
+puts "chains: $scan_flops flip-flops to chain, $macro_registers SRAM macros left out"
 # Follow a scan net through repair buffers to the next scan input
 proc next_flop {net} {
     set nets [list $net]
@@ -289,13 +309,8 @@ proc driving_inst {net} {
 }
 
 set stitched 0
-set linked 0
-foreach inst [$block getInsts] {
-    if {[string match sg13g2_sdfrbp* [[$inst getMaster] getName]] && [[$inst findITerm SCD] getNet] ne "NULL"} {
-        incr linked
-    }
-}
 set chains 0
+set chained {}
 array set chain_count {clk_core 0 hclk 0 clk_adc 0}
 for {set chain 0} {$chain < 16} {incr chain} {
     set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
@@ -305,6 +320,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
     while {[set next [next_flop $net]] ne ""} {
         incr length
         set last $next
+        dict set chained [$next getName] 1
         set domain [domain_of $next]
         if {$domain ni $domains} {
             lappend domains $domain
@@ -319,9 +335,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
         }
     }
     if {$length == 0} {
-        if {$linked > 0} {
-            fault "chains: scan_in\[$chain\] reaches no scan flop"
-        }
+        fault "chains: scan_in\[$chain\] reaches no scan flop"
         continue
     }
     incr chains
@@ -339,16 +353,23 @@ for {set chain 0} {$chain < 16} {incr chain} {
     }
     puts "chains: chain $chain on $domains, $length flops"
 }
-if {$linked > 0} {
-    if {$stitched != $scan_flops} {
-        fault "chains: $stitched of $scan_flops scan flops are on a chain"
-    }
-    if {$chain_count(clk_core) != 12 || $chain_count(hclk) != 3 || $chain_count(clk_adc) != 1} {
-        fault "chains: [array get chain_count] chains per domain, expected 12, 3 and 1"
-    }
-} else {
-    puts "chains: not stitched, $scan_flops scan flops"
+if {$chain_count(clk_core) != 12 || $chain_count(hclk) != 3 || $chain_count(clk_adc) != 1} {
+    fault "chains: [array get chain_count] chains per domain, expected 12, 3 and 1"
 }
+
+# Name every flip-flop that no chain reaches
+# Only the first 50 are named, so that an unstitched database does not flood the log.
+set off_chain 0
+foreach inst $flops {
+    if {[dict exists $chained [$inst getName]]} continue
+    if {[incr off_chain] <= 50} {
+        fault "chains: [$inst getName] ([[$inst getMaster] getName]) is a flip-flop on no chain"
+    }
+}
+if {$off_chain > 50} {
+    fault "chains: [expr {$off_chain - 50}] more flip-flops on no chain"
+}
+puts "chains: $stitched of $scan_flops flip-flops on the 16 chains"
 
 if {$faults > 0} {
     puts "check_floorplan: $faults faults"

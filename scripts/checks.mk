@@ -27,11 +27,13 @@ scan-sim: $(CHECKS_DATABASE)
 	python3 scripts/scan_shift_sim.py $(SCAN_OUT)/netlist.v --out $(SCAN_OUT) --threads $(THREADS) \
 		--liberty $(CHECKS_CELLS) --macro-liberty $(CHECKS_SRAMS)
 
-# The simulation must reject a flop without its scan enable and two swapped scan inputs
+# The simulation must reject a flop without its scan enable, two swapped scan inputs, a plain flop
+# in place of a scan flop, and a scan flop that its chain passes by
 scan-sim-fault: scan-sim
 	python3 tests/faults/break_scan_chain.py $(SCAN_OUT)/netlist.v $(SCAN_OUT)/chains.txt \
-		$(SCAN_OUT)/broken_enable.v $(SCAN_OUT)/broken_order.v
-	for fault in enable order; do \
+		$(SCAN_OUT)/broken_enable.v $(SCAN_OUT)/broken_order.v $(SCAN_OUT)/broken_plain.v $(SCAN_OUT)/broken_skip.v \
+		| tee $(SCAN_OUT)/broken.log
+	for fault in enable order plain skip; do \
 		if python3 scripts/scan_shift_sim.py $(SCAN_OUT)/broken_$$fault.v --out $(SCAN_OUT)/broken_$$fault \
 			--threads $(THREADS) --liberty $(CHECKS_CELLS) --macro-liberty $(CHECKS_SRAMS) \
 			> $(SCAN_OUT)/broken_$$fault.log 2>&1; then \
@@ -39,7 +41,11 @@ scan-sim-fault: scan-sim
 	done
 	grep -E 'chain +5 (flush|random) FAIL' $(SCAN_OUT)/broken_enable.log
 	grep -E 'FAIL chain 3: ends on scan_out\[4\]' $(SCAN_OUT)/broken_order.log
-	@echo "scan-sim-fault: both broken netlists were rejected"
+	grep -F "FAIL $$(sed -n 's/.*: plain \(.*\) (flop .*/\1/p' $(SCAN_OUT)/broken.log) (sg13g2_dfrbpq_1) is a flip-flop on no chain" \
+		$(SCAN_OUT)/broken_plain.log
+	grep -F "FAIL $$(sed -n 's/.*: skipped \(.*\) (flop .*/\1/p' $(SCAN_OUT)/broken.log) (sg13g2_sdfrbpq_1) is a flip-flop on no chain" \
+		$(SCAN_OUT)/broken_skip.log
+	@echo "scan-sim-fault: all four broken netlists were rejected"
 
 # Hold per domain pair, SRAM and chain, and the hold buffers' share, one session per mode and corner
 hold-report: $(CHECKS_DATABASE)

@@ -106,7 +106,8 @@ def library_cells(path):
                     scan_out = (pin['args'][0], False)
                 elif kind == 'test_scan_out_inverted' and scan_out is None:
                     scan_out = (pin['args'][0], True)
-        cells[cell['args'][0]] = {'pins': pins, 'cell': cell, 'scan_in': scan_in, 'scan_out': scan_out}
+        flop = any(group['type'] in ('ff', 'ff_bank') for group in cell['groups'])
+        cells[cell['args'][0]] = {'pins': pins, 'cell': cell, 'scan_in': scan_in, 'scan_out': scan_out, 'flop': flop}
     return cells
 
 
@@ -521,8 +522,12 @@ class Chains:
             if net is None:
                 raise ValueError(f"chain {chain}: {target}/{pin} is not connected")
 
-    def scan_flops(self):
-        return [name for name, (master, _) in self.instances.items() if self.kind[master] == 'scan']
+    # Every instance whose Liberty cell holds an ff group, scan or plain
+    # The SRAM views model their storage as a memory group, and clock gates as a statetable, so
+    # neither is listed.
+    def flops(self):
+        return [(name, master) for name, (master, _) in self.instances.items()
+                if self.cells[master].get('flop') or self.kind[master] == 'scan']
 
 
 # Simulation
@@ -593,10 +598,14 @@ def main():
             lengths.append((len(members), inverted))
             note(f"chain {chain:2d} traced: {len(members)} flops{', inverted' if inverted else ''}")
             listing.write(f"chain {chain} {len(members)} {int(inverted)} {' '.join(members)}\n")
-    unchained = [name for name in chains.scan_flops() if name not in chained]
-    if unchained:
-        print(f"scan_shift_sim: FAIL {len(unchained)} scan flops are on no chain, e.g. {unchained[0]}", flush=True)
-        failures += 1
+    flops = chains.flops()
+    unchained = [(name, master) for name, master in flops if name not in chained]
+    for name, master in unchained[:50]:
+        print(f"scan_shift_sim: FAIL {name} ({master}) is a flip-flop on no chain", flush=True)
+    if len(unchained) > 50:
+        print(f"scan_shift_sim: FAIL {len(unchained) - 50} more flip-flops on no chain", flush=True)
+    failures += len(unchained)
+    note(f"{len(chained)} of {len(flops)} flip-flops on the {CHAINS} chains")
     if failures:
         fail(f"{failures} tracing faults")
     with open(os.path.join(args.out, 'lengths.txt'), 'w') as handle:
