@@ -826,6 +826,12 @@ lockup latch. In run r10 chains 0 to 11 hold 561 or 562 flip-flops, chains
 flow with the netlist. Capture with ``scan_clk`` is not signed off, so the
 test-mode timing views cover shift only.
 
+Every flip-flop is on a chain. The six SRAMs are the only registers
+outside them, because their storage is inside the macros. The chain check
+(``make check-floorplan-final``) and the scan shift simulation
+(``make scan-sim``) name any flip-flop, plain or scan, that no chain
+reaches. Clock gates are not flip-flops and are not counted.
+
 
 Hold
 ====
@@ -1138,7 +1144,8 @@ second the views and what you see at the chip level.
   on the same endpoints. The extractions agree. On the layout of run r10
   the kit's revision reads -0.02 ns of setup at slow (three clock-gate
   enables), where sign-off reads +0.094 ns. If you time the block with
-  the kit's revision, expect that.
+  the kit's revision, expect that. The cause and the release 1.1 fix are
+  given in the section Kit Liberty revision below.
 * The setup margin at sign-off has been under 0.2 ns in every routed
   run. The worst endpoint was in the notch coefficient add up to run r09,
   and in run r10 it is the clock gating check of ``clock_gate_80``.
@@ -1160,6 +1167,76 @@ second the views and what you see at the chip level.
   the ADC bits are interleaved, and ``haddr[0]``, ``htrans[0]`` and
   ``lc_channel[0]`` sit apart from the rest of their bus.
 * The reset wires outside the block have no bound from the block.
+
+Kit Liberty revision
+--------------------
+
+The two revisions of the cell Liberty differ only in the input pin
+capacitance ranges. Revision 0.1.4 gives every input pin a rise and a fall
+range of about 10% either side of its nominal capacitance, where revision
+0.1.3 repeats the nominal value, and their delay and constraint tables
+agree within 0.5%. STA loads a late path with the top of each range and
+an early path with the bottom.
+
+On the layout and sign-off extraction of run r12, the kit's revision reads
+-0.017 ns of setup at slow (TNS -0.045 ns) on the enables of
+``clock_gate_81_clone1``, ``clock_gate_81_clone2`` and ``clock_gate_80``.
+All three are launched by ``u_detector.u_peak.position[1]`` and share 14
+cells up to ``place12390``. A gate enable is checked against the gate's
+own clock pin, which sits on a detector tap, while the launching flop is
+clocked behind ``clock_gate_85`` and two more buffers, 0.8 ns later. On
+the worst path the ranges add 0.039 ns to the launch clock and 0.081 ns
+to the enable logic, and take 0.029 ns off the gate clock, of which
+clock reconvergence pessimism gives back 0.040 ns.
+
+The ECO's repair times with the kit's revision, and in its second round it
+took the worst setup from -0.039 ns (on ``clock_gate_81_clone1``) to
++0.002 ns with one pin swap. It stops at zero slack, and the reroute of
+its own changes left -0.017 ns. It may
+only resize and swap pins, the scan flops are kept out of it, and
+``sg13g2_a221oi_1``, which drives the longest wire on the path with a
+1.05 ns edge, has no larger size in the kit.
+
+Release 1.1 sources ``eco/fine_start/gate_enables.tcl`` after the ECO's
+repair. It walks the worst clock-gate enable path and upsizes one cell at
+a time until every enable has 0.05 ns with the kit's revision, and it
+leaves flops, clock gates and clock cells alone. On the r12 layout it
+changes one cell, ``place12390``, from ``sg13g2_buf_4`` to
+``sg13g2_buf_8``. The figures below time a copy of the r12 database with
+that change on the r12 sign-off extraction, which a resize leaves valid
+apart from the cell's own pins. The wider cell was not legalized or
+rerouted for them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (ns)
+     - 0.1.4 before
+     - 0.1.4 after
+     - 0.1.3 before
+     - 0.1.3 after
+   * - Worst clock-gate enable, setup at slow
+     - -0.017
+     - +0.080
+     - +0.094
+     - +0.193
+   * - Worst setup at slow
+     - -0.017
+     - +0.002
+     - +0.094
+     - +0.174
+   * - Worst hold at fast, ``func`` and ``shift``
+     - 0.038
+     - 0.038
+     - 0.059
+     - 0.059
+
+The ``clk_core`` skew (0.429 ns at slow, 0.203 ns at fast) and every
+insertion that ``scripts/clock_tree_check.tcl`` reports are unchanged,
+because no clock net is touched. With the kit's revision the worst setup
+at slow is then +0.002 ns at
+``u_notch_bank.g_unit[0].g_split_add.high_held_re[12]``, which the script
+does not address.
 
 These were not checked here: the read-back covers the LEF and the Liberty
 views only, and the netlist, SPEF, GDS and resolved SDC were not read back

@@ -253,9 +253,9 @@ foreach port {rst_core_n rst_adc_n} {
 puts "chains: synchronizer first stages [lsort $first_stages]"
 
 # List every flip-flop that must be on a chain
-# The SRAMs count as edge-triggered registers in their Liberty, but their storage sits inside the
-# macro and is tested by its own BIST, so macros are left out. Integrated clock gates are not
-# registers to STA. Every other edge-triggered cell, scan or plain, must be reached by a chain.
+# STA counts the SRAMs as edge-triggered registers, but their storage sits inside the macros and
+# cannot be scanned, so macros are left out. Integrated clock gates are not registers to STA.
+# Every other edge-triggered cell, scan or plain, must be reached by a chain.
 set flops {}
 set macro_registers 0
 foreach cell [all_registers -edge_triggered -cells] {
