@@ -1173,9 +1173,9 @@ Kit Liberty revision
 
 The two revisions of the cell Liberty differ only in the input pin
 capacitance ranges. Revision 0.1.4 gives every input pin a rise and a fall
-range of about 10% either side of its nominal capacitance, where revision
-0.1.3 repeats the nominal value, and their delay and constraint tables
-agree within 0.5%. STA loads a late path with the top of each range and
+range around its nominal capacitance (at slow, a median of 9% on either
+side and up to 65% above), where revision 0.1.3 repeats the nominal
+value. Their delay and constraint tables agree within 0.5%. STA loads a late path with the top of each range and
 an early path with the bottom.
 
 On the layout and sign-off extraction of run r12, the kit's revision reads
@@ -1192,8 +1192,8 @@ clock reconvergence pessimism gives back 0.040 ns.
 The ECO's repair times with the kit's revision, and in its second round it
 took the worst setup from -0.039 ns (on ``clock_gate_81_clone1``) to
 +0.002 ns with one pin swap. It stops at zero slack, and the reroute of
-its own changes left -0.017 ns. It may
-only resize and swap pins, the scan flops are kept out of it, and
+its own changes left -0.017 ns. It may only resize and swap pins, the
+scan flops are kept out of it, and
 ``sg13g2_a221oi_1``, which drives the longest wire on the path with a
 1.05 ns edge, has no larger size in the kit.
 
@@ -1202,41 +1202,42 @@ repair. It walks the worst clock-gate enable path and upsizes one cell at
 a time until every enable has 0.05 ns with the kit's revision, and it
 leaves flops, clock gates and clock cells alone. On the r12 layout it
 changes one cell, ``place12390``, from ``sg13g2_buf_4`` to
-``sg13g2_buf_8``. The figures below time a copy of the r12 database with
-that change on the r12 sign-off extraction, which a resize leaves valid
-apart from the cell's own pins. The wider cell was not legalized or
-rerouted for them.
+``sg13g2_buf_8``. The table gives three timings of it. The first is the
+r12 layout on its sign-off extraction. The second is a copy with only the
+resize, on the same extraction, which a resize leaves valid apart from
+the cell's own pins. The third reruns the ECO's second round from the r12
+``eco1.odb`` with the script sourced after the repair, so that the cell is
+legalized and its nets rerouted (0 router violations, 0 antenna nets),
+and times it on that round's own extraction.
 
-.. list-table::
+.. list-table:: Slack in ns, kit revision 0.1.4 / platform revision 0.1.3
    :header-rows: 1
 
-   * - Figure (ns)
-     - 0.1.4 before
-     - 0.1.4 after
-     - 0.1.3 before
-     - 0.1.3 after
-   * - Worst clock-gate enable, setup at slow
-     - -0.017
-     - +0.080
-     - +0.094
-     - +0.193
-   * - Worst setup at slow
-     - -0.017
-     - +0.002
-     - +0.094
-     - +0.174
-   * - Worst hold at fast, ``func`` and ``shift``
-     - 0.038
-     - 0.038
-     - 0.059
-     - 0.059
+   * - Database
+     - Worst gate enable, setup at slow
+     - Worst setup at slow
+     - Worst hold at fast
+   * - r12 layout
+     - -0.017 / +0.094
+     - -0.017 / +0.094
+     - 0.038 / 0.059
+   * - r12 layout with the resize
+     - +0.080 / +0.193
+     - +0.002 / +0.174
+     - 0.038 / 0.059
+   * - Second ECO round with the script
+     - +0.096 / +0.209
+     - +0.002 / +0.174
+     - 0.038 / 0.059
 
-The ``clk_core`` skew (0.429 ns at slow, 0.203 ns at fast) and every
-insertion that ``scripts/clock_tree_check.tcl`` reports are unchanged,
+Hold was read in ``func`` and ``shift`` alike. The ``clk_core`` skew
+(0.429 ns at slow, 0.203 ns at fast) and every insertion that
+``scripts/clock_tree_check.tcl`` reports are the same in all three,
 because no clock net is touched. With the kit's revision the worst setup
-at slow is then +0.002 ns at
-``u_notch_bank.g_unit[0].g_split_add.high_held_re[12]``, which the script
-does not address.
+at slow stays at +0.002 ns on
+``u_notch_bank.g_unit[0].g_split_add.high_held_re[12]``, which is not a
+gate enable and which the script leaves alone. Neither changed database
+was run through sign-off, and the typical corner was not timed.
 
 These were not checked here: the read-back covers the LEF and the Liberty
 views only, and the netlist, SPEF, GDS and resolved SDC were not read back

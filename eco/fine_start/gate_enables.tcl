@@ -75,10 +75,14 @@ proc gate_hold_slack {inst} {
 # Try each stronger master of each cell and keep the best one, while setup elsewhere and hold hold
 proc repair_gate_enables {setup_margin hold_margin trials} {
     set ends [gate_enable_ends $setup_margin]
+    if {![llength $ends]} {
+        puts "gate_enables: every clock-gate enable has $setup_margin ns of setup"
+        return
+    }
     puts [format "gate_enables: %d clock-gate enables under %.3f ns, worst %.4f ns" [llength $ends] $setup_margin \
         [gate_worst_slack $ends]]
     set resized {}
-    for {set trial 0} {$trial < $trials && [llength $ends]} {incr trial} {
+    for {set trial 0} {$trial < $trials} {incr trial} {
         set before [gate_worst_slack $ends]
         if {$before >= $setup_margin} break
         set design_before [expr {[sta::worst_slack_cmd max] * 1e9}]
