@@ -16,6 +16,7 @@
     "rtl/rx_demod_taps.sv",
     "rtl/rx_detector.sv",
     "rtl/rx_detector_butterfly.sv",
+    "rtl/rx_detector_fraction.sv",
     "rtl/rx_detector_history.sv",
     "rtl/rx_detector_peak.sv",
     "rtl/rx_detector_sine.sv",

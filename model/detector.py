@@ -23,6 +23,12 @@ PEAKS_READY = 1133
 
 CONFIG_RESET = 0x0058_1802
 
+# Fraction estimate: quotient bits of the ratio, and the fraction range in sixteenths of a bin
+QUOTIENT_BITS = 5
+FRACTION_STEPS = 16
+FRACTION_MIN = -7
+FRACTION_MAX = 8
+
 
 def sine_table():
     return [math.floor(TWIDDLE_ONE * math.sin(2 * math.pi * m / POINTS) + 0.5) for m in range(POINTS // 4 + 1)]
@@ -60,6 +66,70 @@ def log_magnitude(value):
     return 16 * exponent + mantissa
 
 
+def kernel_level(offset):
+    """Log power of a bin at this offset from a tone, on the log scale of log_magnitude, for the unwindowed FFT."""
+    if abs(offset) < 1e-12:
+        return 0.0
+    gain = abs(math.sin(math.pi * offset) / (POINTS * math.sin(math.pi * offset / POINTS)))
+    return 16 * math.log2(gain)
+
+
+def kernel_ratio(fraction):
+    """(L+ - L-) / (2 L0 - L- - L+) of a noiseless tone at this fraction of a bin above the peak bin."""
+    rise = kernel_level(fraction) - kernel_level(fraction + 1)
+    fall = kernel_level(fraction) - kernel_level(fraction - 1)
+    return (rise - fall) / (rise + fall)
+
+
+def kernel_fraction(ratio):
+    """Inverse of kernel_ratio on 0 to one half, by bisection."""
+    low, high = 0.0, 0.5
+    for _ in range(60):
+        middle = (low + high) / 2
+        if kernel_ratio(middle) < ratio:
+            low = middle
+        else:
+            high = middle
+    return (low + high) / 2
+
+
+def fraction_table(quotient_bits=QUOTIENT_BITS):
+    """Fraction for each sign and quotient of the ratio: the middle of the fractions that give the quotient."""
+    steps = 1 << quotient_bits
+    table = {}
+    for quotient in range(steps):
+        low = kernel_fraction(quotient / steps)
+        high = 0.5 if quotient == steps - 1 else kernel_fraction((quotient + 1) / steps)
+        value = math.floor(FRACTION_STEPS * (low + high) / 2 + 0.5)
+        table[0, quotient] = min(value, FRACTION_MAX)
+        table[1, quotient] = max(-value, FRACTION_MIN)
+    return table
+
+
+FRACTION_TABLE = fraction_table()
+
+
+def ratio_quotient(rise, fall, quotient_bits=QUOTIENT_BITS):
+    """Restoring divide of |rise - fall| by rise + fall, as the peak pick does it."""
+    remainder = abs(rise - fall)
+    divisor = rise + fall
+    quotient = 0
+    for _ in range(quotient_bits):
+        trial = 2 * remainder - divisor
+        quotient = 2 * quotient + (trial >= 0)
+        remainder = trial if trial >= 0 else 2 * remainder
+    return quotient
+
+
+def estimate_fraction(below, level, above, bin_index):
+    """Fraction of a bin from a peak and its two neighbours; a peak on an edge bin takes its centre."""
+    if bin_index in (0, BINS - 1):
+        return 0
+    rise = level - below
+    fall = level - above
+    return FRACTION_TABLE[int(rise < fall), ratio_quotient(rise, fall)]
+
+
 def decode_config(config):
     return {"average_shift": config & 7, "threshold": (config >> 8) & 0xFF, "floor": (config >> 16) & 0xFF}
 
@@ -80,6 +150,7 @@ class Detector:
         self.valid = np.zeros(CHANNELS, dtype=bool)
         self.peak_valid = [0, 0, 0]
         self.peak_bin = [0, 0, 0]
+        self.peak_fraction = [0, 0, 0]
 
     def fft(self, samples):
         samples = np.asarray(samples)
@@ -140,7 +211,8 @@ class Detector:
                 candidates.append((-int(value), b))
         candidates.sort()
         peaks = [b for _, b in candidates[:3]]
-        return peaks, mean, len(candidates)
+        fractions = [estimate_fraction(padded[b], padded[b + 1], padded[b + 2], b) for b in peaks]
+        return peaks, fractions, mean, len(candidates)
 
     def run_window(self, samples, channel, notch_enable, config, end_cycle=None):
         """end_cycle: window end in cycles after the last captured strobe (<= 0 ends the capture)."""
@@ -150,6 +222,7 @@ class Detector:
             "arm_missed": True,
             "peak_valid": [0, 0, 0],
             "peak_bin": [0, 0, 0],
+            "peak_fraction": [0, 0, 0],
             "arm_offset_samples": ARM_OFFSET_SAMPLES,
             "arm_cycles": ARM_CYCLES,
             "history_written": "none",
@@ -176,7 +249,7 @@ class Detector:
         self.history[channel] = new
         self.valid[channel] = True
         result["history_written"] = "full"
-        peaks, mean, count = self.pick_peaks(new, fields["threshold"], fields["floor"], level)
+        peaks, fractions, mean, count = self.pick_peaks(new, fields["threshold"], fields["floor"], level)
         result["mean"] = mean
         result["candidates"] = count
         if end_cycle is not None and end_cycle <= ARM_CYCLES:
@@ -184,11 +257,14 @@ class Detector:
 
         peak_valid = [0, 0, 0]
         peak_bin = [0, 0, 0]
+        peak_fraction = [0, 0, 0]
         if notch_enable:
             for n, b in enumerate(peaks):
                 peak_bin[n] = b
+                peak_fraction[n] = fractions[n]
                 peak_valid[n] = 1
-        result.update(arm=True, arm_missed=False, peak_valid=peak_valid, peak_bin=peak_bin)
+        result.update(arm=True, arm_missed=False, peak_valid=peak_valid, peak_bin=peak_bin,
+                      peak_fraction=peak_fraction)
         return result
 
 
@@ -219,10 +295,46 @@ def write_sine_module(path):
         handle.write("\n".join(lines))
 
 
+def write_fraction_module(path):
+    width = QUOTIENT_BITS + 1
+    lines = [
+        "// Fraction of a bin from the quotient of the level ratio",
+        "// Generated by model/detector.py --write-fraction; edit the generator, not this file.",
+        "",
+        "module rx_detector_fraction (",
+        "  input  logic              negative,",
+        f"  input  logic [{QUOTIENT_BITS - 1}:0]        quotient,",
+        "  output logic signed [3:0] fraction",
+        ");",
+        "",
+        "  always_comb begin",
+        "    case ({negative, quotient})",
+    ]
+    for negative in (0, 1):
+        for quotient in range(1 << QUOTIENT_BITS):
+            value = FRACTION_TABLE[negative, quotient]
+            sign = "-" if value < 0 else ""
+            lines.append(f"      {width}'d{(negative << QUOTIENT_BITS) | quotient}: fraction = {sign}4'sd{abs(value)};")
+    lines += [
+        "      default: fraction = 4'sd0;",
+        "    endcase",
+        "  end",
+        "",
+        "endmodule",
+        "",
+    ]
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines))
+
+
 if __name__ == "__main__":
     if len(sys.argv) == 3 and sys.argv[1] == "--write-sine":
         write_sine_module(sys.argv[2])
         print(f"wrote {sys.argv[2]}")
+    elif len(sys.argv) == 3 and sys.argv[1] == "--write-fraction":
+        write_fraction_module(sys.argv[2])
+        print(f"wrote {sys.argv[2]}")
     else:
         print("usage: detector.py --write-sine rtl/rx_detector_sine.sv")
+        print("       detector.py --write-fraction rtl/rx_detector_fraction.sv")
         sys.exit(1)

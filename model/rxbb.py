@@ -186,7 +186,8 @@ class Receiver:
             window.arm = self.detector.run_window(samples, window.channel, notch_enable, self.config["detector"],
                                                   end_cycle=end)
         if window.arm is not None and window.arm["arm"] and index == window.arm["arm_offset_samples"]:
-            self.notch.arm(window.channel, window.arm["peak_valid"], window.arm["peak_bin"], self.config["notch"])
+            self.notch.arm(window.channel, window.arm["peak_valid"], window.arm["peak_bin"], self.config["notch"],
+                           window.arm["peak_fraction"])
 
         notch_output = self.notch.push(*output, sync_found=self.demod.sync_seen(index))
         window.notch_out.append(notch_output)
@@ -229,7 +230,10 @@ class Receiver:
         arm = window.arm
         valid = arm["peak_valid"] if arm is not None else [0, 0, 0]
         bins = arm["peak_bin"] if arm is not None else [0, 0, 0]
+        fractions = arm["peak_fraction"] if arm is not None else [0, 0, 0]
         value = sum(int(bit) << index for index, bit in enumerate(valid))
         for index, bin_index in enumerate(bins):
             value |= (int(bin_index) & 0x1F) << (4 + 5 * index)
+        for index, fraction in enumerate(fractions):
+            value |= (int(fraction) & 0xF) << (20 + 4 * index)
         return value

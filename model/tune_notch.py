@@ -83,8 +83,8 @@ class RecordingNotchBank(notch_model.NotchBank):
         self.trace = []
         self.tones = tones
 
-    def arm(self, channel, peak_valid, peak_bin, config):
-        super().arm(channel, peak_valid, peak_bin, config)
+    def arm(self, channel, peak_valid, peak_bin, config, peak_fraction=(0, 0, 0)):
+        super().arm(channel, peak_valid, peak_bin, config, peak_fraction)
         if self.tones is None:
             return
 

@@ -45,6 +45,7 @@ module rx_detector (
   output logic        arm,
   output logic [2:0]  arm_peak_valid,
   output logic [14:0] arm_peak_bin,
+  output logic [11:0] arm_peak_fraction,
   output logic [15:0] arm_cycles,
   output logic        arm_cycles_load,
   output logic        arm_missed,
@@ -448,6 +449,7 @@ module rx_detector (
     .word_b            (spec1_read_data),
     .peak_valid        (peak_valid),
     .peak_bin          (arm_peak_bin),
+    .peak_fraction     (arm_peak_fraction),
     .mean              (mean),
     .candidates        (candidates),
     .streaming         (bins_streaming)

@@ -14,6 +14,7 @@ module rx_notch_bank #(
   input  logic        arm,
   input  logic [2:0]  arm_peak_valid,
   input  logic [14:0] arm_peak_bin,
+  input  logic [11:0] arm_peak_fraction,
   input  logic [31:0] configuration,
   input  logic        sync_found,
   output logic        notch_state_enable,
@@ -207,6 +208,14 @@ module rx_notch_bank #(
   logic [2:0]  match [3];
   logic [1:0]  choice [3];
   logic        chosen [3];
+  logic signed [3:0] peak_fraction [3];
+  logic [2:0]  fine_start;
+  logic [2:1]  fine_waiting;
+  logic [1:0]  start_step;
+  logic [4:0]  start_bin;
+  logic signed [3:0] start_fraction;
+  logic signed [15:0] start_re;
+  logic signed [15:0] start_im;
 
   logic [5:0]  edge_index;
   logic signed [15:0] edge_value;
@@ -604,10 +613,12 @@ module rx_notch_bank #(
   // Look up the bin coefficient of each peak
   for (genvar s = 0; s < 3; s++) begin : g_peak
     assign peak_bin[s] = arm_peak_bin[5 * s +: 5];
+    assign peak_fraction[s] = arm_peak_fraction[4 * s +: 4];
 
     if (s == 0) begin : g_table_edge
       rx_notch_rom u_table (
         .bin           (peak_bin[s]),
+        .fraction      (4'sd0),
         .edge_index    (edge_index),
         .coefficient_re(bin_re[s]),
         .coefficient_im(bin_im[s]),
@@ -616,6 +627,7 @@ module rx_notch_bank #(
     end else begin : g_table
       rx_notch_rom u_table (
         .bin           (peak_bin[s]),
+        .fraction      (4'sd0),
         .edge_index    (6'd0),
         .coefficient_re(bin_re[s]),
         .coefficient_im(bin_im[s]),
@@ -652,6 +664,47 @@ module rx_notch_bank #(
 
   assign arm_accepted = arm && !window_end;
 
+  // Start between bins every fresh section, unless coarse_start asks for the bin centre
+  always_comb begin
+    for (int s = 0; s < 3; s++) begin
+      fine_start[s] = arm_peak_valid[s] && !chosen[s] && !configuration[22];
+    end
+  end
+
+  // Present peak 0 to the start table until arming, then peaks 1 and 2 in the two cycles after.
+  // Section s takes its first product in cycle s + 1 after the arming strobe, so each start is
+  // loaded just in time and one table serves all three.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_step <= '0;
+      start_bin <= '0;
+      start_fraction <= '0;
+      fine_waiting <= '0;
+    end else if (arm_accepted) begin
+      start_step <= 2'd1;
+      start_bin <= peak_bin[1];
+      start_fraction <= peak_fraction[1];
+      fine_waiting <= fine_start[2:1];
+    end else if (start_step == 2'd1) begin
+      start_step <= 2'd2;
+      start_bin <= peak_bin[2];
+      start_fraction <= peak_fraction[2];
+    end else begin
+      start_step <= 2'd0;
+      start_bin <= peak_bin[0];
+      start_fraction <= peak_fraction[0];
+    end
+  end
+
+  rx_notch_rom u_start_table (
+    .bin           (start_bin),
+    .fraction      (start_fraction),
+    .edge_index    (6'd0),
+    .coefficient_re(start_re),
+    .coefficient_im(start_im),
+    .edge_value    ()
+  );
+
   // Arm, update and disarm the sections
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -678,6 +731,9 @@ module rx_notch_bank #(
           accumulator_re[s] <= stored_re[choice[s]];
           accumulator_im[s] <= stored_im[choice[s]];
           source[s] <= choice[s] + 2'd1;
+        end else if (s == 0 && fine_start[0]) begin
+          accumulator_re[s] <= {start_re, 10'd0};
+          accumulator_im[s] <= {start_im, 10'd0};
         end else begin
           accumulator_re[s] <= {bin_re[s], 10'd0};
           accumulator_im[s] <= {bin_im[s], 10'd0};
@@ -692,6 +748,14 @@ module rx_notch_bank #(
       payload_pole_step <= configuration[19:18];
       payload_mu_step <= configuration[21:20];
     end else begin
+      if (start_step == 2'd1 && fine_waiting[1]) begin
+        accumulator_re[1] <= {start_re, 10'd0};
+        accumulator_im[1] <= {start_im, 10'd0};
+      end
+      if (start_step == 2'd2 && fine_waiting[2]) begin
+        accumulator_re[2] <= {start_re, 10'd0};
+        accumulator_im[2] <= {start_im, 10'd0};
+      end
       for (int u = 0; u < UNITS; u++) begin
         for (int s = 0; s < 3; s++) begin
           if (update_write[u][s]) begin

@@ -3,6 +3,7 @@
 
 module rx_notch_rom (
   input  logic [4:0]         bin,
+  input  logic signed [3:0]  fraction,
   input  logic [5:0]         edge_index,
   output logic signed [15:0] coefficient_re,
   output logic signed [15:0] coefficient_im,
@@ -10,134 +11,2054 @@ module rx_notch_rom (
 );
 
   always_comb begin
-    case (bin)
-      5'd0: begin
+    case ({bin, fraction})
+      9'd0: begin
         coefficient_re = 16'sd15137;
         coefficient_im = -16'sd6270;
       end
-      5'd1: begin
+      9'd1: begin
+        coefficient_re = 16'sd15146;
+        coefficient_im = -16'sd6247;
+      end
+      9'd2: begin
+        coefficient_re = 16'sd15156;
+        coefficient_im = -16'sd6223;
+      end
+      9'd3: begin
+        coefficient_re = 16'sd15166;
+        coefficient_im = -16'sd6200;
+      end
+      9'd4: begin
+        coefficient_re = 16'sd15175;
+        coefficient_im = -16'sd6177;
+      end
+      9'd5: begin
+        coefficient_re = 16'sd15184;
+        coefficient_im = -16'sd6154;
+      end
+      9'd6: begin
+        coefficient_re = 16'sd15194;
+        coefficient_im = -16'sd6130;
+      end
+      9'd7: begin
+        coefficient_re = 16'sd15203;
+        coefficient_im = -16'sd6107;
+      end
+      9'd8: begin
+        coefficient_re = 16'sd15059;
+        coefficient_im = -16'sd6455;
+      end
+      9'd9: begin
+        coefficient_re = 16'sd15069;
+        coefficient_im = -16'sd6432;
+      end
+      9'd10: begin
+        coefficient_re = 16'sd15078;
+        coefficient_im = -16'sd6409;
+      end
+      9'd11: begin
+        coefficient_re = 16'sd15088;
+        coefficient_im = -16'sd6386;
+      end
+      9'd12: begin
+        coefficient_re = 16'sd15098;
+        coefficient_im = -16'sd6363;
+      end
+      9'd13: begin
+        coefficient_re = 16'sd15108;
+        coefficient_im = -16'sd6339;
+      end
+      9'd14: begin
+        coefficient_re = 16'sd15118;
+        coefficient_im = -16'sd6316;
+      end
+      9'd15: begin
+        coefficient_re = 16'sd15127;
+        coefficient_im = -16'sd6293;
+      end
+      9'd16: begin
         coefficient_re = 16'sd15286;
         coefficient_im = -16'sd5897;
       end
-      5'd2: begin
+      9'd17: begin
+        coefficient_re = 16'sd15295;
+        coefficient_im = -16'sd5873;
+      end
+      9'd18: begin
+        coefficient_re = 16'sd15304;
+        coefficient_im = -16'sd5850;
+      end
+      9'd19: begin
+        coefficient_re = 16'sd15313;
+        coefficient_im = -16'sd5826;
+      end
+      9'd20: begin
+        coefficient_re = 16'sd15322;
+        coefficient_im = -16'sd5803;
+      end
+      9'd21: begin
+        coefficient_re = 16'sd15331;
+        coefficient_im = -16'sd5779;
+      end
+      9'd22: begin
+        coefficient_re = 16'sd15340;
+        coefficient_im = -16'sd5756;
+      end
+      9'd23: begin
+        coefficient_re = 16'sd15349;
+        coefficient_im = -16'sd5732;
+      end
+      9'd24: begin
+        coefficient_re = 16'sd15213;
+        coefficient_im = -16'sd6084;
+      end
+      9'd25: begin
+        coefficient_re = 16'sd15222;
+        coefficient_im = -16'sd6060;
+      end
+      9'd26: begin
+        coefficient_re = 16'sd15231;
+        coefficient_im = -16'sd6037;
+      end
+      9'd27: begin
+        coefficient_re = 16'sd15240;
+        coefficient_im = -16'sd6014;
+      end
+      9'd28: begin
+        coefficient_re = 16'sd15250;
+        coefficient_im = -16'sd5990;
+      end
+      9'd29: begin
+        coefficient_re = 16'sd15259;
+        coefficient_im = -16'sd5967;
+      end
+      9'd30: begin
+        coefficient_re = 16'sd15268;
+        coefficient_im = -16'sd5943;
+      end
+      9'd31: begin
+        coefficient_re = 16'sd15277;
+        coefficient_im = -16'sd5920;
+      end
+      9'd32: begin
         coefficient_re = 16'sd15426;
         coefficient_im = -16'sd5520;
       end
-      5'd3: begin
+      9'd33: begin
+        coefficient_re = 16'sd15435;
+        coefficient_im = -16'sd5496;
+      end
+      9'd34: begin
+        coefficient_re = 16'sd15443;
+        coefficient_im = -16'sd5472;
+      end
+      9'd35: begin
+        coefficient_re = 16'sd15451;
+        coefficient_im = -16'sd5449;
+      end
+      9'd36: begin
+        coefficient_re = 16'sd15460;
+        coefficient_im = -16'sd5425;
+      end
+      9'd37: begin
+        coefficient_re = 16'sd15468;
+        coefficient_im = -16'sd5401;
+      end
+      9'd38: begin
+        coefficient_re = 16'sd15476;
+        coefficient_im = -16'sd5377;
+      end
+      9'd39: begin
+        coefficient_re = 16'sd15485;
+        coefficient_im = -16'sd5354;
+      end
+      9'd40: begin
+        coefficient_re = 16'sd15357;
+        coefficient_im = -16'sd5708;
+      end
+      9'd41: begin
+        coefficient_re = 16'sd15366;
+        coefficient_im = -16'sd5685;
+      end
+      9'd42: begin
+        coefficient_re = 16'sd15375;
+        coefficient_im = -16'sd5661;
+      end
+      9'd43: begin
+        coefficient_re = 16'sd15383;
+        coefficient_im = -16'sd5638;
+      end
+      9'd44: begin
+        coefficient_re = 16'sd15392;
+        coefficient_im = -16'sd5614;
+      end
+      9'd45: begin
+        coefficient_re = 16'sd15401;
+        coefficient_im = -16'sd5591;
+      end
+      9'd46: begin
+        coefficient_re = 16'sd15409;
+        coefficient_im = -16'sd5567;
+      end
+      9'd47: begin
+        coefficient_re = 16'sd15418;
+        coefficient_im = -16'sd5543;
+      end
+      9'd48: begin
         coefficient_re = 16'sd15557;
         coefficient_im = -16'sd5139;
       end
-      5'd4: begin
+      9'd49: begin
+        coefficient_re = 16'sd15565;
+        coefficient_im = -16'sd5115;
+      end
+      9'd50: begin
+        coefficient_re = 16'sd15573;
+        coefficient_im = -16'sd5092;
+      end
+      9'd51: begin
+        coefficient_re = 16'sd15581;
+        coefficient_im = -16'sd5068;
+      end
+      9'd52: begin
+        coefficient_re = 16'sd15588;
+        coefficient_im = -16'sd5044;
+      end
+      9'd53: begin
+        coefficient_re = 16'sd15596;
+        coefficient_im = -16'sd5020;
+      end
+      9'd54: begin
+        coefficient_re = 16'sd15604;
+        coefficient_im = -16'sd4996;
+      end
+      9'd55: begin
+        coefficient_re = 16'sd15611;
+        coefficient_im = -16'sd4972;
+      end
+      9'd56: begin
+        coefficient_re = 16'sd15493;
+        coefficient_im = -16'sd5330;
+      end
+      9'd57: begin
+        coefficient_re = 16'sd15501;
+        coefficient_im = -16'sd5306;
+      end
+      9'd58: begin
+        coefficient_re = 16'sd15509;
+        coefficient_im = -16'sd5282;
+      end
+      9'd59: begin
+        coefficient_re = 16'sd15517;
+        coefficient_im = -16'sd5259;
+      end
+      9'd60: begin
+        coefficient_re = 16'sd15525;
+        coefficient_im = -16'sd5235;
+      end
+      9'd61: begin
+        coefficient_re = 16'sd15533;
+        coefficient_im = -16'sd5211;
+      end
+      9'd62: begin
+        coefficient_re = 16'sd15541;
+        coefficient_im = -16'sd5187;
+      end
+      9'd63: begin
+        coefficient_re = 16'sd15549;
+        coefficient_im = -16'sd5163;
+      end
+      9'd64: begin
         coefficient_re = 16'sd15679;
         coefficient_im = -16'sd4756;
       end
-      5'd5: begin
+      9'd65: begin
+        coefficient_re = 16'sd15686;
+        coefficient_im = -16'sd4732;
+      end
+      9'd66: begin
+        coefficient_re = 16'sd15693;
+        coefficient_im = -16'sd4708;
+      end
+      9'd67: begin
+        coefficient_re = 16'sd15700;
+        coefficient_im = -16'sd4684;
+      end
+      9'd68: begin
+        coefficient_re = 16'sd15707;
+        coefficient_im = -16'sd4660;
+      end
+      9'd69: begin
+        coefficient_re = 16'sd15715;
+        coefficient_im = -16'sd4636;
+      end
+      9'd70: begin
+        coefficient_re = 16'sd15722;
+        coefficient_im = -16'sd4612;
+      end
+      9'd71: begin
+        coefficient_re = 16'sd15729;
+        coefficient_im = -16'sd4587;
+      end
+      9'd72: begin
+        coefficient_re = 16'sd15619;
+        coefficient_im = -16'sd4948;
+      end
+      9'd73: begin
+        coefficient_re = 16'sd15627;
+        coefficient_im = -16'sd4924;
+      end
+      9'd74: begin
+        coefficient_re = 16'sd15634;
+        coefficient_im = -16'sd4900;
+      end
+      9'd75: begin
+        coefficient_re = 16'sd15642;
+        coefficient_im = -16'sd4876;
+      end
+      9'd76: begin
+        coefficient_re = 16'sd15649;
+        coefficient_im = -16'sd4852;
+      end
+      9'd77: begin
+        coefficient_re = 16'sd15656;
+        coefficient_im = -16'sd4828;
+      end
+      9'd78: begin
+        coefficient_re = 16'sd15664;
+        coefficient_im = -16'sd4804;
+      end
+      9'd79: begin
+        coefficient_re = 16'sd15671;
+        coefficient_im = -16'sd4780;
+      end
+      9'd80: begin
         coefficient_re = 16'sd15791;
         coefficient_im = -16'sd4370;
       end
-      5'd6: begin
+      9'd81: begin
+        coefficient_re = 16'sd15797;
+        coefficient_im = -16'sd4346;
+      end
+      9'd82: begin
+        coefficient_re = 16'sd15804;
+        coefficient_im = -16'sd4321;
+      end
+      9'd83: begin
+        coefficient_re = 16'sd15810;
+        coefficient_im = -16'sd4297;
+      end
+      9'd84: begin
+        coefficient_re = 16'sd15817;
+        coefficient_im = -16'sd4273;
+      end
+      9'd85: begin
+        coefficient_re = 16'sd15824;
+        coefficient_im = -16'sd4249;
+      end
+      9'd86: begin
+        coefficient_re = 16'sd15830;
+        coefficient_im = -16'sd4224;
+      end
+      9'd87: begin
+        coefficient_re = 16'sd15837;
+        coefficient_im = -16'sd4200;
+      end
+      9'd88: begin
+        coefficient_re = 16'sd15736;
+        coefficient_im = -16'sd4563;
+      end
+      9'd89: begin
+        coefficient_re = 16'sd15743;
+        coefficient_im = -16'sd4539;
+      end
+      9'd90: begin
+        coefficient_re = 16'sd15750;
+        coefficient_im = -16'sd4515;
+      end
+      9'd91: begin
+        coefficient_re = 16'sd15757;
+        coefficient_im = -16'sd4491;
+      end
+      9'd92: begin
+        coefficient_re = 16'sd15763;
+        coefficient_im = -16'sd4467;
+      end
+      9'd93: begin
+        coefficient_re = 16'sd15770;
+        coefficient_im = -16'sd4442;
+      end
+      9'd94: begin
+        coefficient_re = 16'sd15777;
+        coefficient_im = -16'sd4418;
+      end
+      9'd95: begin
+        coefficient_re = 16'sd15784;
+        coefficient_im = -16'sd4394;
+      end
+      9'd96: begin
         coefficient_re = 16'sd15893;
         coefficient_im = -16'sd3981;
       end
-      5'd7: begin
+      9'd97: begin
+        coefficient_re = 16'sd15899;
+        coefficient_im = -16'sd3957;
+      end
+      9'd98: begin
+        coefficient_re = 16'sd15905;
+        coefficient_im = -16'sd3932;
+      end
+      9'd99: begin
+        coefficient_re = 16'sd15911;
+        coefficient_im = -16'sd3908;
+      end
+      9'd100: begin
+        coefficient_re = 16'sd15917;
+        coefficient_im = -16'sd3883;
+      end
+      9'd101: begin
+        coefficient_re = 16'sd15923;
+        coefficient_im = -16'sd3859;
+      end
+      9'd102: begin
+        coefficient_re = 16'sd15929;
+        coefficient_im = -16'sd3835;
+      end
+      9'd103: begin
+        coefficient_re = 16'sd15935;
+        coefficient_im = -16'sd3810;
+      end
+      9'd104: begin
+        coefficient_re = 16'sd15843;
+        coefficient_im = -16'sd4176;
+      end
+      9'd105: begin
+        coefficient_re = 16'sd15849;
+        coefficient_im = -16'sd4151;
+      end
+      9'd106: begin
+        coefficient_re = 16'sd15856;
+        coefficient_im = -16'sd4127;
+      end
+      9'd107: begin
+        coefficient_re = 16'sd15862;
+        coefficient_im = -16'sd4103;
+      end
+      9'd108: begin
+        coefficient_re = 16'sd15868;
+        coefficient_im = -16'sd4078;
+      end
+      9'd109: begin
+        coefficient_re = 16'sd15875;
+        coefficient_im = -16'sd4054;
+      end
+      9'd110: begin
+        coefficient_re = 16'sd15881;
+        coefficient_im = -16'sd4030;
+      end
+      9'd111: begin
+        coefficient_re = 16'sd15887;
+        coefficient_im = -16'sd4005;
+      end
+      9'd112: begin
         coefficient_re = 16'sd15986;
         coefficient_im = -16'sd3590;
       end
-      5'd8: begin
+      9'd113: begin
+        coefficient_re = 16'sd15991;
+        coefficient_im = -16'sd3565;
+      end
+      9'd114: begin
+        coefficient_re = 16'sd15997;
+        coefficient_im = -16'sd3541;
+      end
+      9'd115: begin
+        coefficient_re = 16'sd16002;
+        coefficient_im = -16'sd3516;
+      end
+      9'd116: begin
+        coefficient_re = 16'sd16008;
+        coefficient_im = -16'sd3492;
+      end
+      9'd117: begin
+        coefficient_re = 16'sd16013;
+        coefficient_im = -16'sd3467;
+      end
+      9'd118: begin
+        coefficient_re = 16'sd16018;
+        coefficient_im = -16'sd3442;
+      end
+      9'd119: begin
+        coefficient_re = 16'sd16024;
+        coefficient_im = -16'sd3418;
+      end
+      9'd120: begin
+        coefficient_re = 16'sd15941;
+        coefficient_im = -16'sd3786;
+      end
+      9'd121: begin
+        coefficient_re = 16'sd15946;
+        coefficient_im = -16'sd3761;
+      end
+      9'd122: begin
+        coefficient_re = 16'sd15952;
+        coefficient_im = -16'sd3737;
+      end
+      9'd123: begin
+        coefficient_re = 16'sd15958;
+        coefficient_im = -16'sd3712;
+      end
+      9'd124: begin
+        coefficient_re = 16'sd15964;
+        coefficient_im = -16'sd3688;
+      end
+      9'd125: begin
+        coefficient_re = 16'sd15969;
+        coefficient_im = -16'sd3663;
+      end
+      9'd126: begin
+        coefficient_re = 16'sd15975;
+        coefficient_im = -16'sd3639;
+      end
+      9'd127: begin
+        coefficient_re = 16'sd15980;
+        coefficient_im = -16'sd3614;
+      end
+      9'd128: begin
         coefficient_re = 16'sd16069;
         coefficient_im = -16'sd3196;
       end
-      5'd9: begin
+      9'd129: begin
+        coefficient_re = 16'sd16074;
+        coefficient_im = -16'sd3172;
+      end
+      9'd130: begin
+        coefficient_re = 16'sd16079;
+        coefficient_im = -16'sd3147;
+      end
+      9'd131: begin
+        coefficient_re = 16'sd16084;
+        coefficient_im = -16'sd3122;
+      end
+      9'd132: begin
+        coefficient_re = 16'sd16088;
+        coefficient_im = -16'sd3098;
+      end
+      9'd133: begin
+        coefficient_re = 16'sd16093;
+        coefficient_im = -16'sd3073;
+      end
+      9'd134: begin
+        coefficient_re = 16'sd16098;
+        coefficient_im = -16'sd3048;
+      end
+      9'd135: begin
+        coefficient_re = 16'sd16103;
+        coefficient_im = -16'sd3024;
+      end
+      9'd136: begin
+        coefficient_re = 16'sd16029;
+        coefficient_im = -16'sd3393;
+      end
+      9'd137: begin
+        coefficient_re = 16'sd16034;
+        coefficient_im = -16'sd3369;
+      end
+      9'd138: begin
+        coefficient_re = 16'sd16039;
+        coefficient_im = -16'sd3344;
+      end
+      9'd139: begin
+        coefficient_re = 16'sd16044;
+        coefficient_im = -16'sd3320;
+      end
+      9'd140: begin
+        coefficient_re = 16'sd16049;
+        coefficient_im = -16'sd3295;
+      end
+      9'd141: begin
+        coefficient_re = 16'sd16054;
+        coefficient_im = -16'sd3270;
+      end
+      9'd142: begin
+        coefficient_re = 16'sd16059;
+        coefficient_im = -16'sd3246;
+      end
+      9'd143: begin
+        coefficient_re = 16'sd16064;
+        coefficient_im = -16'sd3221;
+      end
+      9'd144: begin
         coefficient_re = 16'sd16143;
         coefficient_im = -16'sd2801;
       end
-      5'd10: begin
+      9'd145: begin
+        coefficient_re = 16'sd16147;
+        coefficient_im = -16'sd2776;
+      end
+      9'd146: begin
+        coefficient_re = 16'sd16151;
+        coefficient_im = -16'sd2752;
+      end
+      9'd147: begin
+        coefficient_re = 16'sd16156;
+        coefficient_im = -16'sd2727;
+      end
+      9'd148: begin
+        coefficient_re = 16'sd16160;
+        coefficient_im = -16'sd2702;
+      end
+      9'd149: begin
+        coefficient_re = 16'sd16164;
+        coefficient_im = -16'sd2677;
+      end
+      9'd150: begin
+        coefficient_re = 16'sd16168;
+        coefficient_im = -16'sd2652;
+      end
+      9'd151: begin
+        coefficient_re = 16'sd16172;
+        coefficient_im = -16'sd2628;
+      end
+      9'd152: begin
+        coefficient_re = 16'sd16107;
+        coefficient_im = -16'sd2999;
+      end
+      9'd153: begin
+        coefficient_re = 16'sd16112;
+        coefficient_im = -16'sd2974;
+      end
+      9'd154: begin
+        coefficient_re = 16'sd16116;
+        coefficient_im = -16'sd2949;
+      end
+      9'd155: begin
+        coefficient_re = 16'sd16121;
+        coefficient_im = -16'sd2925;
+      end
+      9'd156: begin
+        coefficient_re = 16'sd16125;
+        coefficient_im = -16'sd2900;
+      end
+      9'd157: begin
+        coefficient_re = 16'sd16130;
+        coefficient_im = -16'sd2875;
+      end
+      9'd158: begin
+        coefficient_re = 16'sd16134;
+        coefficient_im = -16'sd2851;
+      end
+      9'd159: begin
+        coefficient_re = 16'sd16138;
+        coefficient_im = -16'sd2826;
+      end
+      9'd160: begin
         coefficient_re = 16'sd16207;
         coefficient_im = -16'sd2404;
       end
-      5'd11: begin
+      9'd161: begin
+        coefficient_re = 16'sd16210;
+        coefficient_im = -16'sd2379;
+      end
+      9'd162: begin
+        coefficient_re = 16'sd16214;
+        coefficient_im = -16'sd2354;
+      end
+      9'd163: begin
+        coefficient_re = 16'sd16218;
+        coefficient_im = -16'sd2329;
+      end
+      9'd164: begin
+        coefficient_re = 16'sd16221;
+        coefficient_im = -16'sd2305;
+      end
+      9'd165: begin
+        coefficient_re = 16'sd16225;
+        coefficient_im = -16'sd2280;
+      end
+      9'd166: begin
+        coefficient_re = 16'sd16228;
+        coefficient_im = -16'sd2255;
+      end
+      9'd167: begin
+        coefficient_re = 16'sd16232;
+        coefficient_im = -16'sd2230;
+      end
+      9'd168: begin
+        coefficient_re = 16'sd16176;
+        coefficient_im = -16'sd2603;
+      end
+      9'd169: begin
+        coefficient_re = 16'sd16180;
+        coefficient_im = -16'sd2578;
+      end
+      9'd170: begin
+        coefficient_re = 16'sd16184;
+        coefficient_im = -16'sd2553;
+      end
+      9'd171: begin
+        coefficient_re = 16'sd16188;
+        coefficient_im = -16'sd2528;
+      end
+      9'd172: begin
+        coefficient_re = 16'sd16192;
+        coefficient_im = -16'sd2503;
+      end
+      9'd173: begin
+        coefficient_re = 16'sd16195;
+        coefficient_im = -16'sd2479;
+      end
+      9'd174: begin
+        coefficient_re = 16'sd16199;
+        coefficient_im = -16'sd2454;
+      end
+      9'd175: begin
+        coefficient_re = 16'sd16203;
+        coefficient_im = -16'sd2429;
+      end
+      9'd176: begin
         coefficient_re = 16'sd16261;
         coefficient_im = -16'sd2006;
       end
-      5'd12: begin
+      9'd177: begin
+        coefficient_re = 16'sd16264;
+        coefficient_im = -16'sd1981;
+      end
+      9'd178: begin
+        coefficient_re = 16'sd16267;
+        coefficient_im = -16'sd1956;
+      end
+      9'd179: begin
+        coefficient_re = 16'sd16270;
+        coefficient_im = -16'sd1931;
+      end
+      9'd180: begin
+        coefficient_re = 16'sd16273;
+        coefficient_im = -16'sd1906;
+      end
+      9'd181: begin
+        coefficient_re = 16'sd16276;
+        coefficient_im = -16'sd1881;
+      end
+      9'd182: begin
+        coefficient_re = 16'sd16279;
+        coefficient_im = -16'sd1856;
+      end
+      9'd183: begin
+        coefficient_re = 16'sd16281;
+        coefficient_im = -16'sd1831;
+      end
+      9'd184: begin
+        coefficient_re = 16'sd16235;
+        coefficient_im = -16'sd2205;
+      end
+      9'd185: begin
+        coefficient_re = 16'sd16238;
+        coefficient_im = -16'sd2180;
+      end
+      9'd186: begin
+        coefficient_re = 16'sd16242;
+        coefficient_im = -16'sd2155;
+      end
+      9'd187: begin
+        coefficient_re = 16'sd16245;
+        coefficient_im = -16'sd2130;
+      end
+      9'd188: begin
+        coefficient_re = 16'sd16248;
+        coefficient_im = -16'sd2105;
+      end
+      9'd189: begin
+        coefficient_re = 16'sd16251;
+        coefficient_im = -16'sd2080;
+      end
+      9'd190: begin
+        coefficient_re = 16'sd16255;
+        coefficient_im = -16'sd2055;
+      end
+      9'd191: begin
+        coefficient_re = 16'sd16258;
+        coefficient_im = -16'sd2031;
+      end
+      9'd192: begin
         coefficient_re = 16'sd16305;
         coefficient_im = -16'sd1606;
       end
-      5'd13: begin
+      9'd193: begin
+        coefficient_re = 16'sd16308;
+        coefficient_im = -16'sd1581;
+      end
+      9'd194: begin
+        coefficient_re = 16'sd16310;
+        coefficient_im = -16'sd1556;
+      end
+      9'd195: begin
+        coefficient_re = 16'sd16312;
+        coefficient_im = -16'sd1531;
+      end
+      9'd196: begin
+        coefficient_re = 16'sd16315;
+        coefficient_im = -16'sd1506;
+      end
+      9'd197: begin
+        coefficient_re = 16'sd16317;
+        coefficient_im = -16'sd1481;
+      end
+      9'd198: begin
+        coefficient_re = 16'sd16319;
+        coefficient_im = -16'sd1456;
+      end
+      9'd199: begin
+        coefficient_re = 16'sd16321;
+        coefficient_im = -16'sd1431;
+      end
+      9'd200: begin
+        coefficient_re = 16'sd16284;
+        coefficient_im = -16'sd1806;
+      end
+      9'd201: begin
+        coefficient_re = 16'sd16287;
+        coefficient_im = -16'sd1781;
+      end
+      9'd202: begin
+        coefficient_re = 16'sd16290;
+        coefficient_im = -16'sd1756;
+      end
+      9'd203: begin
+        coefficient_re = 16'sd16292;
+        coefficient_im = -16'sd1731;
+      end
+      9'd204: begin
+        coefficient_re = 16'sd16295;
+        coefficient_im = -16'sd1706;
+      end
+      9'd205: begin
+        coefficient_re = 16'sd16298;
+        coefficient_im = -16'sd1681;
+      end
+      9'd206: begin
+        coefficient_re = 16'sd16300;
+        coefficient_im = -16'sd1656;
+      end
+      9'd207: begin
+        coefficient_re = 16'sd16303;
+        coefficient_im = -16'sd1631;
+      end
+      9'd208: begin
         coefficient_re = 16'sd16340;
         coefficient_im = -16'sd1205;
       end
-      5'd14: begin
+      9'd209: begin
+        coefficient_re = 16'sd16341;
+        coefficient_im = -16'sd1180;
+      end
+      9'd210: begin
+        coefficient_re = 16'sd16343;
+        coefficient_im = -16'sd1155;
+      end
+      9'd211: begin
+        coefficient_re = 16'sd16345;
+        coefficient_im = -16'sd1130;
+      end
+      9'd212: begin
+        coefficient_re = 16'sd16347;
+        coefficient_im = -16'sd1105;
+      end
+      9'd213: begin
+        coefficient_re = 16'sd16348;
+        coefficient_im = -16'sd1080;
+      end
+      9'd214: begin
+        coefficient_re = 16'sd16350;
+        coefficient_im = -16'sd1055;
+      end
+      9'd215: begin
+        coefficient_re = 16'sd16352;
+        coefficient_im = -16'sd1030;
+      end
+      9'd216: begin
+        coefficient_re = 16'sd16324;
+        coefficient_im = -16'sd1406;
+      end
+      9'd217: begin
+        coefficient_re = 16'sd16326;
+        coefficient_im = -16'sd1381;
+      end
+      9'd218: begin
+        coefficient_re = 16'sd16328;
+        coefficient_im = -16'sd1356;
+      end
+      9'd219: begin
+        coefficient_re = 16'sd16330;
+        coefficient_im = -16'sd1331;
+      end
+      9'd220: begin
+        coefficient_re = 16'sd16332;
+        coefficient_im = -16'sd1306;
+      end
+      9'd221: begin
+        coefficient_re = 16'sd16334;
+        coefficient_im = -16'sd1280;
+      end
+      9'd222: begin
+        coefficient_re = 16'sd16336;
+        coefficient_im = -16'sd1255;
+      end
+      9'd223: begin
+        coefficient_re = 16'sd16338;
+        coefficient_im = -16'sd1230;
+      end
+      9'd224: begin
         coefficient_re = 16'sd16364;
         coefficient_im = -16'sd804;
       end
-      5'd15: begin
+      9'd225: begin
+        coefficient_re = 16'sd16365;
+        coefficient_im = -16'sd779;
+      end
+      9'd226: begin
+        coefficient_re = 16'sd16367;
+        coefficient_im = -16'sd754;
+      end
+      9'd227: begin
+        coefficient_re = 16'sd16368;
+        coefficient_im = -16'sd729;
+      end
+      9'd228: begin
+        coefficient_re = 16'sd16369;
+        coefficient_im = -16'sd704;
+      end
+      9'd229: begin
+        coefficient_re = 16'sd16370;
+        coefficient_im = -16'sd678;
+      end
+      9'd230: begin
+        coefficient_re = 16'sd16371;
+        coefficient_im = -16'sd653;
+      end
+      9'd231: begin
+        coefficient_re = 16'sd16372;
+        coefficient_im = -16'sd628;
+      end
+      9'd232: begin
+        coefficient_re = 16'sd16353;
+        coefficient_im = -16'sd1005;
+      end
+      9'd233: begin
+        coefficient_re = 16'sd16355;
+        coefficient_im = -16'sd980;
+      end
+      9'd234: begin
+        coefficient_re = 16'sd16356;
+        coefficient_im = -16'sd955;
+      end
+      9'd235: begin
+        coefficient_re = 16'sd16358;
+        coefficient_im = -16'sd929;
+      end
+      9'd236: begin
+        coefficient_re = 16'sd16359;
+        coefficient_im = -16'sd904;
+      end
+      9'd237: begin
+        coefficient_re = 16'sd16360;
+        coefficient_im = -16'sd879;
+      end
+      9'd238: begin
+        coefficient_re = 16'sd16362;
+        coefficient_im = -16'sd854;
+      end
+      9'd239: begin
+        coefficient_re = 16'sd16363;
+        coefficient_im = -16'sd829;
+      end
+      9'd240: begin
         coefficient_re = 16'sd16379;
         coefficient_im = -16'sd402;
       end
-      5'd16: begin
+      9'd241: begin
+        coefficient_re = 16'sd16380;
+        coefficient_im = -16'sd377;
+      end
+      9'd242: begin
+        coefficient_re = 16'sd16380;
+        coefficient_im = -16'sd352;
+      end
+      9'd243: begin
+        coefficient_re = 16'sd16381;
+        coefficient_im = -16'sd327;
+      end
+      9'd244: begin
+        coefficient_re = 16'sd16381;
+        coefficient_im = -16'sd302;
+      end
+      9'd245: begin
+        coefficient_re = 16'sd16382;
+        coefficient_im = -16'sd276;
+      end
+      9'd246: begin
+        coefficient_re = 16'sd16382;
+        coefficient_im = -16'sd251;
+      end
+      9'd247: begin
+        coefficient_re = 16'sd16382;
+        coefficient_im = -16'sd226;
+      end
+      9'd248: begin
+        coefficient_re = 16'sd16373;
+        coefficient_im = -16'sd603;
+      end
+      9'd249: begin
+        coefficient_re = 16'sd16374;
+        coefficient_im = -16'sd578;
+      end
+      9'd250: begin
+        coefficient_re = 16'sd16375;
+        coefficient_im = -16'sd553;
+      end
+      9'd251: begin
+        coefficient_re = 16'sd16375;
+        coefficient_im = -16'sd528;
+      end
+      9'd252: begin
+        coefficient_re = 16'sd16376;
+        coefficient_im = -16'sd503;
+      end
+      9'd253: begin
+        coefficient_re = 16'sd16377;
+        coefficient_im = -16'sd477;
+      end
+      9'd254: begin
+        coefficient_re = 16'sd16378;
+        coefficient_im = -16'sd452;
+      end
+      9'd255: begin
+        coefficient_re = 16'sd16378;
+        coefficient_im = -16'sd427;
+      end
+      9'd256: begin
         coefficient_re = 16'sd16384;
         coefficient_im = 16'sd0;
       end
-      5'd17: begin
+      9'd257: begin
+        coefficient_re = 16'sd16384;
+        coefficient_im = 16'sd25;
+      end
+      9'd258: begin
+        coefficient_re = 16'sd16384;
+        coefficient_im = 16'sd50;
+      end
+      9'd259: begin
+        coefficient_re = 16'sd16384;
+        coefficient_im = 16'sd75;
+      end
+      9'd260: begin
+        coefficient_re = 16'sd16384;
+        coefficient_im = 16'sd101;
+      end
+      9'd261: begin
+        coefficient_re = 16'sd16384;
+        coefficient_im = 16'sd126;
+      end
+      9'd262: begin
+        coefficient_re = 16'sd16383;
+        coefficient_im = 16'sd151;
+      end
+      9'd263: begin
+        coefficient_re = 16'sd16383;
+        coefficient_im = 16'sd176;
+      end
+      9'd264: begin
+        coefficient_re = 16'sd16383;
+        coefficient_im = -16'sd201;
+      end
+      9'd265: begin
+        coefficient_re = 16'sd16383;
+        coefficient_im = -16'sd176;
+      end
+      9'd266: begin
+        coefficient_re = 16'sd16383;
+        coefficient_im = -16'sd151;
+      end
+      9'd267: begin
+        coefficient_re = 16'sd16384;
+        coefficient_im = -16'sd126;
+      end
+      9'd268: begin
+        coefficient_re = 16'sd16384;
+        coefficient_im = -16'sd101;
+      end
+      9'd269: begin
+        coefficient_re = 16'sd16384;
+        coefficient_im = -16'sd75;
+      end
+      9'd270: begin
+        coefficient_re = 16'sd16384;
+        coefficient_im = -16'sd50;
+      end
+      9'd271: begin
+        coefficient_re = 16'sd16384;
+        coefficient_im = -16'sd25;
+      end
+      9'd272: begin
         coefficient_re = 16'sd16379;
         coefficient_im = 16'sd402;
       end
-      5'd18: begin
+      9'd273: begin
+        coefficient_re = 16'sd16378;
+        coefficient_im = 16'sd427;
+      end
+      9'd274: begin
+        coefficient_re = 16'sd16378;
+        coefficient_im = 16'sd452;
+      end
+      9'd275: begin
+        coefficient_re = 16'sd16377;
+        coefficient_im = 16'sd477;
+      end
+      9'd276: begin
+        coefficient_re = 16'sd16376;
+        coefficient_im = 16'sd503;
+      end
+      9'd277: begin
+        coefficient_re = 16'sd16375;
+        coefficient_im = 16'sd528;
+      end
+      9'd278: begin
+        coefficient_re = 16'sd16375;
+        coefficient_im = 16'sd553;
+      end
+      9'd279: begin
+        coefficient_re = 16'sd16374;
+        coefficient_im = 16'sd578;
+      end
+      9'd280: begin
+        coefficient_re = 16'sd16383;
+        coefficient_im = 16'sd201;
+      end
+      9'd281: begin
+        coefficient_re = 16'sd16382;
+        coefficient_im = 16'sd226;
+      end
+      9'd282: begin
+        coefficient_re = 16'sd16382;
+        coefficient_im = 16'sd251;
+      end
+      9'd283: begin
+        coefficient_re = 16'sd16382;
+        coefficient_im = 16'sd276;
+      end
+      9'd284: begin
+        coefficient_re = 16'sd16381;
+        coefficient_im = 16'sd302;
+      end
+      9'd285: begin
+        coefficient_re = 16'sd16381;
+        coefficient_im = 16'sd327;
+      end
+      9'd286: begin
+        coefficient_re = 16'sd16380;
+        coefficient_im = 16'sd352;
+      end
+      9'd287: begin
+        coefficient_re = 16'sd16380;
+        coefficient_im = 16'sd377;
+      end
+      9'd288: begin
         coefficient_re = 16'sd16364;
         coefficient_im = 16'sd804;
       end
-      5'd19: begin
+      9'd289: begin
+        coefficient_re = 16'sd16363;
+        coefficient_im = 16'sd829;
+      end
+      9'd290: begin
+        coefficient_re = 16'sd16362;
+        coefficient_im = 16'sd854;
+      end
+      9'd291: begin
+        coefficient_re = 16'sd16360;
+        coefficient_im = 16'sd879;
+      end
+      9'd292: begin
+        coefficient_re = 16'sd16359;
+        coefficient_im = 16'sd904;
+      end
+      9'd293: begin
+        coefficient_re = 16'sd16358;
+        coefficient_im = 16'sd929;
+      end
+      9'd294: begin
+        coefficient_re = 16'sd16356;
+        coefficient_im = 16'sd955;
+      end
+      9'd295: begin
+        coefficient_re = 16'sd16355;
+        coefficient_im = 16'sd980;
+      end
+      9'd296: begin
+        coefficient_re = 16'sd16373;
+        coefficient_im = 16'sd603;
+      end
+      9'd297: begin
+        coefficient_re = 16'sd16372;
+        coefficient_im = 16'sd628;
+      end
+      9'd298: begin
+        coefficient_re = 16'sd16371;
+        coefficient_im = 16'sd653;
+      end
+      9'd299: begin
+        coefficient_re = 16'sd16370;
+        coefficient_im = 16'sd678;
+      end
+      9'd300: begin
+        coefficient_re = 16'sd16369;
+        coefficient_im = 16'sd704;
+      end
+      9'd301: begin
+        coefficient_re = 16'sd16368;
+        coefficient_im = 16'sd729;
+      end
+      9'd302: begin
+        coefficient_re = 16'sd16367;
+        coefficient_im = 16'sd754;
+      end
+      9'd303: begin
+        coefficient_re = 16'sd16365;
+        coefficient_im = 16'sd779;
+      end
+      9'd304: begin
         coefficient_re = 16'sd16340;
         coefficient_im = 16'sd1205;
       end
-      5'd20: begin
+      9'd305: begin
+        coefficient_re = 16'sd16338;
+        coefficient_im = 16'sd1230;
+      end
+      9'd306: begin
+        coefficient_re = 16'sd16336;
+        coefficient_im = 16'sd1255;
+      end
+      9'd307: begin
+        coefficient_re = 16'sd16334;
+        coefficient_im = 16'sd1280;
+      end
+      9'd308: begin
+        coefficient_re = 16'sd16332;
+        coefficient_im = 16'sd1306;
+      end
+      9'd309: begin
+        coefficient_re = 16'sd16330;
+        coefficient_im = 16'sd1331;
+      end
+      9'd310: begin
+        coefficient_re = 16'sd16328;
+        coefficient_im = 16'sd1356;
+      end
+      9'd311: begin
+        coefficient_re = 16'sd16326;
+        coefficient_im = 16'sd1381;
+      end
+      9'd312: begin
+        coefficient_re = 16'sd16353;
+        coefficient_im = 16'sd1005;
+      end
+      9'd313: begin
+        coefficient_re = 16'sd16352;
+        coefficient_im = 16'sd1030;
+      end
+      9'd314: begin
+        coefficient_re = 16'sd16350;
+        coefficient_im = 16'sd1055;
+      end
+      9'd315: begin
+        coefficient_re = 16'sd16348;
+        coefficient_im = 16'sd1080;
+      end
+      9'd316: begin
+        coefficient_re = 16'sd16347;
+        coefficient_im = 16'sd1105;
+      end
+      9'd317: begin
+        coefficient_re = 16'sd16345;
+        coefficient_im = 16'sd1130;
+      end
+      9'd318: begin
+        coefficient_re = 16'sd16343;
+        coefficient_im = 16'sd1155;
+      end
+      9'd319: begin
+        coefficient_re = 16'sd16341;
+        coefficient_im = 16'sd1180;
+      end
+      9'd320: begin
         coefficient_re = 16'sd16305;
         coefficient_im = 16'sd1606;
       end
-      5'd21: begin
+      9'd321: begin
+        coefficient_re = 16'sd16303;
+        coefficient_im = 16'sd1631;
+      end
+      9'd322: begin
+        coefficient_re = 16'sd16300;
+        coefficient_im = 16'sd1656;
+      end
+      9'd323: begin
+        coefficient_re = 16'sd16298;
+        coefficient_im = 16'sd1681;
+      end
+      9'd324: begin
+        coefficient_re = 16'sd16295;
+        coefficient_im = 16'sd1706;
+      end
+      9'd325: begin
+        coefficient_re = 16'sd16292;
+        coefficient_im = 16'sd1731;
+      end
+      9'd326: begin
+        coefficient_re = 16'sd16290;
+        coefficient_im = 16'sd1756;
+      end
+      9'd327: begin
+        coefficient_re = 16'sd16287;
+        coefficient_im = 16'sd1781;
+      end
+      9'd328: begin
+        coefficient_re = 16'sd16324;
+        coefficient_im = 16'sd1406;
+      end
+      9'd329: begin
+        coefficient_re = 16'sd16321;
+        coefficient_im = 16'sd1431;
+      end
+      9'd330: begin
+        coefficient_re = 16'sd16319;
+        coefficient_im = 16'sd1456;
+      end
+      9'd331: begin
+        coefficient_re = 16'sd16317;
+        coefficient_im = 16'sd1481;
+      end
+      9'd332: begin
+        coefficient_re = 16'sd16315;
+        coefficient_im = 16'sd1506;
+      end
+      9'd333: begin
+        coefficient_re = 16'sd16312;
+        coefficient_im = 16'sd1531;
+      end
+      9'd334: begin
+        coefficient_re = 16'sd16310;
+        coefficient_im = 16'sd1556;
+      end
+      9'd335: begin
+        coefficient_re = 16'sd16308;
+        coefficient_im = 16'sd1581;
+      end
+      9'd336: begin
         coefficient_re = 16'sd16261;
         coefficient_im = 16'sd2006;
       end
-      5'd22: begin
+      9'd337: begin
+        coefficient_re = 16'sd16258;
+        coefficient_im = 16'sd2031;
+      end
+      9'd338: begin
+        coefficient_re = 16'sd16255;
+        coefficient_im = 16'sd2055;
+      end
+      9'd339: begin
+        coefficient_re = 16'sd16251;
+        coefficient_im = 16'sd2080;
+      end
+      9'd340: begin
+        coefficient_re = 16'sd16248;
+        coefficient_im = 16'sd2105;
+      end
+      9'd341: begin
+        coefficient_re = 16'sd16245;
+        coefficient_im = 16'sd2130;
+      end
+      9'd342: begin
+        coefficient_re = 16'sd16242;
+        coefficient_im = 16'sd2155;
+      end
+      9'd343: begin
+        coefficient_re = 16'sd16238;
+        coefficient_im = 16'sd2180;
+      end
+      9'd344: begin
+        coefficient_re = 16'sd16284;
+        coefficient_im = 16'sd1806;
+      end
+      9'd345: begin
+        coefficient_re = 16'sd16281;
+        coefficient_im = 16'sd1831;
+      end
+      9'd346: begin
+        coefficient_re = 16'sd16279;
+        coefficient_im = 16'sd1856;
+      end
+      9'd347: begin
+        coefficient_re = 16'sd16276;
+        coefficient_im = 16'sd1881;
+      end
+      9'd348: begin
+        coefficient_re = 16'sd16273;
+        coefficient_im = 16'sd1906;
+      end
+      9'd349: begin
+        coefficient_re = 16'sd16270;
+        coefficient_im = 16'sd1931;
+      end
+      9'd350: begin
+        coefficient_re = 16'sd16267;
+        coefficient_im = 16'sd1956;
+      end
+      9'd351: begin
+        coefficient_re = 16'sd16264;
+        coefficient_im = 16'sd1981;
+      end
+      9'd352: begin
         coefficient_re = 16'sd16207;
         coefficient_im = 16'sd2404;
       end
-      5'd23: begin
+      9'd353: begin
+        coefficient_re = 16'sd16203;
+        coefficient_im = 16'sd2429;
+      end
+      9'd354: begin
+        coefficient_re = 16'sd16199;
+        coefficient_im = 16'sd2454;
+      end
+      9'd355: begin
+        coefficient_re = 16'sd16195;
+        coefficient_im = 16'sd2479;
+      end
+      9'd356: begin
+        coefficient_re = 16'sd16192;
+        coefficient_im = 16'sd2503;
+      end
+      9'd357: begin
+        coefficient_re = 16'sd16188;
+        coefficient_im = 16'sd2528;
+      end
+      9'd358: begin
+        coefficient_re = 16'sd16184;
+        coefficient_im = 16'sd2553;
+      end
+      9'd359: begin
+        coefficient_re = 16'sd16180;
+        coefficient_im = 16'sd2578;
+      end
+      9'd360: begin
+        coefficient_re = 16'sd16235;
+        coefficient_im = 16'sd2205;
+      end
+      9'd361: begin
+        coefficient_re = 16'sd16232;
+        coefficient_im = 16'sd2230;
+      end
+      9'd362: begin
+        coefficient_re = 16'sd16228;
+        coefficient_im = 16'sd2255;
+      end
+      9'd363: begin
+        coefficient_re = 16'sd16225;
+        coefficient_im = 16'sd2280;
+      end
+      9'd364: begin
+        coefficient_re = 16'sd16221;
+        coefficient_im = 16'sd2305;
+      end
+      9'd365: begin
+        coefficient_re = 16'sd16218;
+        coefficient_im = 16'sd2329;
+      end
+      9'd366: begin
+        coefficient_re = 16'sd16214;
+        coefficient_im = 16'sd2354;
+      end
+      9'd367: begin
+        coefficient_re = 16'sd16210;
+        coefficient_im = 16'sd2379;
+      end
+      9'd368: begin
         coefficient_re = 16'sd16143;
         coefficient_im = 16'sd2801;
       end
-      5'd24: begin
+      9'd369: begin
+        coefficient_re = 16'sd16138;
+        coefficient_im = 16'sd2826;
+      end
+      9'd370: begin
+        coefficient_re = 16'sd16134;
+        coefficient_im = 16'sd2851;
+      end
+      9'd371: begin
+        coefficient_re = 16'sd16130;
+        coefficient_im = 16'sd2875;
+      end
+      9'd372: begin
+        coefficient_re = 16'sd16125;
+        coefficient_im = 16'sd2900;
+      end
+      9'd373: begin
+        coefficient_re = 16'sd16121;
+        coefficient_im = 16'sd2925;
+      end
+      9'd374: begin
+        coefficient_re = 16'sd16116;
+        coefficient_im = 16'sd2949;
+      end
+      9'd375: begin
+        coefficient_re = 16'sd16112;
+        coefficient_im = 16'sd2974;
+      end
+      9'd376: begin
+        coefficient_re = 16'sd16176;
+        coefficient_im = 16'sd2603;
+      end
+      9'd377: begin
+        coefficient_re = 16'sd16172;
+        coefficient_im = 16'sd2628;
+      end
+      9'd378: begin
+        coefficient_re = 16'sd16168;
+        coefficient_im = 16'sd2652;
+      end
+      9'd379: begin
+        coefficient_re = 16'sd16164;
+        coefficient_im = 16'sd2677;
+      end
+      9'd380: begin
+        coefficient_re = 16'sd16160;
+        coefficient_im = 16'sd2702;
+      end
+      9'd381: begin
+        coefficient_re = 16'sd16156;
+        coefficient_im = 16'sd2727;
+      end
+      9'd382: begin
+        coefficient_re = 16'sd16151;
+        coefficient_im = 16'sd2752;
+      end
+      9'd383: begin
+        coefficient_re = 16'sd16147;
+        coefficient_im = 16'sd2776;
+      end
+      9'd384: begin
         coefficient_re = 16'sd16069;
         coefficient_im = 16'sd3196;
       end
-      5'd25: begin
+      9'd385: begin
+        coefficient_re = 16'sd16064;
+        coefficient_im = 16'sd3221;
+      end
+      9'd386: begin
+        coefficient_re = 16'sd16059;
+        coefficient_im = 16'sd3246;
+      end
+      9'd387: begin
+        coefficient_re = 16'sd16054;
+        coefficient_im = 16'sd3270;
+      end
+      9'd388: begin
+        coefficient_re = 16'sd16049;
+        coefficient_im = 16'sd3295;
+      end
+      9'd389: begin
+        coefficient_re = 16'sd16044;
+        coefficient_im = 16'sd3320;
+      end
+      9'd390: begin
+        coefficient_re = 16'sd16039;
+        coefficient_im = 16'sd3344;
+      end
+      9'd391: begin
+        coefficient_re = 16'sd16034;
+        coefficient_im = 16'sd3369;
+      end
+      9'd392: begin
+        coefficient_re = 16'sd16107;
+        coefficient_im = 16'sd2999;
+      end
+      9'd393: begin
+        coefficient_re = 16'sd16103;
+        coefficient_im = 16'sd3024;
+      end
+      9'd394: begin
+        coefficient_re = 16'sd16098;
+        coefficient_im = 16'sd3048;
+      end
+      9'd395: begin
+        coefficient_re = 16'sd16093;
+        coefficient_im = 16'sd3073;
+      end
+      9'd396: begin
+        coefficient_re = 16'sd16088;
+        coefficient_im = 16'sd3098;
+      end
+      9'd397: begin
+        coefficient_re = 16'sd16084;
+        coefficient_im = 16'sd3122;
+      end
+      9'd398: begin
+        coefficient_re = 16'sd16079;
+        coefficient_im = 16'sd3147;
+      end
+      9'd399: begin
+        coefficient_re = 16'sd16074;
+        coefficient_im = 16'sd3172;
+      end
+      9'd400: begin
         coefficient_re = 16'sd15986;
         coefficient_im = 16'sd3590;
       end
-      5'd26: begin
+      9'd401: begin
+        coefficient_re = 16'sd15980;
+        coefficient_im = 16'sd3614;
+      end
+      9'd402: begin
+        coefficient_re = 16'sd15975;
+        coefficient_im = 16'sd3639;
+      end
+      9'd403: begin
+        coefficient_re = 16'sd15969;
+        coefficient_im = 16'sd3663;
+      end
+      9'd404: begin
+        coefficient_re = 16'sd15964;
+        coefficient_im = 16'sd3688;
+      end
+      9'd405: begin
+        coefficient_re = 16'sd15958;
+        coefficient_im = 16'sd3712;
+      end
+      9'd406: begin
+        coefficient_re = 16'sd15952;
+        coefficient_im = 16'sd3737;
+      end
+      9'd407: begin
+        coefficient_re = 16'sd15946;
+        coefficient_im = 16'sd3761;
+      end
+      9'd408: begin
+        coefficient_re = 16'sd16029;
+        coefficient_im = 16'sd3393;
+      end
+      9'd409: begin
+        coefficient_re = 16'sd16024;
+        coefficient_im = 16'sd3418;
+      end
+      9'd410: begin
+        coefficient_re = 16'sd16018;
+        coefficient_im = 16'sd3442;
+      end
+      9'd411: begin
+        coefficient_re = 16'sd16013;
+        coefficient_im = 16'sd3467;
+      end
+      9'd412: begin
+        coefficient_re = 16'sd16008;
+        coefficient_im = 16'sd3492;
+      end
+      9'd413: begin
+        coefficient_re = 16'sd16002;
+        coefficient_im = 16'sd3516;
+      end
+      9'd414: begin
+        coefficient_re = 16'sd15997;
+        coefficient_im = 16'sd3541;
+      end
+      9'd415: begin
+        coefficient_re = 16'sd15991;
+        coefficient_im = 16'sd3565;
+      end
+      9'd416: begin
         coefficient_re = 16'sd15893;
         coefficient_im = 16'sd3981;
       end
-      5'd27: begin
+      9'd417: begin
+        coefficient_re = 16'sd15887;
+        coefficient_im = 16'sd4005;
+      end
+      9'd418: begin
+        coefficient_re = 16'sd15881;
+        coefficient_im = 16'sd4030;
+      end
+      9'd419: begin
+        coefficient_re = 16'sd15875;
+        coefficient_im = 16'sd4054;
+      end
+      9'd420: begin
+        coefficient_re = 16'sd15868;
+        coefficient_im = 16'sd4078;
+      end
+      9'd421: begin
+        coefficient_re = 16'sd15862;
+        coefficient_im = 16'sd4103;
+      end
+      9'd422: begin
+        coefficient_re = 16'sd15856;
+        coefficient_im = 16'sd4127;
+      end
+      9'd423: begin
+        coefficient_re = 16'sd15849;
+        coefficient_im = 16'sd4151;
+      end
+      9'd424: begin
+        coefficient_re = 16'sd15941;
+        coefficient_im = 16'sd3786;
+      end
+      9'd425: begin
+        coefficient_re = 16'sd15935;
+        coefficient_im = 16'sd3810;
+      end
+      9'd426: begin
+        coefficient_re = 16'sd15929;
+        coefficient_im = 16'sd3835;
+      end
+      9'd427: begin
+        coefficient_re = 16'sd15923;
+        coefficient_im = 16'sd3859;
+      end
+      9'd428: begin
+        coefficient_re = 16'sd15917;
+        coefficient_im = 16'sd3883;
+      end
+      9'd429: begin
+        coefficient_re = 16'sd15911;
+        coefficient_im = 16'sd3908;
+      end
+      9'd430: begin
+        coefficient_re = 16'sd15905;
+        coefficient_im = 16'sd3932;
+      end
+      9'd431: begin
+        coefficient_re = 16'sd15899;
+        coefficient_im = 16'sd3957;
+      end
+      9'd432: begin
         coefficient_re = 16'sd15791;
         coefficient_im = 16'sd4370;
       end
-      5'd28: begin
+      9'd433: begin
+        coefficient_re = 16'sd15784;
+        coefficient_im = 16'sd4394;
+      end
+      9'd434: begin
+        coefficient_re = 16'sd15777;
+        coefficient_im = 16'sd4418;
+      end
+      9'd435: begin
+        coefficient_re = 16'sd15770;
+        coefficient_im = 16'sd4442;
+      end
+      9'd436: begin
+        coefficient_re = 16'sd15763;
+        coefficient_im = 16'sd4467;
+      end
+      9'd437: begin
+        coefficient_re = 16'sd15757;
+        coefficient_im = 16'sd4491;
+      end
+      9'd438: begin
+        coefficient_re = 16'sd15750;
+        coefficient_im = 16'sd4515;
+      end
+      9'd439: begin
+        coefficient_re = 16'sd15743;
+        coefficient_im = 16'sd4539;
+      end
+      9'd440: begin
+        coefficient_re = 16'sd15843;
+        coefficient_im = 16'sd4176;
+      end
+      9'd441: begin
+        coefficient_re = 16'sd15837;
+        coefficient_im = 16'sd4200;
+      end
+      9'd442: begin
+        coefficient_re = 16'sd15830;
+        coefficient_im = 16'sd4224;
+      end
+      9'd443: begin
+        coefficient_re = 16'sd15824;
+        coefficient_im = 16'sd4249;
+      end
+      9'd444: begin
+        coefficient_re = 16'sd15817;
+        coefficient_im = 16'sd4273;
+      end
+      9'd445: begin
+        coefficient_re = 16'sd15810;
+        coefficient_im = 16'sd4297;
+      end
+      9'd446: begin
+        coefficient_re = 16'sd15804;
+        coefficient_im = 16'sd4321;
+      end
+      9'd447: begin
+        coefficient_re = 16'sd15797;
+        coefficient_im = 16'sd4346;
+      end
+      9'd448: begin
         coefficient_re = 16'sd15679;
         coefficient_im = 16'sd4756;
       end
-      5'd29: begin
+      9'd449: begin
+        coefficient_re = 16'sd15671;
+        coefficient_im = 16'sd4780;
+      end
+      9'd450: begin
+        coefficient_re = 16'sd15664;
+        coefficient_im = 16'sd4804;
+      end
+      9'd451: begin
+        coefficient_re = 16'sd15656;
+        coefficient_im = 16'sd4828;
+      end
+      9'd452: begin
+        coefficient_re = 16'sd15649;
+        coefficient_im = 16'sd4852;
+      end
+      9'd453: begin
+        coefficient_re = 16'sd15642;
+        coefficient_im = 16'sd4876;
+      end
+      9'd454: begin
+        coefficient_re = 16'sd15634;
+        coefficient_im = 16'sd4900;
+      end
+      9'd455: begin
+        coefficient_re = 16'sd15627;
+        coefficient_im = 16'sd4924;
+      end
+      9'd456: begin
+        coefficient_re = 16'sd15736;
+        coefficient_im = 16'sd4563;
+      end
+      9'd457: begin
+        coefficient_re = 16'sd15729;
+        coefficient_im = 16'sd4587;
+      end
+      9'd458: begin
+        coefficient_re = 16'sd15722;
+        coefficient_im = 16'sd4612;
+      end
+      9'd459: begin
+        coefficient_re = 16'sd15715;
+        coefficient_im = 16'sd4636;
+      end
+      9'd460: begin
+        coefficient_re = 16'sd15707;
+        coefficient_im = 16'sd4660;
+      end
+      9'd461: begin
+        coefficient_re = 16'sd15700;
+        coefficient_im = 16'sd4684;
+      end
+      9'd462: begin
+        coefficient_re = 16'sd15693;
+        coefficient_im = 16'sd4708;
+      end
+      9'd463: begin
+        coefficient_re = 16'sd15686;
+        coefficient_im = 16'sd4732;
+      end
+      9'd464: begin
         coefficient_re = 16'sd15557;
         coefficient_im = 16'sd5139;
       end
-      5'd30: begin
+      9'd465: begin
+        coefficient_re = 16'sd15549;
+        coefficient_im = 16'sd5163;
+      end
+      9'd466: begin
+        coefficient_re = 16'sd15541;
+        coefficient_im = 16'sd5187;
+      end
+      9'd467: begin
+        coefficient_re = 16'sd15533;
+        coefficient_im = 16'sd5211;
+      end
+      9'd468: begin
+        coefficient_re = 16'sd15525;
+        coefficient_im = 16'sd5235;
+      end
+      9'd469: begin
+        coefficient_re = 16'sd15517;
+        coefficient_im = 16'sd5259;
+      end
+      9'd470: begin
+        coefficient_re = 16'sd15509;
+        coefficient_im = 16'sd5282;
+      end
+      9'd471: begin
+        coefficient_re = 16'sd15501;
+        coefficient_im = 16'sd5306;
+      end
+      9'd472: begin
+        coefficient_re = 16'sd15619;
+        coefficient_im = 16'sd4948;
+      end
+      9'd473: begin
+        coefficient_re = 16'sd15611;
+        coefficient_im = 16'sd4972;
+      end
+      9'd474: begin
+        coefficient_re = 16'sd15604;
+        coefficient_im = 16'sd4996;
+      end
+      9'd475: begin
+        coefficient_re = 16'sd15596;
+        coefficient_im = 16'sd5020;
+      end
+      9'd476: begin
+        coefficient_re = 16'sd15588;
+        coefficient_im = 16'sd5044;
+      end
+      9'd477: begin
+        coefficient_re = 16'sd15581;
+        coefficient_im = 16'sd5068;
+      end
+      9'd478: begin
+        coefficient_re = 16'sd15573;
+        coefficient_im = 16'sd5092;
+      end
+      9'd479: begin
+        coefficient_re = 16'sd15565;
+        coefficient_im = 16'sd5115;
+      end
+      9'd480: begin
         coefficient_re = 16'sd15426;
         coefficient_im = 16'sd5520;
       end
-      5'd31: begin
+      9'd481: begin
+        coefficient_re = 16'sd15418;
+        coefficient_im = 16'sd5543;
+      end
+      9'd482: begin
+        coefficient_re = 16'sd15409;
+        coefficient_im = 16'sd5567;
+      end
+      9'd483: begin
+        coefficient_re = 16'sd15401;
+        coefficient_im = 16'sd5591;
+      end
+      9'd484: begin
+        coefficient_re = 16'sd15392;
+        coefficient_im = 16'sd5614;
+      end
+      9'd485: begin
+        coefficient_re = 16'sd15383;
+        coefficient_im = 16'sd5638;
+      end
+      9'd486: begin
+        coefficient_re = 16'sd15375;
+        coefficient_im = 16'sd5661;
+      end
+      9'd487: begin
+        coefficient_re = 16'sd15366;
+        coefficient_im = 16'sd5685;
+      end
+      9'd488: begin
+        coefficient_re = 16'sd15493;
+        coefficient_im = 16'sd5330;
+      end
+      9'd489: begin
+        coefficient_re = 16'sd15485;
+        coefficient_im = 16'sd5354;
+      end
+      9'd490: begin
+        coefficient_re = 16'sd15476;
+        coefficient_im = 16'sd5377;
+      end
+      9'd491: begin
+        coefficient_re = 16'sd15468;
+        coefficient_im = 16'sd5401;
+      end
+      9'd492: begin
+        coefficient_re = 16'sd15460;
+        coefficient_im = 16'sd5425;
+      end
+      9'd493: begin
+        coefficient_re = 16'sd15451;
+        coefficient_im = 16'sd5449;
+      end
+      9'd494: begin
+        coefficient_re = 16'sd15443;
+        coefficient_im = 16'sd5472;
+      end
+      9'd495: begin
+        coefficient_re = 16'sd15435;
+        coefficient_im = 16'sd5496;
+      end
+      9'd496: begin
         coefficient_re = 16'sd15286;
         coefficient_im = 16'sd5897;
+      end
+      9'd497: begin
+        coefficient_re = 16'sd15277;
+        coefficient_im = 16'sd5920;
+      end
+      9'd498: begin
+        coefficient_re = 16'sd15268;
+        coefficient_im = 16'sd5943;
+      end
+      9'd499: begin
+        coefficient_re = 16'sd15259;
+        coefficient_im = 16'sd5967;
+      end
+      9'd500: begin
+        coefficient_re = 16'sd15250;
+        coefficient_im = 16'sd5990;
+      end
+      9'd501: begin
+        coefficient_re = 16'sd15240;
+        coefficient_im = 16'sd6014;
+      end
+      9'd502: begin
+        coefficient_re = 16'sd15231;
+        coefficient_im = 16'sd6037;
+      end
+      9'd503: begin
+        coefficient_re = 16'sd15222;
+        coefficient_im = 16'sd6060;
+      end
+      9'd504: begin
+        coefficient_re = 16'sd15357;
+        coefficient_im = 16'sd5708;
+      end
+      9'd505: begin
+        coefficient_re = 16'sd15349;
+        coefficient_im = 16'sd5732;
+      end
+      9'd506: begin
+        coefficient_re = 16'sd15340;
+        coefficient_im = 16'sd5756;
+      end
+      9'd507: begin
+        coefficient_re = 16'sd15331;
+        coefficient_im = 16'sd5779;
+      end
+      9'd508: begin
+        coefficient_re = 16'sd15322;
+        coefficient_im = 16'sd5803;
+      end
+      9'd509: begin
+        coefficient_re = 16'sd15313;
+        coefficient_im = 16'sd5826;
+      end
+      9'd510: begin
+        coefficient_re = 16'sd15304;
+        coefficient_im = 16'sd5850;
+      end
+      9'd511: begin
+        coefficient_re = 16'sd15295;
+        coefficient_im = 16'sd5873;
       end
       default: begin
         coefficient_re = '0;

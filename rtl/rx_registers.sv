@@ -46,6 +46,7 @@ module rx_registers #(
   input  logic        arm,
   input  logic [2:0]  arm_peak_valid,
   input  logic [14:0] arm_peak_bin,
+  input  logic [11:0] arm_peak_fraction,
   input  logic [15:0] arm_cycles,
   input  logic        arm_cycles_load,
   input  logic        arm_missed,
@@ -111,6 +112,7 @@ module rx_registers #(
   logic [15:0] arm_cycles_value;
   logic        arm_cycles_missed;
   logic [18:0] peaks;
+  logic [11:0] peak_fractions;
   logic [7:0]  busy_max;
   logic [7:0]  busy_base;
   logic [7:0]  busy_notch;
@@ -202,6 +204,7 @@ module rx_registers #(
       arm_cycles_value  <= '0;
       arm_cycles_missed <= 1'b0;
       peaks             <= '0;
+      peak_fractions    <= '0;
     end else begin
       if (arm_cycles_load) begin
         arm_cycles_value  <= arm_cycles;
@@ -211,6 +214,7 @@ module rx_registers #(
       end
       if (arm) begin
         peaks <= {arm_peak_bin, 1'b0, arm_peak_valid};
+        peak_fractions <= arm_peak_fraction;
       end
     end
   end
@@ -234,7 +238,7 @@ module rx_registers #(
       NOTCH_CONFIG:     read_word = notch_config_next;
       ARM_CYCLES:       read_word = {arm_cycles_missed, 15'd0, arm_cycles_value};
       SAMPLE_BUSY_MAX:  read_word = {24'd0, busy_max_next};
-      PEAKS:            read_word = {13'd0, peaks};
+      PEAKS:            read_word = {peak_fractions, 1'b0, peaks};
       PAYLOAD_BITS:     read_word = {payload_more, 17'd0, payload_bits};
       NOTCH_COEF0:      read_word = coefficient0;
       NOTCH_COEF1:      read_word = coefficient1;

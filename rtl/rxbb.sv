@@ -119,6 +119,7 @@ module rxbb #(
   logic        arm;
   logic [2:0]  arm_peak_valid;
   logic [14:0] arm_peak_bin;
+  logic [11:0] arm_peak_fraction;
   logic [15:0] arm_cycles;
   logic        arm_cycles_load;
   logic        arm_missed;
@@ -387,6 +388,7 @@ module rxbb #(
     .arm              (arm),
     .arm_peak_valid   (arm_peak_valid),
     .arm_peak_bin     (arm_peak_bin),
+    .arm_peak_fraction(arm_peak_fraction),
     .arm_cycles       (arm_cycles),
     .arm_cycles_load  (arm_cycles_load),
     .arm_missed       (arm_missed),
@@ -406,6 +408,7 @@ module rxbb #(
     .arm                   (arm),
     .arm_peak_valid        (arm_peak_valid),
     .arm_peak_bin          (arm_peak_bin),
+    .arm_peak_fraction     (arm_peak_fraction),
     .window_channel        (window_channel),
     .window_end            (window_end),
     .sync_found            (lc_sync_found),
@@ -551,6 +554,7 @@ module rxbb #(
     .arm               (arm),
     .arm_peak_valid    (arm_peak_valid),
     .arm_peak_bin      (arm_peak_bin),
+    .arm_peak_fraction (arm_peak_fraction),
     .arm_cycles        (arm_cycles),
     .arm_cycles_load   (arm_cycles_load),
     .arm_missed        (arm_missed),
