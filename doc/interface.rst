@@ -443,6 +443,63 @@ window starts.
      - Notch output
 
 
+Release 1.1 register changes
+----------------------------
+
+Release 1.1 starts a fresh notch section between detector bins, on the bin
+of its peak plus a fraction of a bin that the detector estimates. The
+register map above is that of release 1.0 and still holds. Release 1.1
+adds the fields below and changes nothing else that you can see, except
+the start coefficients that follow from them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 12 60
+
+   * - Address
+     - Register
+     - Reset
+     - New field
+   * - 0x040
+     - ``PEAKS``
+     - 0
+     - [23:20], [27:24] and [31:28] fraction of peak 0, 1 and 2, in
+       sixteenths of a bin from -7 to +8, loaded at arming with the bins.
+       Codes 0 to 8 are 0 to +8, and codes 9 to 15 are -7 to -1. [19]
+       reads 0.
+   * - 0x034
+     - ``NOTCH_CONFIG``
+     - 0x002A2BD7
+     - [22] ``coarse_start``, reset 0
+
+The fraction is the detector's estimate of where the interferer lies
+between the peak bin and its neighbours. Peak *n* lies near
+(bin\ :sub:`n` - 16 + fraction\ :sub:`n` / 16) x 31.25 kHz from the
+channel centre. A peak on bin 0 or 31 and a slot without a peak show a
+fraction of 0. The fractions are shown whatever ``coarse_start`` and
+``notch_enable`` are, in the same way as the bins.
+
+With ``coarse_start`` at 0 a section that does not restore a stored word
+starts on the coefficient of its bin plus the fraction. With
+``coarse_start`` at 1 it starts on its bin centre, and the block then
+behaves as release 1.0 cycle for cycle at every port and in every
+register except the ``PEAKS`` fractions. The bit is sampled at arming with
+the other ``NOTCH_CONFIG`` fields. It is a disable that resets to 0
+because host software of release 1.0 writes the unused bits of
+``NOTCH_CONFIG`` as 0, and those writes keep the release 1.1 start.
+
+A restored section is unchanged by release 1.1. It starts from its stored
+word, and a stored word still matches a peak within one whole bin. The
+three sections take their starts between bins one core cycle apart. From
+the core edge that arms the bank, ``NOTCH_COEF0`` shows its new start,
+while ``NOTCH_COEF1`` shows the bin centre for one core cycle and
+``NOTCH_COEF2`` for two. A host read in those cycles returns the bin
+centre.
+
+Note that ``NOTCH_CONFIG``, as in release 1.0, keeps every bit that is
+written, so [31:23] read back as written although they have no function.
+Write them as 0.
+
 AHB behaviour
 =============
 

@@ -172,7 +172,7 @@ module rx_detector_peak (
     logic [QUOTIENT_BITS-1:0] quotient;
     logic negative;
     logic on_edge;
-    logic signed [3:0] fraction;
+    logic [3:0] fraction;
 
     // Form |L+ - L-| over 2 L0 - L- - L+ from the two steps
     assign difference = $signed({1'b0, peak_lower_step[s]}) - $signed({1'b0, peak_upper_step[s]});

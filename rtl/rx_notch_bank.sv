@@ -208,12 +208,12 @@ module rx_notch_bank #(
   logic [2:0]  match [3];
   logic [1:0]  choice [3];
   logic        chosen [3];
-  logic signed [3:0] peak_fraction [3];
+  logic [3:0]  peak_fraction [3];
   logic [2:0]  fine_start;
   logic [2:1]  fine_waiting;
   logic [1:0]  start_step;
   logic [4:0]  start_bin;
-  logic signed [3:0] start_fraction;
+  logic [3:0]  start_fraction;
   logic signed [15:0] start_re;
   logic signed [15:0] start_im;
 
@@ -618,7 +618,7 @@ module rx_notch_bank #(
     if (s == 0) begin : g_table_edge
       rx_notch_rom u_table (
         .bin           (peak_bin[s]),
-        .fraction      (4'sd0),
+        .fraction      (4'd0),
         .edge_index    (edge_index),
         .coefficient_re(bin_re[s]),
         .coefficient_im(bin_im[s]),
@@ -627,7 +627,7 @@ module rx_notch_bank #(
     end else begin : g_table
       rx_notch_rom u_table (
         .bin           (peak_bin[s]),
-        .fraction      (4'sd0),
+        .fraction      (4'd0),
         .edge_index    (6'd0),
         .coefficient_re(bin_re[s]),
         .coefficient_im(bin_im[s]),

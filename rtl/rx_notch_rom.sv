@@ -3,7 +3,7 @@
 
 module rx_notch_rom (
   input  logic [4:0]         bin,
-  input  logic signed [3:0]  fraction,
+  input  logic [3:0]         fraction,
   input  logic [5:0]         edge_index,
   output logic signed [15:0] coefficient_re,
   output logic signed [15:0] coefficient_im,
@@ -45,8 +45,8 @@ module rx_notch_rom (
         coefficient_im = -16'sd6107;
       end
       9'd8: begin
-        coefficient_re = 16'sd15059;
-        coefficient_im = -16'sd6455;
+        coefficient_re = 16'sd15213;
+        coefficient_im = -16'sd6084;
       end
       9'd9: begin
         coefficient_re = 16'sd15069;
@@ -109,8 +109,8 @@ module rx_notch_rom (
         coefficient_im = -16'sd5732;
       end
       9'd24: begin
-        coefficient_re = 16'sd15213;
-        coefficient_im = -16'sd6084;
+        coefficient_re = 16'sd15357;
+        coefficient_im = -16'sd5708;
       end
       9'd25: begin
         coefficient_re = 16'sd15222;
@@ -173,8 +173,8 @@ module rx_notch_rom (
         coefficient_im = -16'sd5354;
       end
       9'd40: begin
-        coefficient_re = 16'sd15357;
-        coefficient_im = -16'sd5708;
+        coefficient_re = 16'sd15493;
+        coefficient_im = -16'sd5330;
       end
       9'd41: begin
         coefficient_re = 16'sd15366;
@@ -237,8 +237,8 @@ module rx_notch_rom (
         coefficient_im = -16'sd4972;
       end
       9'd56: begin
-        coefficient_re = 16'sd15493;
-        coefficient_im = -16'sd5330;
+        coefficient_re = 16'sd15619;
+        coefficient_im = -16'sd4948;
       end
       9'd57: begin
         coefficient_re = 16'sd15501;
@@ -301,8 +301,8 @@ module rx_notch_rom (
         coefficient_im = -16'sd4587;
       end
       9'd72: begin
-        coefficient_re = 16'sd15619;
-        coefficient_im = -16'sd4948;
+        coefficient_re = 16'sd15736;
+        coefficient_im = -16'sd4563;
       end
       9'd73: begin
         coefficient_re = 16'sd15627;
@@ -365,8 +365,8 @@ module rx_notch_rom (
         coefficient_im = -16'sd4200;
       end
       9'd88: begin
-        coefficient_re = 16'sd15736;
-        coefficient_im = -16'sd4563;
+        coefficient_re = 16'sd15843;
+        coefficient_im = -16'sd4176;
       end
       9'd89: begin
         coefficient_re = 16'sd15743;
@@ -429,8 +429,8 @@ module rx_notch_rom (
         coefficient_im = -16'sd3810;
       end
       9'd104: begin
-        coefficient_re = 16'sd15843;
-        coefficient_im = -16'sd4176;
+        coefficient_re = 16'sd15941;
+        coefficient_im = -16'sd3786;
       end
       9'd105: begin
         coefficient_re = 16'sd15849;
@@ -493,8 +493,8 @@ module rx_notch_rom (
         coefficient_im = -16'sd3418;
       end
       9'd120: begin
-        coefficient_re = 16'sd15941;
-        coefficient_im = -16'sd3786;
+        coefficient_re = 16'sd16029;
+        coefficient_im = -16'sd3393;
       end
       9'd121: begin
         coefficient_re = 16'sd15946;
@@ -557,8 +557,8 @@ module rx_notch_rom (
         coefficient_im = -16'sd3024;
       end
       9'd136: begin
-        coefficient_re = 16'sd16029;
-        coefficient_im = -16'sd3393;
+        coefficient_re = 16'sd16107;
+        coefficient_im = -16'sd2999;
       end
       9'd137: begin
         coefficient_re = 16'sd16034;
@@ -621,8 +621,8 @@ module rx_notch_rom (
         coefficient_im = -16'sd2628;
       end
       9'd152: begin
-        coefficient_re = 16'sd16107;
-        coefficient_im = -16'sd2999;
+        coefficient_re = 16'sd16176;
+        coefficient_im = -16'sd2603;
       end
       9'd153: begin
         coefficient_re = 16'sd16112;
@@ -685,8 +685,8 @@ module rx_notch_rom (
         coefficient_im = -16'sd2230;
       end
       9'd168: begin
-        coefficient_re = 16'sd16176;
-        coefficient_im = -16'sd2603;
+        coefficient_re = 16'sd16235;
+        coefficient_im = -16'sd2205;
       end
       9'd169: begin
         coefficient_re = 16'sd16180;
@@ -749,8 +749,8 @@ module rx_notch_rom (
         coefficient_im = -16'sd1831;
       end
       9'd184: begin
-        coefficient_re = 16'sd16235;
-        coefficient_im = -16'sd2205;
+        coefficient_re = 16'sd16284;
+        coefficient_im = -16'sd1806;
       end
       9'd185: begin
         coefficient_re = 16'sd16238;
@@ -813,8 +813,8 @@ module rx_notch_rom (
         coefficient_im = -16'sd1431;
       end
       9'd200: begin
-        coefficient_re = 16'sd16284;
-        coefficient_im = -16'sd1806;
+        coefficient_re = 16'sd16324;
+        coefficient_im = -16'sd1406;
       end
       9'd201: begin
         coefficient_re = 16'sd16287;
@@ -877,8 +877,8 @@ module rx_notch_rom (
         coefficient_im = -16'sd1030;
       end
       9'd216: begin
-        coefficient_re = 16'sd16324;
-        coefficient_im = -16'sd1406;
+        coefficient_re = 16'sd16353;
+        coefficient_im = -16'sd1005;
       end
       9'd217: begin
         coefficient_re = 16'sd16326;
@@ -941,8 +941,8 @@ module rx_notch_rom (
         coefficient_im = -16'sd628;
       end
       9'd232: begin
-        coefficient_re = 16'sd16353;
-        coefficient_im = -16'sd1005;
+        coefficient_re = 16'sd16373;
+        coefficient_im = -16'sd603;
       end
       9'd233: begin
         coefficient_re = 16'sd16355;
@@ -1005,8 +1005,8 @@ module rx_notch_rom (
         coefficient_im = -16'sd226;
       end
       9'd248: begin
-        coefficient_re = 16'sd16373;
-        coefficient_im = -16'sd603;
+        coefficient_re = 16'sd16383;
+        coefficient_im = -16'sd201;
       end
       9'd249: begin
         coefficient_re = 16'sd16374;
@@ -1070,7 +1070,7 @@ module rx_notch_rom (
       end
       9'd264: begin
         coefficient_re = 16'sd16383;
-        coefficient_im = -16'sd201;
+        coefficient_im = 16'sd201;
       end
       9'd265: begin
         coefficient_re = 16'sd16383;
@@ -1133,8 +1133,8 @@ module rx_notch_rom (
         coefficient_im = 16'sd578;
       end
       9'd280: begin
-        coefficient_re = 16'sd16383;
-        coefficient_im = 16'sd201;
+        coefficient_re = 16'sd16373;
+        coefficient_im = 16'sd603;
       end
       9'd281: begin
         coefficient_re = 16'sd16382;
@@ -1197,8 +1197,8 @@ module rx_notch_rom (
         coefficient_im = 16'sd980;
       end
       9'd296: begin
-        coefficient_re = 16'sd16373;
-        coefficient_im = 16'sd603;
+        coefficient_re = 16'sd16353;
+        coefficient_im = 16'sd1005;
       end
       9'd297: begin
         coefficient_re = 16'sd16372;
@@ -1261,8 +1261,8 @@ module rx_notch_rom (
         coefficient_im = 16'sd1381;
       end
       9'd312: begin
-        coefficient_re = 16'sd16353;
-        coefficient_im = 16'sd1005;
+        coefficient_re = 16'sd16324;
+        coefficient_im = 16'sd1406;
       end
       9'd313: begin
         coefficient_re = 16'sd16352;
@@ -1325,8 +1325,8 @@ module rx_notch_rom (
         coefficient_im = 16'sd1781;
       end
       9'd328: begin
-        coefficient_re = 16'sd16324;
-        coefficient_im = 16'sd1406;
+        coefficient_re = 16'sd16284;
+        coefficient_im = 16'sd1806;
       end
       9'd329: begin
         coefficient_re = 16'sd16321;
@@ -1389,8 +1389,8 @@ module rx_notch_rom (
         coefficient_im = 16'sd2180;
       end
       9'd344: begin
-        coefficient_re = 16'sd16284;
-        coefficient_im = 16'sd1806;
+        coefficient_re = 16'sd16235;
+        coefficient_im = 16'sd2205;
       end
       9'd345: begin
         coefficient_re = 16'sd16281;
@@ -1453,8 +1453,8 @@ module rx_notch_rom (
         coefficient_im = 16'sd2578;
       end
       9'd360: begin
-        coefficient_re = 16'sd16235;
-        coefficient_im = 16'sd2205;
+        coefficient_re = 16'sd16176;
+        coefficient_im = 16'sd2603;
       end
       9'd361: begin
         coefficient_re = 16'sd16232;
@@ -1517,8 +1517,8 @@ module rx_notch_rom (
         coefficient_im = 16'sd2974;
       end
       9'd376: begin
-        coefficient_re = 16'sd16176;
-        coefficient_im = 16'sd2603;
+        coefficient_re = 16'sd16107;
+        coefficient_im = 16'sd2999;
       end
       9'd377: begin
         coefficient_re = 16'sd16172;
@@ -1581,8 +1581,8 @@ module rx_notch_rom (
         coefficient_im = 16'sd3369;
       end
       9'd392: begin
-        coefficient_re = 16'sd16107;
-        coefficient_im = 16'sd2999;
+        coefficient_re = 16'sd16029;
+        coefficient_im = 16'sd3393;
       end
       9'd393: begin
         coefficient_re = 16'sd16103;
@@ -1645,8 +1645,8 @@ module rx_notch_rom (
         coefficient_im = 16'sd3761;
       end
       9'd408: begin
-        coefficient_re = 16'sd16029;
-        coefficient_im = 16'sd3393;
+        coefficient_re = 16'sd15941;
+        coefficient_im = 16'sd3786;
       end
       9'd409: begin
         coefficient_re = 16'sd16024;
@@ -1709,8 +1709,8 @@ module rx_notch_rom (
         coefficient_im = 16'sd4151;
       end
       9'd424: begin
-        coefficient_re = 16'sd15941;
-        coefficient_im = 16'sd3786;
+        coefficient_re = 16'sd15843;
+        coefficient_im = 16'sd4176;
       end
       9'd425: begin
         coefficient_re = 16'sd15935;
@@ -1773,8 +1773,8 @@ module rx_notch_rom (
         coefficient_im = 16'sd4539;
       end
       9'd440: begin
-        coefficient_re = 16'sd15843;
-        coefficient_im = 16'sd4176;
+        coefficient_re = 16'sd15736;
+        coefficient_im = 16'sd4563;
       end
       9'd441: begin
         coefficient_re = 16'sd15837;
@@ -1837,8 +1837,8 @@ module rx_notch_rom (
         coefficient_im = 16'sd4924;
       end
       9'd456: begin
-        coefficient_re = 16'sd15736;
-        coefficient_im = 16'sd4563;
+        coefficient_re = 16'sd15619;
+        coefficient_im = 16'sd4948;
       end
       9'd457: begin
         coefficient_re = 16'sd15729;
@@ -1901,8 +1901,8 @@ module rx_notch_rom (
         coefficient_im = 16'sd5306;
       end
       9'd472: begin
-        coefficient_re = 16'sd15619;
-        coefficient_im = 16'sd4948;
+        coefficient_re = 16'sd15493;
+        coefficient_im = 16'sd5330;
       end
       9'd473: begin
         coefficient_re = 16'sd15611;
@@ -1965,8 +1965,8 @@ module rx_notch_rom (
         coefficient_im = 16'sd5685;
       end
       9'd488: begin
-        coefficient_re = 16'sd15493;
-        coefficient_im = 16'sd5330;
+        coefficient_re = 16'sd15357;
+        coefficient_im = 16'sd5708;
       end
       9'd489: begin
         coefficient_re = 16'sd15485;
@@ -2029,8 +2029,8 @@ module rx_notch_rom (
         coefficient_im = 16'sd6060;
       end
       9'd504: begin
-        coefficient_re = 16'sd15357;
-        coefficient_im = 16'sd5708;
+        coefficient_re = 16'sd15213;
+        coefficient_im = 16'sd6084;
       end
       9'd505: begin
         coefficient_re = 16'sd15349;
