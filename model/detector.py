@@ -24,7 +24,7 @@ PEAKS_READY = 1133
 CONFIG_RESET = 0x0058_1802
 
 # Fraction estimate: quotient bits of the ratio, and the fraction range in sixteenths of a bin
-QUOTIENT_BITS = 5
+QUOTIENT_BITS = 4
 FRACTION_STEPS = 16
 FRACTION_MIN = -7
 FRACTION_MAX = 8

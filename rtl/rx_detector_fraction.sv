@@ -3,76 +3,44 @@
 
 module rx_detector_fraction (
   input  logic       negative,
-  input  logic [4:0] quotient,
+  input  logic [3:0] quotient,
   output logic [3:0] fraction
 );
 
   always_comb begin
     case ({negative, quotient})
-      6'd0: fraction = 4'd1;
-      6'd1: fraction = 4'd2;
-      6'd2: fraction = 4'd2;
-      6'd3: fraction = 4'd3;
-      6'd4: fraction = 4'd3;
-      6'd5: fraction = 4'd4;
-      6'd6: fraction = 4'd4;
-      6'd7: fraction = 4'd4;
-      6'd8: fraction = 4'd5;
-      6'd9: fraction = 4'd5;
-      6'd10: fraction = 4'd5;
-      6'd11: fraction = 4'd6;
-      6'd12: fraction = 4'd6;
-      6'd13: fraction = 4'd6;
-      6'd14: fraction = 4'd6;
-      6'd15: fraction = 4'd6;
-      6'd16: fraction = 4'd6;
-      6'd17: fraction = 4'd7;
-      6'd18: fraction = 4'd7;
-      6'd19: fraction = 4'd7;
-      6'd20: fraction = 4'd7;
-      6'd21: fraction = 4'd7;
-      6'd22: fraction = 4'd7;
-      6'd23: fraction = 4'd7;
-      6'd24: fraction = 4'd7;
-      6'd25: fraction = 4'd7;
-      6'd26: fraction = 4'd8;
-      6'd27: fraction = 4'd8;
-      6'd28: fraction = 4'd8;
-      6'd29: fraction = 4'd8;
-      6'd30: fraction = 4'd8;
-      6'd31: fraction = 4'd8;
-      6'd32: fraction = 4'd15;
-      6'd33: fraction = 4'd14;
-      6'd34: fraction = 4'd14;
-      6'd35: fraction = 4'd13;
-      6'd36: fraction = 4'd13;
-      6'd37: fraction = 4'd12;
-      6'd38: fraction = 4'd12;
-      6'd39: fraction = 4'd12;
-      6'd40: fraction = 4'd11;
-      6'd41: fraction = 4'd11;
-      6'd42: fraction = 4'd11;
-      6'd43: fraction = 4'd10;
-      6'd44: fraction = 4'd10;
-      6'd45: fraction = 4'd10;
-      6'd46: fraction = 4'd10;
-      6'd47: fraction = 4'd10;
-      6'd48: fraction = 4'd10;
-      6'd49: fraction = 4'd9;
-      6'd50: fraction = 4'd9;
-      6'd51: fraction = 4'd9;
-      6'd52: fraction = 4'd9;
-      6'd53: fraction = 4'd9;
-      6'd54: fraction = 4'd9;
-      6'd55: fraction = 4'd9;
-      6'd56: fraction = 4'd9;
-      6'd57: fraction = 4'd9;
-      6'd58: fraction = 4'd9;
-      6'd59: fraction = 4'd9;
-      6'd60: fraction = 4'd9;
-      6'd61: fraction = 4'd9;
-      6'd62: fraction = 4'd9;
-      6'd63: fraction = 4'd9;
+      5'd0: fraction = 4'd1;
+      5'd1: fraction = 4'd3;
+      5'd2: fraction = 4'd4;
+      5'd3: fraction = 4'd4;
+      5'd4: fraction = 4'd5;
+      5'd5: fraction = 4'd5;
+      5'd6: fraction = 4'd6;
+      5'd7: fraction = 4'd6;
+      5'd8: fraction = 4'd6;
+      5'd9: fraction = 4'd7;
+      5'd10: fraction = 4'd7;
+      5'd11: fraction = 4'd7;
+      5'd12: fraction = 4'd7;
+      5'd13: fraction = 4'd8;
+      5'd14: fraction = 4'd8;
+      5'd15: fraction = 4'd8;
+      5'd16: fraction = 4'd15;
+      5'd17: fraction = 4'd13;
+      5'd18: fraction = 4'd12;
+      5'd19: fraction = 4'd12;
+      5'd20: fraction = 4'd11;
+      5'd21: fraction = 4'd11;
+      5'd22: fraction = 4'd10;
+      5'd23: fraction = 4'd10;
+      5'd24: fraction = 4'd10;
+      5'd25: fraction = 4'd9;
+      5'd26: fraction = 4'd9;
+      5'd27: fraction = 4'd9;
+      5'd28: fraction = 4'd9;
+      5'd29: fraction = 4'd9;
+      5'd30: fraction = 4'd9;
+      5'd31: fraction = 4'd9;
       default: fraction = 4'd0;
     endcase
   end

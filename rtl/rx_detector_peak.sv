@@ -19,7 +19,7 @@ module rx_detector_peak (
   output logic        streaming
 );
 
-  localparam int QUOTIENT_BITS = 5;
+  localparam int QUOTIENT_BITS = 4;
 
   logic [5:0] position;
   logic [7:0] next;

@@ -26,7 +26,6 @@ CANDIDATES = {
     "table5": ("table", 5),
     "table6": ("table", 6),
     "table5_zero": ("zero", 5),
-    "table6_zero": ("zero", 6),
     "own_levels5": ("own", 5),
     "true": None,
 }
@@ -42,6 +41,9 @@ def load_model(folder):
     import radio
     import rxbb
     import tune_notch
+    global ORIGINAL
+    ORIGINAL = dict(pick_peaks=detector.Detector.pick_peaks, quotient_bits=detector.QUOTIENT_BITS,
+                    table=dict(detector.FRACTION_TABLE))
 
 
 def divide_table(quotient_bits):
@@ -57,7 +59,7 @@ def divide_table(quotient_bits):
 
 def use_own_levels():
     """Estimate from the window's own levels instead of the history, to measure what the average costs."""
-    pick = detector.Detector.pick_peaks
+    pick = ORIGINAL["pick_peaks"]
 
     def pick_on_own_levels(self, history, threshold, floor, level):
         peaks, _, mean, count = pick(self, history, threshold, floor, level)
@@ -70,7 +72,10 @@ def use_own_levels():
 
 
 def use_estimator(name):
-    """Point the detector model at one candidate estimator."""
+    """Point the detector model at one candidate estimator, from the model as loaded."""
+    detector.Detector.pick_peaks = ORIGINAL["pick_peaks"]
+    detector.QUOTIENT_BITS = ORIGINAL["quotient_bits"]
+    detector.FRACTION_TABLE = dict(ORIGINAL["table"])
     candidate = CANDIDATES[name]
     if candidate is None:
         return
@@ -95,6 +100,9 @@ def revisit_plan():
 
 def stage(entry, notch_config, revisit):
     """Script one drawn packet, after a first visit to its channel without the tones on a revisit."""
+    if not revisit:
+        case, info, packet, _ = gen_heldout.stage(entry, notch_config=notch_config)
+        return case, info, packet
     body = np.random.default_rng(entry["packet_seed"]).integers(0, 256, entry["length"]).tolist()
     packet = radio.Packet(entry["packet_type"], body=body, lap=entry["lap"], uap=entry["uap"], clock=entry["clock"],
                           lt_addr=entry["lt_addr"], seed=entry["packet_seed"])
@@ -104,9 +112,8 @@ def stage(entry, notch_config, revisit):
         case.events.append((case.cycle, "config.notch", notch_config))
     options = dict(noise_rms=entry["noise_rms"], amplitude=entry["amplitude"], carrier_offset_hz=entry["offset_hz"],
                    drift_hz_per_us=entry["drift"], mod_delay=entry["mod_delay"])
-    if revisit:
-        gen_cases.busy_window(case, entry["channel"], packet, tones=[], tag=2 * entry["index"], **options)
-        case.wait(200)
+    gen_cases.busy_window(case, entry["channel"], packet, tones=[], tag=2 * entry["index"], **options)
+    case.wait(200)
     tones = list(zip(entry["tone_bins"], entry["tone_levels"]))
     info = gen_cases.busy_window(case, entry["channel"], packet, tones=tones, tag=2 * entry["index"] + 1,
                                  **options)
@@ -131,6 +138,7 @@ def run(arguments):
     # peak estimates against the drawn tones within one bin
     arm = window.arm
     errors = []
+    centre_errors = []
     for index in range(3):
         if arm is None or not arm["peak_valid"][index]:
             continue
@@ -139,6 +147,7 @@ def run(arguments):
         if near:
             tone = min(near, key=lambda value: abs(value - estimate))
             errors.append((estimate - tone) * gen_cases.BIN_HZ / 1e3)
+            centre_errors.append((arm["peak_bin"][index] - tone) * gen_cases.BIN_HZ / 1e3)
 
     # depth of each drawn tone under the recorded coefficients at the end of the access code
     trace = receiver.notch.trace[sum(len(other.fe_out) for other in windows[:info["window"]]):]
@@ -155,7 +164,7 @@ def run(arguments):
             gain = tune_notch.smooth_power(output)
             deep += -tune_notch.decibels(gain[sync_end]) >= DEEP_DB
     return dict(name=entry["name"], estimator=name, revisit=revisit, interferers=entry["interferers"],
-                wrong=len(wrong), errors=errors, deep=deep, tones=len(units), tone_bins=entry["tone_bins"],
+                wrong=len(wrong), errors=errors, centre_errors=centre_errors, deep=deep, tones=len(units), tone_bins=entry["tone_bins"],
                 peaks=[(arm["peak_bin"][index], arm["peak_fraction"][index]) for index in range(3)
                        if arm is not None and arm["peak_valid"][index]])
 
@@ -170,11 +179,15 @@ def summary(label, results):
     deep = sum(result["deep"] for result in results)
     tones = sum(result["tones"] for result in results)
     errors = sorted(abs(error) for result in results for error in result["errors"])
+    centre = sorted(abs(error) for result in results for error in result["centre_errors"])
     median = statistics.median(errors) if errors else float("nan")
     largest = errors[-1] if errors else float("nan")
+    centre_median = statistics.median(centre) if centre else float("nan")
+    centre_largest = centre[-1] if centre else float("nan")
     return (f"{label}: decoded {decoded}/{len(results)} (by interferers {' '.join(groups)}), "
             f"{deep}/{tones} tones {DEEP_DB:.0f} dB down at the access code end, "
-            f"estimate error median {median:.2f} kHz largest {largest:.2f} kHz over {len(errors)} peaks")
+            f"estimate error median {median:.2f} kHz largest {largest:.2f} kHz, bin centre median "
+            f"{centre_median:.2f} largest {centre_largest:.2f} kHz, over {len(errors)} peaks within a bin of a tone")
 
 
 def main():
