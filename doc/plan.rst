@@ -928,6 +928,12 @@ a tie of two equal bins gives +8/16 on the lower bin, and that a peak on
 bin 0 or 31 gives 0. The scaling test fails on an estimator that reads the
 two level differences, and the tie test fails on a table held to +7.
 
+With ``notch_enable`` at 0 the RTL has always loaded ``PEAKS`` with the
+peak bins and now loads the fractions too, while the release 1.0 model gave
+bins of 0. The model now shows the list in that case as well. No testbench
+case reads ``PEAKS`` in such a window, so this was checked by regenerating
+every case, which left them all unchanged, and not by a run.
+
 The detector and notch bank unit benches in ``tests/unit`` were written
 for release 1.0. The detector bench does not build, because it does not
 connect ``arm_peak_fraction``. The notch bench drives the peaks in the

@@ -255,14 +255,14 @@ class Detector:
         if end_cycle is not None and end_cycle <= ARM_CYCLES:
             return result
 
+        # the list shows without notch_enable too, and only arms with it
         peak_valid = [0, 0, 0]
         peak_bin = [0, 0, 0]
         peak_fraction = [0, 0, 0]
-        if notch_enable:
-            for n, b in enumerate(peaks):
-                peak_bin[n] = b
-                peak_fraction[n] = fractions[n]
-                peak_valid[n] = 1
+        for n, b in enumerate(peaks):
+            peak_bin[n] = b
+            peak_fraction[n] = fractions[n]
+            peak_valid[n] = int(bool(notch_enable))
         result.update(arm=True, arm_missed=False, peak_valid=peak_valid, peak_bin=peak_bin,
                       peak_fraction=peak_fraction)
         return result

@@ -126,14 +126,10 @@ module rx_detector_peak (
     end
   end
 
-  // Keep the neighbour steps of each listed peak in list order
+  // Keep the neighbour steps of each listed peak in list order. A slot
+  // without a peak keeps old steps, which its bin of 0 makes unused.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int s = 0; s < 3; s++) begin
-        peak_lower_step[s] <= '0;
-        peak_upper_step[s] <= '0;
-      end
-    end else if (start) begin
       for (int s = 0; s < 3; s++) begin
         peak_lower_step[s] <= '0;
         peak_upper_step[s] <= '0;

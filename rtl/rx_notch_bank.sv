@@ -209,6 +209,7 @@ module rx_notch_bank #(
   logic [1:0]  choice [3];
   logic        chosen [3];
   logic [3:0]  peak_fraction [3];
+  logic        coarse_start;
   logic [2:0]  fine_start;
   logic [2:1]  fine_waiting;
   logic [1:0]  start_step;
@@ -664,10 +665,12 @@ module rx_notch_bank #(
 
   assign arm_accepted = arm && !window_end;
 
-  // Start between bins every fresh section, unless coarse_start asks for the bin centre
+  // Start every fresh section between bins, unless coarse_start asks for the bin centre
+  assign coarse_start = configuration[22];
+
   always_comb begin
     for (int s = 0; s < 3; s++) begin
-      fine_start[s] = arm_peak_valid[s] && !chosen[s] && !configuration[22];
+      fine_start[s] = arm_peak_valid[s] && !chosen[s] && !coarse_start;
     end
   end
 
