@@ -895,8 +895,9 @@ be an architecture change, and it was not built.
 Verification
 ------------
 
-The RTL matches the model bit for bit on every run below, all at commit
-1c78932 with one notch multiplier.
+The RTL matches the model bit for bit on every run below, all on the RTL
+and model of commit 1da9e3c, with one notch multiplier unless a row says
+otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -917,7 +918,7 @@ The RTL matches the model bit for bit on every run below, all at commit
      - Fails as it must, on scaling and tie, and on tie
    * - Notch bank unit bench with the peaks driven one sample before
        ``arm`` and the fraction tied to 0, one and two multipliers
-     - Every case passes in Verilator
+     - All 36 case runs pass, in Verilator and in Icarus
 
 The runs that compare ``PEAKS`` in full and hold ``coarse_start`` at 1 used
 copies made for the run (the case mask and a forced bit 22 in ``rxbb``),
