@@ -917,12 +917,17 @@ otherwise.
    * - The same with ``--fault differences`` and ``--fault narrow_range``
      - Fails as it must, on scaling and tie, and on tie
    * - Notch bank unit bench with the peaks driven one sample before
-       ``arm`` and the fraction tied to 0, one and two multipliers
-     - All 36 case runs pass, in Verilator and in Icarus
+       ``arm``, a fraction on every peak (all 16 codes occur), and a
+       case of windows that end 1, 2 and 3 cycles after arming and are
+       then restored, with one and two multipliers
+     - All 40 case runs pass, in Verilator and in Icarus
 
-The runs that compare ``PEAKS`` in full and hold ``coarse_start`` at 1 used
-copies made for the run (the case mask and a forced bit 22 in ``rxbb``),
-and neither copy is kept. The estimator tests check the model's estimator
+The runs that compare ``PEAKS`` in full, hold ``coarse_start`` at 1 and
+give the notch bank unit bench its fractions used copies of the generator,
+the RTL or the unit bench made for the run (the case mask, a forced bit 22
+in ``rxbb``, and the fraction codes, the early peaks and the new case in
+``tests/unit/notch_cases.py`` and ``notch_tb.sv``). None of those copies
+is kept. The estimator tests check the model's estimator
 alone, without the RTL. They show that steps scaled as the history
 average scales them, over a flat old history, give the same fraction, that
 a tie of two equal bins gives +8/16 on the lower bin, and that a peak on
