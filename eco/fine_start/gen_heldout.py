@@ -41,6 +41,9 @@ RESERVED_LAPS = range(0x9E8B00, 0x9E8B40)
 # Tones sit in eight equal bands of the fraction of a bin, each band used equally often over the draw
 FRACTION_BANDS = 8
 
+# The case checks compare PEAKS [18:0] only, so each window also reads the bits above
+PEAKS_FRACTIONS = 0xFFF80000
+
 # Earlier windows of a revisit carry no packet and end after arming plus a drawn tracking time
 EARLIER_WINDOW_CYCLES = (6600, 18000)
 
@@ -183,6 +186,7 @@ def stage(entry, radio, gen_cases, header):
                            amplitude=entry["amplitude"], tag=tag)
         case.stop(info["start_cycle"] + window["cycles"], info)
         case.check_window(info)
+        case.lines.append(lambda results, info=info: fraction_check(gen_cases, results, info))
         outcome["earlier"].append(info)
 
     # the packet's window, after the capture
@@ -206,9 +210,17 @@ def stage(entry, radio, gen_cases, header):
     return case, info, packet, outcome
 
 
+def fraction_check(gen_cases, results, info):
+    """Read the upper PEAKS bits, which hold the fractions of release 1.1, after an armed window."""
+    window = results["windows"][info["window"]]
+    if window.arm is None or not window.arm["arm"]:
+        return []
+    return [("READ", gen_cases.PEAKS, results["receiver"].peaks_register(window), PEAKS_FRACTIONS)]
+
+
 def checks(gen_cases, results, info, packet, outcome):
     """Hold the window to the model, and to the sent bits when the model decodes them all."""
-    lines = gen_cases.model_checks(results, info, True)
+    lines = gen_cases.model_checks(results, info, True) + fraction_check(gen_cases, results, info)
     windows = results["windows"]
     window = windows[info["window"]]
     case = results["case"]
