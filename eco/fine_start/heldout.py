@@ -114,18 +114,25 @@ def suppression_at_sync_end(window, info, tones):
     return [-tune.decibels(tune.smooth_power(output)[sync_end]) for output in shadow], sync_end
 
 
+def new_tones(entry):
+    """Tones of the packet's window that some earlier window on the channel lacked."""
+    history = entry.get("history", {"windows": []})["windows"]
+    return [index for index in range(len(entry["tone_bins"]))
+            if history and not all(index in window.get("tones", []) for window in history)]
+
+
 def model_packet(entry):
     """Run one packet, keeping a crash of the model as that packet's failure."""
     try:
         return measure_packet(entry)
     except Exception as error:
         history = entry.get("history", {"windows": []})["windows"]
-        return dict(packet=entry["name"], set=MODEL["set"], release=MODEL["release"],
+        return dict(new_tones=new_tones(entry), packet=entry["name"], set=MODEL["set"], release=MODEL["release"],
                     visit=entry.get("visit", "first"), type=entry["packet_type"],
                     modulation=modulation(entry["packet_type"]), interferers=entry["interferers"],
                     band=entry["band"], channel=entry["channel"], windows=0, expected_windows=len(history) + 1,
                     sent=0, delivered=0, wrong=None, decodes=False, arm_cycles=[], peaks=[],
-                    tones=[float(tone) for tone in entry["tone_bins"]], new_tones=[], suppression_db=[],
+                    tones=[float(tone) for tone in entry["tone_bins"]], suppression_db=[],
                     sync_end=None, estimates=[], manifest=None, error=f"model crashed: {type(error).__name__} {error}")
 
 
@@ -137,12 +144,11 @@ def measure_packet(entry):
                   "edit the generator, not this file")
         case, info, packet, outcome = generator.stage(entry, MODEL["radio"], gen_cases, header)
         history = entry["history"]["windows"]
-        new = [index for index in range(len(entry["tone_bins"]))
-               if history and not all(index in window.get("tones", []) for window in history)]
         visit = entry["visit"]
     else:
         case, info, packet, outcome = generator.stage(entry)
-        history, new, visit = [], [], "first"
+        history, visit = [], "first"
+    new = new_tones(entry)
     case.write_files()
     receiver = MODEL["receiver"]
     windows = receiver.windows
@@ -384,12 +390,17 @@ def decoded_table(before, after, key, names):
 
 
 def depth_line(records, label, select=lambda record, index: True):
+    """Tones 20 dB down; a packet whose model crashed leaves its tones unmeasured, and not down."""
     depths = [depth for record in records.values() for index, depth in enumerate(record["suppression_db"])
               if select(record, index)]
+    unmeasured = sum(1 for record in records.values() if record.get("error")
+                     for index in range(len(record["tones"])) if select(record, index))
     if not depths:
-        return f"{label}: no tone"
+        return f"{label}: no tone measured, {unmeasured} unmeasured"
     deep = sum(depth >= SUPPRESSION_DB for depth in depths)
-    return f"{label}: {deep} of {len(depths)} tones 20 dB down, median depth {statistics.median(depths):.1f} dB"
+    median = round(statistics.median(depths), 1) + 0.0
+    return (f"{label}: {deep} of {len(depths) + unmeasured} tones 20 dB down ({unmeasured} unmeasured), "
+            f"median depth {median:.1f} dB")
 
 
 def estimate_line(records, label, select=lambda record, estimate: True):
@@ -404,7 +415,8 @@ def estimate_line(records, label, select=lambda record, estimate: True):
 
 
 def report_set(set_name, before, after):
-    lines = [f"{set_name}: {len(before)} packets"]
+    title = "new draw" if set_name == NEW_SET else "first set, no longer held out"
+    lines = [f"{set_name} ({title}): {len(before)} packets"]
     if set(before) != set(after):
         fail(f"{set_name}: the releases ran different packets")
     for label, records in (("1.0", before), ("1.1", after)):
@@ -432,6 +444,10 @@ def report_set(set_name, before, after):
                 records, "first visits", lambda record, index: record["visit"] == "first"))
             lines.append(f"  release {label} " + depth_line(
                 records, "tones new to a revisit", lambda record, index: index in record["new_tones"]))
+    for label, records in (("1.0", before), ("1.1", after)):
+        crashed = sorted(packet for packet, record in records.items() if record.get("error"))
+        if crashed:
+            lines.append(f"  release {label} model crashed, so no figures, on {' '.join(crashed)}")
     for label, records in (("1.0", before), ("1.1", after)):
         lines.append(f"  release {label} " + estimate_line(records, "estimate"))
         if len(visits) > 1:
