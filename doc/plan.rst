@@ -670,6 +670,174 @@ tone are counted apart. The set passes when every packet passes the first
 three rules. A run that cannot decide a packet (a crash, a missing file
 or a time-out) fails it.
 
+Release 1.1 results
+~~~~~~~~~~~~~~~~~~~
+
+You run both releases on both held-out sets with
+``make -f eco/fine_start/heldout.mk heldout11``. The runner
+(``eco/fine_start/heldout.py``) writes each release's checks from its own
+model into ``build/heldout11``, taking release 1.0 from its release commit
+73c6fd3 and stopping if those checks differ from the committed ones, or if
+the release 1.1 stimulus differs from the committed ADC files. It then runs
+each release's testbench on every packet, applies the rule, and writes
+``summary.txt``. ``make -f eco/fine_start/heldout.mk heldout11-fault`` sees
+the run fail on a copy of the release 1.1 checks with one expected symbol
+of ``packet_00`` flipped.
+
+The figures below come from that run at commit bfa818d, with the release
+1.1 model and RTL of commit 40394dc (Verilator 5.046, one notch multiplier,
+three processes, 5 minutes 18 seconds). Both releases match their own
+models bit for bit in all 187 windows of the draw and in the 48 windows of
+the first set. ``ARM_CYCLES`` read 1,152 and ``SAMPLE_BUSY_MAX`` read 18 in
+every window of both releases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Packets decoded, new draw
+     - Packets
+     - Release 1.0
+     - Release 1.1
+   * - No interferer
+     - 24
+     - 22
+     - 22
+   * - One interferer
+     - 24
+     - 6
+     - 9
+   * - Two interferers
+     - 24
+     - 1
+     - 3
+   * - Three interferers
+     - 24
+     - 0
+     - 0
+   * - GFSK
+     - 32
+     - 12
+     - 15
+   * - pi/4-DQPSK
+     - 32
+     - 11
+     - 12
+   * - 8DPSK
+     - 32
+     - 6
+     - 7
+   * - First visits
+     - 48
+     - 17
+     - 23
+   * - Revisits
+     - 48
+     - 12
+     - 11
+   * - All
+     - 96
+     - 29
+     - 34
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Figure, new draw
+     - Release 1.0
+     - Release 1.1
+   * - Tones 20 dB down at the end of the access code
+     - 12 of 144
+     - 24 of 144
+   * - The same, first visits
+     - 5 of 72
+     - 20 of 72
+   * - The same, tones new to the history of a revisit
+     - 4 of 58
+     - 3 of 58
+   * - Median tone depth at the end of the access code
+     - 4.5 dB
+     - 8.6 dB
+   * - Estimate error, 108 peaks with a tone within one bin (median,
+       largest)
+     - 7.2, 23.3 kHz
+     - 1.7, 25.6 kHz
+   * - The same, 72 peaks on first visits
+     - 7.0, 15.7 kHz
+     - 1.2, 10.7 kHz
+   * - The same, 22 peaks on tones new to a revisit
+     - 9.1, 23.3 kHz
+     - 5.2, 25.6 kHz
+
+The draw fails the rule in one packet. Release 1.0 decodes
+``packet_15`` and release 1.1 does not. It is a DH3 revisit with one tone
+at -265 kHz (bin 7.52) that appeared in the window before the packet. That
+window armed a section on bin 8 and saved it. There the history held only
+a quarter of the new tone's level, and release 1.1 estimated +2/16, on the
+wrong side of the bin, so the section started 19.0 kHz from the tone
+against 15.1 kHz on release 1.0. The packet's window restored the saved
+section, the tone was 9.7 dB down at the end of the access code against
+12.1 dB, and one of 1,546 symbols was wrong. This is the revisit case of
+the estimator that the review raised. Release 1.1 decodes six packets that release 1.0 fails
+(``packet_08``, 10, 12, 18, 48 and 76), all of them first visits with
+one or two interferers.
+
+The fix works on first visits, where the estimate error falls from a
+median of 7.0 kHz to 1.2 kHz and four times as many tones are 20 dB down.
+On a revisit it does little. A tone that is new to the history is seldom
+picked in the window where it first appears (4 of the 26 tones that
+appear in the packet's window), because the average adds only a quarter of
+its level, and 36 of the 58 new tones meet no notch in either release.
+Where one is picked, the estimate can fall on the wrong side of the bin. The largest error of release 1.1 (25.6 kHz, ``packet_43``) is a
+tone at bin 10.57 that peaked on bin 10 and was estimated at 10 - 4/16.
+No packet with three interferers decodes on either release.
+
+The first set of 48 is no longer held out. It was run on release 1.1 in
+the same run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Figure, first set
+     - Release 1.0
+     - Release 1.1
+   * - Packets decoded (no, one, two, three interferers)
+     - 18 (12, 6, 0, 0)
+     - 22 (12, 7, 1, 2)
+   * - Packets decoded (GFSK, pi/4-DQPSK, 8DPSK)
+     - 7, 7, 4
+     - 9, 9, 4
+   * - Tones 20 dB down at the end of the access code
+     - 3 of 72
+     - 22 of 72
+   * - Estimate error, 72 peaks (median, largest)
+     - 8.2, 18.7 kHz
+     - 1.2, 9.3 kHz
+
+Release 1.1 loses ``packet_23`` of the first set (2-DH1, one tone at bin
+12.70), which release 1.0 decodes. The estimate puts the section at
+13 - 6/16, 2.2 kHz from the tone, and the tone is 23.8 dB down at the end
+of the access code against 1.5 dB, yet 6 of 182 symbols are wrong. The
+cause was not examined. The medians here average the two middle values,
+so the release 1.0 median of 8.2 kHz differs from the 8.3 kHz given above
+for the same peaks.
+
+An earlier run on the draft model of commit de94406 failed 4 packets of
+the draw and 3 of the first set, because the model had no start
+coefficient for a fraction of +8/16 and stopped. The model of commit
+40394dc has it.
+
+These runs leave out the following. The sets ran on the RTL with one
+notch multiplier only, not on the synthesized or final netlists. Neither
+set was run with ``coarse_start`` set. The tone depth replays the model's
+coefficient track in floating point, as for the first set, but its
+agreement with the model's own notch output was not measured again on the
+new draw. The case checks of the first set compare ``PEAKS`` [18:0] only,
+so its release 1.1 fractions are compared between RTL and model only in
+the new draw, where every armed window also reads ``PEAKS`` [31:19].
+
 
 Memories
 ========
