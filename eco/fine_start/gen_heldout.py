@@ -25,7 +25,6 @@ MODULATIONS = (("DH1", "DH3"), ("2-DH1", "2-DH3"), ("3-DH1", "3-DH3"))
 OFFSET_BANDS_KHZ = ((-75.0, -37.5), (-37.5, 0.0), (0.0, 37.5), (37.5, 75.0))
 VISITS = ("first", "revisit")
 CHANNELS = 80
-BINS = 32
 
 # Ranges of the draw, as for the first held-out set
 SNR_DB = (20.0, 34.0)
@@ -91,7 +90,7 @@ def draw_history(random, interferers):
     windows = [{"tones": kept} for _ in range(earlier)]
     appears = "packet window"
 
-    # half of the new tones already come one window before the packet, so that the average has risen further
+    # in half of the revisits the new tones come one window early, so that the average has taken them in once
     if random.uniform() < 0.5:
         windows.append({"tones": list(range(interferers))})
         appears = "one window earlier"
@@ -179,7 +178,7 @@ def stage(entry, radio, gen_cases, header):
     case.header = header
     outcome = {"earlier": []}
 
-    # write the history without the tones that the packet's window brings
+    # earlier windows on the channel write its history
     for tag, window in enumerate(entry["history"]["windows"]):
         case.write(gen_cases.SAMPLE_BUSY_MAX, 0)
         info = case.window(entry["channel"], None, tones=window_tones(entry, window), noise_rms=entry["noise_rms"],
