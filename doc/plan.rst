@@ -682,7 +682,8 @@ the release 1.1 stimulus differs from the committed ADC files. It then runs
 each release's testbench on every packet, applies the rule, and writes
 ``summary.txt``. ``make -f eco/fine_start/heldout.mk heldout11-fault`` sees
 the run fail on a copy of the release 1.1 checks with one expected symbol
-of ``packet_00`` flipped.
+of ``packet_00`` flipped, and on a copy of the committed set with one
+script line of ``packet_05`` changed.
 
 The figures below come from that run at commit bfa818d, with the release
 1.1 model and RTL of commit 40394dc (Verilator 5.046, one notch multiplier,

@@ -63,7 +63,8 @@ heldout11: heldout11-benches
 		--out $(HELDOUT11_OUT)/summary.txt || status=1; \
 	exit $$status
 
-# The run must reject the release 1.1 checks of the last heldout11 run with one expected symbol of packet_00 flipped
+# The run must reject the release 1.1 checks of the last heldout11 run with one expected symbol of packet_00 flipped,
+# and a committed release 1.0 check that its model no longer writes
 heldout11-fault: heldout11-benches
 	test -f $(HELDOUT11_OUT)/release_1_1/heldout_fine_start.json || { echo "heldout11-fault: run make heldout11 first"; exit 1; }
 	rm -rf $(HELDOUT11_OUT)/fault
@@ -80,3 +81,13 @@ heldout11-fault: heldout11-benches
 	grep -E 'FAIL heldout_fine_start/packet_00 .*BENCH FAIL .*symbol' $(HELDOUT11_OUT)/fault.log
 	grep -E '^HELDOUT FAIL$$' $(HELDOUT11_OUT)/fault.log
 	@echo "heldout11-fault: the flipped symbol was rejected"
+	rm -rf $(HELDOUT11_OUT)/fault_kept
+	mkdir -p $(HELDOUT11_OUT)/fault_kept
+	cp -r tests/cases/heldout_fine_start $(HELDOUT11_OUT)/fault_kept/
+	sed -i '3s/^\(.\)/f/' $(HELDOUT11_OUT)/fault_kept/heldout_fine_start/packet_05/script.hex
+	if $(HELDOUT11_RUNNER) expected --release 1.0 --model $(HELDOUT11_RELEASE_1_0)/source/model --set heldout_fine_start \
+		--out $(HELDOUT11_OUT)/fault_kept/written --jobs $(HELDOUT11_THREADS) \
+		--same-as $(HELDOUT11_OUT)/fault_kept/heldout_fine_start > $(HELDOUT11_OUT)/fault_kept.log 2>&1; then \
+		tail -5 $(HELDOUT11_OUT)/fault_kept.log; echo "heldout11-fault: the changed release 1.0 check passed"; exit 1; fi
+	grep -E 'FAIL 1 files differ .*packet_05/script.hex' $(HELDOUT11_OUT)/fault_kept.log
+	@echo "heldout11-fault: the changed release 1.0 check was rejected"
