@@ -590,7 +590,7 @@ Release 1.1 starts a fresh notch section between detector bins (the
 ``fine_start`` ECO). The first set of 48 showed the fault that the ECO
 mends, so it cannot judge the fix. A second set of 96 packets judges it
 instead. It is drawn by ``eco/fine_start/gen_heldout.py``, which takes the
-packet, channel and case helpers of the release 1.0 model by import, and
+packet, channel and case functions of the release 1.0 model by import, and
 is kept in ``tests/cases/heldout_fine_start/``. The draw and the rule below
 were committed before the changed model was first run on the draw.
 
