@@ -1154,8 +1154,9 @@ be an architecture change, and it was not built.
 Verification
 ------------
 
-The RTL matches the model bit for bit on every run below, all at commit
-1c78932 with one notch multiplier.
+The RTL matches the model bit for bit on every run below, all on the RTL
+and model of commit 1da9e3c, with one notch multiplier unless a row says
+otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -1175,17 +1176,28 @@ The RTL matches the model bit for bit on every run below, all at commit
    * - The same with ``--fault differences`` and ``--fault narrow_range``
      - Fails as it must, on scaling and tie, and on tie
    * - Notch bank unit bench with the peaks driven one sample before
-       ``arm`` and the fraction tied to 0, one and two multipliers
-     - Every case passes in Verilator
+       ``arm``, a fraction on every peak (all 16 codes occur), and a
+       case of windows that end 1, 2 and 3 cycles after arming and are
+       then restored, with one and two multipliers
+     - All 40 case runs pass, in Verilator and in Icarus
 
-The runs that compare ``PEAKS`` in full and hold ``coarse_start`` at 1 used
-copies made for the run (the case mask and a forced bit 22 in ``rxbb``),
-and neither copy is kept. The estimator tests check the model's estimator
+The runs that compare ``PEAKS`` in full, hold ``coarse_start`` at 1 and
+give the notch bank unit bench its fractions used copies of the generator,
+the RTL or the unit bench made for the run (the case mask, a forced bit 22
+in ``rxbb``, and the fraction codes, the early peaks and the new case in
+``tests/unit/notch_cases.py`` and ``notch_tb.sv``). None of those copies
+is kept. The estimator tests check the model's estimator
 alone, without the RTL. They show that steps scaled as the history
 average scales them, over a flat old history, give the same fraction, that
 a tie of two equal bins gives +8/16 on the lower bin, and that a peak on
 bin 0 or 31 gives 0. The scaling test fails on an estimator that reads the
 two level differences, and the tie test fails on a table held to +7.
+
+With ``notch_enable`` at 0 the RTL has always loaded ``PEAKS`` with the
+peak bins and now loads the fractions too, while the release 1.0 model gave
+bins of 0. The model now shows the list in that case as well. No testbench
+case reads ``PEAKS`` in such a window, so this was checked by regenerating
+every case, which left them all unchanged, and not by a run.
 
 The detector and notch bank unit benches in ``tests/unit`` were written
 for release 1.0. The detector bench does not build, because it does not
