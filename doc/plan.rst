@@ -685,10 +685,12 @@ the run fail on a copy of the release 1.1 checks with one expected symbol
 of ``packet_00`` flipped, and on a copy of the committed set with one
 script line of ``packet_05`` changed.
 
-The figures below come from that run at commit 66478c3, with the release
-1.1 model and RTL of commit 157040a, whose estimator divides to four
+The figures below come from that run at commit d338e0b, with the release
+1.1 model and RTL of commit 1da9e3c, whose estimator divides to four
 quotient bits (Verilator 5.046, one notch multiplier, three processes,
-11 minutes 38 seconds with the release 1.1 testbench build). Both releases
+10 minutes 15 seconds with the release 1.1 testbench build). The run at
+commit 66478c3 on the model and RTL of commit 157040a gave the same
+figures. Both releases
 match their own models bit for bit in all 187 windows of the draw and in
 the 48 windows of the first set. The fraction code 8 (+8/16) was read and
 matched in ``packet_14``, 91 and 93 of the draw. ``ARM_CYCLES`` read 1,152
