@@ -590,7 +590,7 @@ Release 1.1 starts a fresh notch section between detector bins (the
 ``fine_start`` ECO). The first set of 48 showed the fault that the ECO
 mends, so it cannot judge the fix. A second set of 96 packets judges it
 instead. It is drawn by ``eco/fine_start/gen_heldout.py``, which takes the
-packet, channel and case helpers of the release 1.0 model by import, and
+packet, channel and case functions of the release 1.0 model by import, and
 is kept in ``tests/cases/heldout_fine_start/``. The draw and the rule below
 were committed before the changed model was first run on the draw.
 
@@ -669,6 +669,180 @@ taken over every peak with a tone within one bin. Peaks without such a
 tone are counted apart. The set passes when every packet passes the first
 three rules. A run that cannot decide a packet (a crash, a missing file
 or a time-out) fails it.
+
+Release 1.1 results
+~~~~~~~~~~~~~~~~~~~
+
+You run both releases on both held-out sets with
+``make -f eco/fine_start/heldout.mk heldout11``. The runner
+(``eco/fine_start/heldout.py``) writes each release's checks from its own
+model into ``build/heldout11``, taking release 1.0 from its release commit
+73c6fd3 and stopping if those checks differ from the committed ones, or if
+the release 1.1 stimulus differs from the committed ADC files. It then runs
+each release's testbench on every packet, applies the rule, and writes
+``summary.txt``. ``make -f eco/fine_start/heldout.mk heldout11-fault`` sees
+the run fail on a copy of the release 1.1 checks with one expected symbol
+of ``packet_00`` flipped, and on a copy of the committed set with one
+script line of ``packet_05`` changed.
+
+The figures below come from that run at commit d338e0b, with the release
+1.1 model and RTL of commit 1da9e3c, whose estimator divides to four
+quotient bits (Verilator 5.046, one notch multiplier, three processes,
+10 minutes 15 seconds with the release 1.1 testbench build). The run at
+commit 66478c3 on the model and RTL of commit 157040a gave the same
+figures. Both releases
+match their own models bit for bit in all 187 windows of the draw and in
+the 48 windows of the first set. The fraction code 8 (+8/16) was read and
+matched in ``packet_14``, 91 and 93 of the draw. ``ARM_CYCLES`` read 1,152
+and ``SAMPLE_BUSY_MAX`` read 18 in every window of both releases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Packets decoded, new draw
+     - Packets
+     - Release 1.0
+     - Release 1.1
+   * - No interferer
+     - 24
+     - 22
+     - 22
+   * - One interferer
+     - 24
+     - 6
+     - 10
+   * - Two interferers
+     - 24
+     - 1
+     - 3
+   * - Three interferers
+     - 24
+     - 0
+     - 0
+   * - GFSK
+     - 32
+     - 12
+     - 16
+   * - pi/4-DQPSK
+     - 32
+     - 11
+     - 12
+   * - 8DPSK
+     - 32
+     - 6
+     - 7
+   * - First visits
+     - 48
+     - 17
+     - 23
+   * - Revisits
+     - 48
+     - 12
+     - 12
+   * - All
+     - 96
+     - 29
+     - 35
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Figure, new draw
+     - Release 1.0
+     - Release 1.1
+   * - Tones 20 dB down at the end of the access code
+     - 12 of 144
+     - 28 of 144
+   * - The same, first visits
+     - 5 of 72
+     - 21 of 72
+   * - The same, tones new to the history of a revisit
+     - 4 of 58
+     - 4 of 58
+   * - Median tone depth at the end of the access code
+     - 4.5 dB
+     - 9.1 dB
+   * - Estimate error, 108 peaks with a tone within one bin (median,
+       largest)
+     - 7.2, 23.3 kHz
+     - 2.0, 25.6 kHz
+   * - The same, 72 peaks on first visits
+     - 7.0, 15.7 kHz
+     - 1.7, 10.7 kHz
+   * - The same, 22 peaks on tones new to a revisit
+     - 9.1, 23.3 kHz
+     - 5.2, 25.6 kHz
+
+The draw passes the rule. Every packet that release 1.0 decodes also
+decodes on release 1.1, and release 1.1 decodes six more (``packet_08``,
+10, 12, 18, 48 and 76), all of them first visits with one or two
+interferers.
+
+The fix works on first visits, where the median estimate error falls from
+7.0 kHz to 1.7 kHz and four times as many tones are 20 dB down. On a
+revisit it does little. A tone that is new to the history is seldom picked
+in the window where it first appears (4 of the 26 tones that appear in the
+packet's window), because the average adds only a quarter of its level,
+and 36 of the 58 new tones meet no notch in either release. Where one is
+picked, the estimate can fall on the wrong side of the bin. The largest
+error of release 1.1 (25.6 kHz, ``packet_43``) is a tone at bin 10.57
+that peaked on bin 10 and was estimated at 10 - 4/16. No packet with three
+interferers decodes on either release.
+
+The first set of 48 is no longer held out. It was run on release 1.1 in
+the same run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Figure, first set
+     - Release 1.0
+     - Release 1.1
+   * - Packets decoded (no, one, two, three interferers)
+     - 18 (12, 6, 0, 0)
+     - 23 (12, 7, 2, 2)
+   * - Packets decoded (GFSK, pi/4-DQPSK, 8DPSK)
+     - 7, 7, 4
+     - 10, 9, 4
+   * - Tones 20 dB down at the end of the access code
+     - 3 of 72
+     - 24 of 72
+   * - Estimate error, 72 peaks (median, largest)
+     - 8.2, 18.7 kHz
+     - 1.1, 9.3 kHz
+
+Release 1.1 loses ``packet_23`` of the first set (2-DH1, one tone at bin
+12.70), which release 1.0 decodes. The estimate puts the section at
+13 - 6/16, 2.2 kHz from the tone, and the tone is 23.8 dB down at the end
+of the access code against 1.5 dB, yet 6 of 182 symbols are wrong. The
+cause was not examined. The medians here average the two middle values,
+so the release 1.0 median of 8.2 kHz differs from the 8.3 kHz given above
+for the same peaks.
+
+The draw was run on two earlier release 1.1 models, so the figures above
+are not blind to them. On the draft of commit de94406 the model had no start
+coefficient for a fraction of +8/16 and stopped on 4 packets of the draw
+and 3 of the first set. The model of commit 40394dc, with a five-bit
+quotient, failed the rule on ``packet_15``, a DH3 revisit with one tone at
+bin 7.52 that appeared one window before the packet. In that window the
+history held a quarter of the new level, the estimate was +2/16 on the
+wrong side of the bin, and the saved section restored in the packet's
+window left the tone 9.7 dB down against 12.1 dB on release 1.0, with one
+wrong symbol. That result was committed here (commit c21b4d7) before
+commit 1c78932 chose the four-bit quotient, which on this draw gives
+``packet_15`` a depth of 10.9 dB and no wrong symbol.
+
+These runs leave out the following. The sets ran on the RTL with one
+notch multiplier only, not on the synthesized or final netlists. Neither
+set was run with ``coarse_start`` set. The tone depth replays the model's
+coefficient track in floating point, as for the first set, but its
+agreement with the model's own notch output was not measured again on the
+new draw. The case checks of the first set compare ``PEAKS`` [18:0] only,
+so its release 1.1 fractions are compared between RTL and model only in
+the new draw, where every armed window also reads ``PEAKS`` [31:19].
 
 
 Release 1.1: notch start between bins

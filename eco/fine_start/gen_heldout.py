@@ -25,7 +25,6 @@ MODULATIONS = (("DH1", "DH3"), ("2-DH1", "2-DH3"), ("3-DH1", "3-DH3"))
 OFFSET_BANDS_KHZ = ((-75.0, -37.5), (-37.5, 0.0), (0.0, 37.5), (37.5, 75.0))
 VISITS = ("first", "revisit")
 CHANNELS = 80
-BINS = 32
 
 # Ranges of the draw, as for the first held-out set
 SNR_DB = (20.0, 34.0)
@@ -40,6 +39,9 @@ RESERVED_LAPS = range(0x9E8B00, 0x9E8B40)
 
 # Tones sit in eight equal bands of the fraction of a bin, each band used equally often over the draw
 FRACTION_BANDS = 8
+
+# The case checks compare PEAKS [18:0] only, so each window also reads the bits above
+PEAKS_FRACTIONS = 0xFFF80000
 
 # Earlier windows of a revisit carry no packet and end after arming plus a drawn tracking time
 EARLIER_WINDOW_CYCLES = (6600, 18000)
@@ -88,7 +90,7 @@ def draw_history(random, interferers):
     windows = [{"tones": kept} for _ in range(earlier)]
     appears = "packet window"
 
-    # half of the new tones already come one window before the packet, so that the average has risen further
+    # in half of the revisits the new tones come one window early, so that the average has taken them in once
     if random.uniform() < 0.5:
         windows.append({"tones": list(range(interferers))})
         appears = "one window earlier"
@@ -176,13 +178,14 @@ def stage(entry, radio, gen_cases, header):
     case.header = header
     outcome = {"earlier": []}
 
-    # write the history without the tones that the packet's window brings
+    # earlier windows on the channel write its history
     for tag, window in enumerate(entry["history"]["windows"]):
         case.write(gen_cases.SAMPLE_BUSY_MAX, 0)
         info = case.window(entry["channel"], None, tones=window_tones(entry, window), noise_rms=entry["noise_rms"],
                            amplitude=entry["amplitude"], tag=tag)
         case.stop(info["start_cycle"] + window["cycles"], info)
         case.check_window(info)
+        case.lines.append(lambda results, info=info: fraction_check(gen_cases, results, info))
         outcome["earlier"].append(info)
 
     # the packet's window, after the capture
@@ -206,9 +209,17 @@ def stage(entry, radio, gen_cases, header):
     return case, info, packet, outcome
 
 
+def fraction_check(gen_cases, results, info):
+    """Read the upper PEAKS bits, which hold the fractions of release 1.1, after an armed window."""
+    window = results["windows"][info["window"]]
+    if window.arm is None or not window.arm["arm"]:
+        return []
+    return [("READ", gen_cases.PEAKS, results["receiver"].peaks_register(window), PEAKS_FRACTIONS)]
+
+
 def checks(gen_cases, results, info, packet, outcome):
     """Hold the window to the model, and to the sent bits when the model decodes them all."""
-    lines = gen_cases.model_checks(results, info, True)
+    lines = gen_cases.model_checks(results, info, True) + fraction_check(gen_cases, results, info)
     windows = results["windows"]
     window = windows[info["window"]]
     case = results["case"]
