@@ -489,12 +489,9 @@ because host software of release 1.0 writes the unused bits of
 ``NOTCH_CONFIG`` as 0, and those writes keep the release 1.1 start.
 
 A restored section is unchanged by release 1.1. It starts from its stored
-word, and a stored word still matches a peak within one whole bin. The
-three sections take their starts between bins one core cycle apart. From
-the core edge that arms the bank, ``NOTCH_COEF0`` shows its new start,
-while ``NOTCH_COEF1`` shows the bin centre for one core cycle and
-``NOTCH_COEF2`` for two. A host read in those cycles returns the bin
-centre.
+word, and a stored word still matches a peak within one whole bin. Every
+fresh section loads its start at the arming edge, as in release 1.0, so
+``NOTCH_COEF0`` to ``NOTCH_COEF2`` show the new starts from that edge on.
 
 Note that ``NOTCH_CONFIG``, as in release 1.0, keeps every bit that is
 written, so [31:23] read back as written although they have no function.

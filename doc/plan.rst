@@ -706,31 +706,48 @@ stays on the 64th strobe, at cycle 1,152.
    * - Cycle
      - Step
    * - 1,133
-     - The list is final. Each divider loads \|\ *R* − *D*\ \|.
+     - The list is final. Each divider loads \|\ *R* − *D*\|.
    * - 1,134 to 1,137
      - Four quotient bits, one a cycle.
    * - 1,138
      - The fractions are valid on ``arm_peak_fraction`` and hold until
        the next window's peak pick.
-   * - 1,139
-     - The notch bank's table index holds peak 0's bin and fraction.
+   * - 1,139 to 1,142
+     - The table index takes peaks 0, 1 and 2 in turn, and each start
+       register is loaded from the table one cycle after its peak is
+       indexed. All three hold the starts of the final list from cycle
+       1,142 on.
    * - 1,152
-     - ``arm``. Section 0 loads its start from the table, sections 1 and 2
-       their bin centres. ``PEAKS`` loads bins and fractions. The table
-       index moves to peak 1.
-   * - 1,153
-     - Section 1 loads its start. The index moves to peak 2.
-   * - 1,154
-     - Section 2 loads its start.
+     - ``arm``. Every fresh section loads its start from its register,
+       as release 1.0 loads its bin centres. ``PEAKS`` loads bins and
+       fractions.
 
-One table serves the three sections because section *s* takes its first
-product in cycle *s* + 1 after the arming strobe, so each start is loaded
-in the cycle before it is first used. ``ARM_CYCLES`` still reads 1,152 and
-``SAMPLE_BUSY_MAX`` 18, because the loop and its schedule are unchanged.
-The strobes are at least 18 cycles apart, so ``arm`` never comes before
-cycle 1,152, and the fractions are ready 14 cycles before it. The notch
-bank requires ``arm_peak_bin`` and ``arm_peak_fraction`` to be stable from
-the cycle before ``arm`` to the second cycle after it.
+The notch bank has one start table and three start registers
+(``start_re`` and ``start_im`` of sections 0 to 2). A one-hot index
+selects peak 0, 1 or 2 into the table index register in turn, every cycle
+and whether or not a window is open, and the table output is written into
+the start register of the section indexed in the cycle before. Each start
+register is therefore refreshed every three cycles, and the table sits
+between two registers instead of on the arming path. ``ARM_CYCLES`` still
+reads 1,152 and ``SAMPLE_BUSY_MAX`` 18, because the loop and its schedule
+are unchanged.
+
+The start registers are correct at arming only if ``arm_peak_bin`` and
+``arm_peak_fraction`` hold from the fourth cycle before ``arm`` to the
+arming cycle itself. The detector meets this with 14 cycles to spare,
+because the fractions are final at cycle 1,138, the strobes are at least
+18 cycles apart and ``arm`` never comes before cycle 1,152. The rule is
+proved on the notch bank by ``eco/fine_start/start_hold.sby`` (run from
+the repository root with ``sby -f eco/fine_start/start_hold.sby``). Its
+task ``proof`` assumes the four-cycle hold and proves by k-induction
+(depth 8, Yosys SMT-BMC with Yices) that at every accepted ``arm`` each
+start register equals the table entry of its peak's bin and fraction, and
+that the table index is one-hot. The table is mapped to logic before the
+proof, because the solver otherwise treats a ROM's contents as free state
+in the induction step. The task ``short`` assumes a three-cycle hold and
+must fail, which it does from reset. The proof covers the notch bank alone.
+That the detector holds the list for four cycles before ``arm`` follows
+from the cycle counts above and was not proved.
 
 Size and timing
 ---------------
@@ -741,9 +758,7 @@ OpenSTA without wires). A finer table keyed by bin and fraction took 1,463
 cells. Rotating the bin coefficient by a 16-entry fraction table needs two
 16 by 9-bit products and their sums, and took 2,654 cells, 115 of them
 flops, with its latest path at 4.76 ns after one pipeline stage. The finer
-table was chosen. In the notch bank its path from the index register
-through the table into the accumulator arrives at 3.22 ns, against the
-period of 6.944 ns.
+table was chosen.
 
 .. list-table:: Cells of the changed modules, release 1.0 and 1.1
    :header-rows: 1
@@ -771,7 +786,52 @@ dividers' remainders and quotients (39), the start index and its sequence
 (13), and the ``PEAKS`` fractions (12). The latest arrival in the
 detector's peak pick is 3.39 ns. These counts come from the modules
 synthesized alone, without clock gating or the rest of the design, so they
-compare the two releases and are not the figures of the flow.
+compare the two releases and are not the figures of the flow. The notch
+bank row was taken before the start registers were added.
+
+The start registers were measured on the whole design, synthesized with
+``flow/synth.tcl`` and one notch multiplier, then timed in OpenSTA at the
+slow corner with ideal clocks, no wires and ``constraints/func.sdc``. The
+earlier column is the staggered load of commit 5f9c505, the later one the
+start registers.
+
+.. list-table:: Whole-design synthesis, staggered load and start registers
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Figure
+     - Staggered load
+     - Start registers
+   * - Cells
+     - 92,097
+     - 92,228
+   * - Flops
+     - 6,994
+     - 7,089
+   * - Clock gates
+     - 125
+     - 128
+   * - Table index to its load (ns)
+     - 4.49
+     - 3.41
+   * - Start registers to the accumulators (ns)
+     - none
+     - 1.26
+   * - Peak pick to the table index (ns)
+     - 4.18
+     - 4.17
+   * - Latest path into the accumulators (ns)
+     - 7.71
+     - 6.48
+
+The start registers add 95 flops after synthesis removes three constant
+bits, and the flow gives each of the three registers its own clock gate.
+The latest path into the accumulators is not the start. It runs from the
+peak bin through the stored-word match and the choice between peaks into
+the accumulator select, which release 1.0 has as well, and it stays above
+3.5 ns. The path from the detector's fraction through the index select
+into the table index register is 4.17 ns, also above that aim. The peak
+pick's own latest path is 4.86 ns, from a step register into a divider.
 
 Estimator choice
 ----------------

@@ -211,12 +211,14 @@ module rx_notch_bank #(
   logic [3:0]  peak_fraction [3];
   logic        coarse_start;
   logic [2:0]  fine_start;
-  logic [2:1]  fine_waiting;
-  logic [1:0]  start_step;
+  logic [2:0]  index_section;
+  logic [2:0]  table_section;
   logic [4:0]  start_bin;
   logic [3:0]  start_fraction;
-  logic signed [15:0] start_re;
-  logic signed [15:0] start_im;
+  logic signed [15:0] table_re;
+  logic signed [15:0] table_im;
+  logic signed [15:0] start_re [3];
+  logic signed [15:0] start_im [3];
 
   logic [5:0]  edge_index;
   logic signed [15:0] edge_value;
@@ -674,28 +676,22 @@ module rx_notch_bank #(
     end
   end
 
-  // Present peak 0 to the start table until arming, then peaks 1 and 2 in the two cycles after.
-  // Section s takes its first product in cycle s + 1 after the arming strobe, so each start is
-  // loaded just in time and one table serves all three.
+  // Index the start table with each peak in turn
+  // Every start register is refreshed every three cycles, so the peak list and
+  // fractions must hold from the fourth cycle before arm until arm.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      start_step <= '0;
+      index_section <= 3'b001;
+      table_section <= '0;
       start_bin <= '0;
       start_fraction <= '0;
-      fine_waiting <= '0;
-    end else if (arm_accepted) begin
-      start_step <= 2'd1;
-      start_bin <= peak_bin[1];
-      start_fraction <= peak_fraction[1];
-      fine_waiting <= fine_start[2:1];
-    end else if (start_step == 2'd1) begin
-      start_step <= 2'd2;
-      start_bin <= peak_bin[2];
-      start_fraction <= peak_fraction[2];
     end else begin
-      start_step <= 2'd0;
-      start_bin <= peak_bin[0];
-      start_fraction <= peak_fraction[0];
+      index_section <= {index_section[1:0], index_section[2]};
+      table_section <= index_section;
+      start_bin <= ({5{index_section[0]}} & peak_bin[0]) | ({5{index_section[1]}} & peak_bin[1])
+                   | ({5{index_section[2]}} & peak_bin[2]);
+      start_fraction <= ({4{index_section[0]}} & peak_fraction[0]) | ({4{index_section[1]}} & peak_fraction[1])
+                        | ({4{index_section[2]}} & peak_fraction[2]);
     end
   end
 
@@ -703,10 +699,27 @@ module rx_notch_bank #(
     .bin           (start_bin),
     .fraction      (start_fraction),
     .edge_index    (6'd0),
-    .coefficient_re(start_re),
-    .coefficient_im(start_im),
+    .coefficient_re(table_re),
+    .coefficient_im(table_im),
     .edge_value    ()
   );
+
+  // Hold each section's start for arming
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int s = 0; s < 3; s++) begin
+        start_re[s] <= '0;
+        start_im[s] <= '0;
+      end
+    end else begin
+      for (int s = 0; s < 3; s++) begin
+        if (table_section[s]) begin
+          start_re[s] <= table_re;
+          start_im[s] <= table_im;
+        end
+      end
+    end
+  end
 
   // Arm, update and disarm the sections
   always_ff @(posedge clk or negedge rst_n) begin
@@ -734,9 +747,9 @@ module rx_notch_bank #(
           accumulator_re[s] <= stored_re[choice[s]];
           accumulator_im[s] <= stored_im[choice[s]];
           source[s] <= choice[s] + 2'd1;
-        end else if (s == 0 && fine_start[0]) begin
-          accumulator_re[s] <= {start_re, 10'd0};
-          accumulator_im[s] <= {start_im, 10'd0};
+        end else if (fine_start[s]) begin
+          accumulator_re[s] <= {start_re[s], 10'd0};
+          accumulator_im[s] <= {start_im[s], 10'd0};
         end else begin
           accumulator_re[s] <= {bin_re[s], 10'd0};
           accumulator_im[s] <= {bin_im[s], 10'd0};
@@ -751,14 +764,6 @@ module rx_notch_bank #(
       payload_pole_step <= configuration[19:18];
       payload_mu_step <= configuration[21:20];
     end else begin
-      if (start_step == 2'd1 && fine_waiting[1]) begin
-        accumulator_re[1] <= {start_re, 10'd0};
-        accumulator_im[1] <= {start_im, 10'd0};
-      end
-      if (start_step == 2'd2 && fine_waiting[2]) begin
-        accumulator_re[2] <= {start_re, 10'd0};
-        accumulator_im[2] <= {start_im, 10'd0};
-      end
       for (int u = 0; u < UNITS; u++) begin
         for (int s = 0; s < 3; s++) begin
           if (update_write[u][s]) begin
