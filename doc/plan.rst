@@ -792,8 +792,9 @@ bank row was taken before the start registers were added.
 The start registers were measured on the whole design, synthesized with
 ``flow/synth.tcl`` and one notch multiplier, then timed in OpenSTA at the
 slow corner with ideal clocks, no wires and ``constraints/func.sdc``. The
-earlier column is the staggered load of commit 5f9c505, the later one the
-start registers.
+earlier column is the staggered load of commit 5f9c505. The later one has
+the start registers and the stored-word match written as equality
+compares, described below.
 
 .. list-table:: Whole-design synthesis, staggered load and start registers
    :header-rows: 1
@@ -804,7 +805,7 @@ start registers.
      - Start registers
    * - Cells
      - 92,097
-     - 92,228
+     - 92,013
    * - Flops
      - 6,994
      - 7,089
@@ -813,25 +814,34 @@ start registers.
      - 128
    * - Table index to its load (ns)
      - 4.49
-     - 3.41
+     - 3.48
    * - Start registers to the accumulators (ns)
      - none
-     - 1.26
+     - 1.36
    * - Peak pick to the table index (ns)
      - 4.18
-     - 4.17
+     - 4.14
    * - Latest path into the accumulators (ns)
      - 7.71
-     - 6.48
+     - 5.50
 
 The start registers add 95 flops after synthesis removes three constant
 bits, and the flow gives each of the three registers its own clock gate.
+
 The latest path into the accumulators is not the start. It runs from the
 peak bin through the stored-word match and the choice between peaks into
-the accumulator select, which release 1.0 has as well, and it stays above
-3.5 ns. The path from the detector's fraction through the index select
-into the table index register is 4.17 ns, also above that aim. The peak
-pick's own latest path is 4.86 ns, from a step register into a divider.
+the accumulator select, which release 1.0 has as well. The match used to
+subtract the peak bin from each stored bin. It now compares the peak bin
+for equality with the stored bin and its two neighbours, which are formed
+from the stored bin's register alone, and that took the path from 6.48 to
+5.50 ns with the same function. The path stays above 3.5 ns. About half
+of it is the choice between peaks and the buffering of the select across
+the 52 bits of six accumulators.
+
+The path from the detector's fraction through the index select into the
+table index register is 4.14 ns, also above that aim. In the detector the
+latest paths are 5.13 ns from the peak pick to a clock-gate enable and
+4.84 ns into the peak pick.
 
 Estimator choice
 ----------------
@@ -1010,6 +1020,37 @@ mutant or equivalence run was made on release 1.1, and the held-out sets
 were not run. The fractions were checked in the top-level testbench only
 where a window reads ``PEAKS``, and the half-bin tie (code 8) was reached
 in the estimator tests but not in any RTL run.
+
+The start registers and the match compares were run on their own RTL with
+the model unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Run
+     - Result
+   * - Top-level testbench, ``signoff run signoff/rxbb.toml --only
+       lock,design,bench``, on cases regenerated from the model
+     - 11 of 11 runs pass. ``ARM_CYCLES`` 1,152, ``SAMPLE_BUSY_MAX`` 18.
+   * - ``eco/fine_start/start_hold.sby``, task ``proof``
+     - Passes by k-induction at depth 8
+   * - The same, task ``short`` (three-cycle hold)
+     - Fails from reset, as it must
+   * - The task ``proof`` on a copy of the bank that loads each start
+       register one cycle later
+     - Fails from reset, as it must
+   * - Notch bank unit bench, ``tests/unit/notch_run.sh``, as committed
+     - Only ``pass_through`` passes, in each of the four builds. The bench
+       drives the peaks in the arming cycle and leaves the fractions open.
+   * - The same bench with ``coarse_start`` forced to 1 and the fractions
+       tied to 0
+     - All 36 case runs pass, in Verilator and in Icarus
+
+The late-load copy of the bank and the changed unit bench were made for
+these runs and are not kept. The match compares were also checked against
+the subtraction they replace for all 1,024 pairs of stored and peak bins.
+No gate-level simulation, coverage, mutant or equivalence run was made.
 
 
 Memories

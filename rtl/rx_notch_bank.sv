@@ -639,10 +639,15 @@ module rx_notch_bank #(
     end
 
     // Match the peak against every stored word within one bin
+    // The stored bin's neighbours are formed from its register and the peak bin only meets equality
+    // compares, to keep the peak off a subtractor on the arming path.
     for (genvar k = 0; k < 3; k++) begin : g_match
-      logic signed [5:0] distance;
-      assign distance = $signed({1'b0, stored_bin[k]}) - $signed({1'b0, peak_bin[s]});
-      assign match[s][k] = stored_usable[k] && configuration[9] && distance >= -6'sd1 && distance <= 6'sd1;
+      logic [5:0] below;
+      logic [5:0] above;
+      assign below = {1'b0, stored_bin[k]} - 6'd1;
+      assign above = {1'b0, stored_bin[k]} + 6'd1;
+      assign match[s][k] = stored_usable[k] && configuration[9]
+                           && (peak_bin[s] == stored_bin[k] || {1'b0, peak_bin[s]} == below || {1'b0, peak_bin[s]} == above);
     end
   end
 
