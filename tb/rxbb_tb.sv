@@ -216,7 +216,9 @@ module rxbb_tb;
       bench_fail("no +test=NAME given");
       finish_run();
     end
-    case_folder = {"tests/cases/", test_name};
+    if (!$value$plusargs("cases=%s", case_folder))
+      case_folder = "tests/cases";
+    case_folder = {case_folder, "/", test_name};
     $display("bench: test %s, clk_core period %0.3f ns", test_name, period_ns);
 
     case (test_name)

@@ -30,6 +30,7 @@ localparam logic [7:0] OP_SYMBOLS_GAP = 8'h16;
 localparam logic [7:0] OP_PROBE    = 8'h17;
 localparam logic [7:0] OP_COEF_BIN = 8'h18;
 localparam logic [7:0] OP_COEF_PEAKS = 8'h19;
+localparam logic [7:0] OP_FRACTION = 8'h1A;
 
 logic [127:0] script [SCRIPT_DEPTH];
 logic [7:0]   expect_symbols [EXPECT_SYMBOL_DEPTH];
@@ -132,6 +133,8 @@ task automatic play_script();
         check_coefficient_bin(argument[4:0], data, extra);
       OP_COEF_PEAKS:
         check_coefficient_peaks(data[15:0], extra);
+      OP_FRACTION:
+        check_fraction(int'(data), int'(extra));
       default:
         bench_fail($sformatf("script line %0d has unknown op %02h", index, op));
     endcase
@@ -485,4 +488,32 @@ task automatic check_coefficient_peaks(input logic [15:0] tolerance, input logic
     if (peaks[slot])
       check_coefficient(NOTCH_COEF0 + 12'(slot * 4), {tolerance, 16'((int'(bin_index) - 16) * 256)}, radius);
   end
+endtask
+
+// Fraction of a peak in sixteenths of a bin, from -7 to +8
+function automatic int peak_fraction(input logic [3:0] field);
+  return field == 4'b1000 ? 8 : int'($signed(field));
+endfunction
+
+// Some valid peak, bin plus fraction, lies within tolerance of the tone (both in 1/256 of a bin)
+task automatic check_fraction(input int position, input int tolerance);
+  logic [31:0] peaks;
+  int best;
+  host_read(PEAKS, peaks);
+  best = -1;
+  for (int slot = 0; slot < 3; slot++) begin
+    int estimate;
+    int error;
+    if (!peaks[slot])
+      continue;
+    estimate = int'(peaks[4 + slot * 5 +: 5]) * 256 + peak_fraction(peaks[20 + slot * 4 +: 4]) * 16;
+    error = estimate > position ? estimate - position : position - estimate;
+    if (best < 0 || error < best)
+      best = error;
+  end
+  if (best < 0 || best > tolerance)
+    bench_fail($sformatf("PEAKS reads %08h, no peak within %0d/256 bin of the tone at %0d/256", peaks, tolerance,
+                         position));
+  else
+    $display("bench: PEAKS reads %08h, nearest estimate %0d/256 bin from the tone", peaks, best);
 endtask
