@@ -103,7 +103,8 @@
       "+test=resets",
       "+test=reset_crossings",
       "+test=registers",
-      "+test=revisits"
+      "+test=revisits",
+      "+test=coarse_start"
     ]
   },
   "spec": "doc/plan.rst",
