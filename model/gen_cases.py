@@ -674,21 +674,26 @@ def notch_tracking():
     case.stop_after_packet(info)
     case.check_window(info, peaks=[9])
 
-    # two tones appear on a channel whose history was written without them, so the neighbours stand only about
-    # 5 dB below the peak. The averaged peak stands a quarter as high above the mean, so the threshold is lowered.
+    # two tones appear on a channel whose history was written flat and without them, so the neighbours stand only
+    # about 5 dB below the peak. The averaged peak stands a quarter as high above the mean, so the threshold is
+    # lowered.
     case.write(DETECTOR_CONFIG, REVISIT_DETECTOR_CONFIG)
-    detector_window(case, 36, [], tag=5)
+    info = case.window(36, None, noise_rms=0.0, tag=5)
+    case.stop(info["start_cycle"] + 6600, info)
+    case.check_window(info, peaks=[])
     packet = radio.Packet("DH1", body=list(range(20)), seed=74)
     info = case.window(36, packet, tones=[(21.1, 600.0), (6.8, 600.0)], tag=6)
     fine_start_checks(case, info, [(21, 21.1), (7, 6.8)])
     case.stop_after_packet(info)
     case.check_window(info, peaks=[21, 7])
 
-    # a tone half-way between bins 12 and 13, and tones on the two edge bins, which have one neighbour
-    for tag, (channel, position) in enumerate(((38, 12.5), (39, 0.3), (45, 31.2))):
+    # a tone half-way between bins 12 and 13, which ties the two, and tones on the two edge bins, which have one
+    # neighbour and start on the bin centre
+    for tag, (channel, position, estimate) in enumerate(EDGE_TONES):
         info = case.window(channel, None, tones=[(position, 600.0)], tag=7 + tag)
-        case.op("FRACTION", cycle=info["start_cycle"] + FINE_READ_CYCLES, data=round(position * 256),
-                extra=FRACTION_TOLERANCE)
+        tolerance = FRACTION_TOLERANCE if estimate == position else 0
+        case.op("FRACTION", cycle=info["start_cycle"] + FINE_READ_CYCLES, data=round(estimate * 256),
+                extra=tolerance)
         case.advance(2 * READ_CYCLES)
         case.stop(info["start_cycle"] + 6600, info)
         case.check_window(info)
@@ -699,6 +704,9 @@ def notch_tracking():
 
 # Host software of release 1.0 writes this tuned notch setting
 TUNED_NOTCH_CONFIG = 0x0028_2BB7
+
+# Tone position, and the estimate that PEAKS must show, of the half-bin tie and the two edge bins
+EDGE_TONES = ((38, 12.5, 12.5), (39, 0.3, 0), (45, 31.2, 31))
 
 # Detector setting with the reset floor and average, and a threshold of 10 in place of 24
 REVISIT_DETECTOR_CONFIG = 0x0058_0A02

@@ -14,6 +14,14 @@ import detector  # noqa: E402
 FLOOR_AT_LEVEL = {"floor_equal_level": "level", "floor_equal_history": "history"}
 
 STRIDE = 12 + detector.POINTS
+
+# Threshold of 8 over the mean, so that a tone that appears on a revisit passes the averaged history
+REVISIT_CONFIG = 0x0058_0802
+
+# Windows whose peaks must estimate their tones within two sixteenths of a bin. The averaged revisit keeps the ratio
+# of the level steps only to the rounding of the average, so it is held to the tone and not to the first visit.
+NEAR_TONE = ("revisit_tone_appears", "first_visit_same_tones")
+FRACTION_TOLERANCE = 2
 END_NONE = 0
 END_CAPTURE = 1
 END_CYCLE = 2
@@ -74,6 +82,10 @@ def build_windows(rng):
         ("floor_quiet_visit", 64, 1, config, END_NONE, 0, 0, [], 10),
         ("floor_equal_level", 64, 1, (config & ~0xFF00) | 0x0800, END_NONE, 0, 0, [(13, 400)], 10),
         ("floor_equal_history", 64, 1, (config & ~0xFF07) | 0x0807, END_NONE, 0, 0, [], 10),
+        ("revisit_flat", 70, 1, config, END_NONE, 0, 0, [], 0),
+        ("revisit_tone_appears", 70, 1, REVISIT_CONFIG, END_NONE, 0, 0, [(20.3, 9000), (7.8, 6000)], 0),
+        ("first_visit_same_tones", 71, 1, REVISIT_CONFIG, END_NONE, 0, 0, [(20.3, 9000), (7.8, 6000)], 0),
+        ("tie_half_bin", 72, 1, config, END_NONE, 0, 0, [(14.5, 9000)], 0),
     ]
 
     # Add random windows on a few channels, so that most of them revisit one
@@ -144,6 +156,7 @@ def main():
         for n in range(3):
             peak_word |= result["peak_valid"][n] << (16 + n)
             peak_word |= result["peak_bin"][n] << (5 * n)
+            peak_word |= (result["peak_fraction"][n] & 0xF) << (20 + 4 * n)
         status_word = 0
         if "mean" in result and (end_cycle is None or end_cycle > detector.PEAKS_READY):
             status_word = (1 << 31) | (result["candidates"] << 16) | (result["mean"] << 8)
@@ -155,8 +168,23 @@ def main():
         expected += block_words + fft_words
         names.append(name)
         peaks = [result["peak_bin"][n] for n in range(3) if result["peak_valid"][n]]
+        fractions = [result["peak_fraction"][n] for n in range(3) if result["peak_valid"][n]]
         print(f"case {len(names) - 1:2d} {name:26s} channel {channel:2d} arm {int(result['arm'])} "
-              f"history {result['history_written']:4s} peaks {peaks}")
+              f"history {result['history_written']:4s} peaks {peaks} fractions {fractions}")
+
+        # hold the model to the rules that these windows are built for
+        if name in NEAR_TONE:
+            positions = sorted(position for position, _ in specification)
+            estimates = sorted(b + f / detector.FRACTION_STEPS for b, f in zip(peaks, fractions))
+            if len(estimates) != len(positions) or any(abs(estimate - position) * detector.FRACTION_STEPS >
+                                                       FRACTION_TOLERANCE for estimate, position in
+                                                       zip(estimates, positions)):
+                raise ValueError(f"{name}: estimates {estimates} for tones at {positions}")
+        if name == "tie_half_bin":
+            history = model.history[channel]
+            tied = [n for n, b in enumerate(peaks) if b < detector.BINS - 1 and history[b] == history[b + 1]]
+            if not tied or fractions[tied[0]] != detector.FRACTION_MAX:
+                raise ValueError(f"{name}: no tie with +8/16 among peaks {peaks} fractions {fractions}")
 
     def write(path, values):
         with open(out / path, "w") as handle:

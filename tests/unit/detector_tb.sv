@@ -58,6 +58,7 @@ module detector_tb;
   logic        arm;
   logic [2:0]  arm_peak_valid;
   logic [14:0] arm_peak_bin;
+  logic [11:0] arm_peak_fraction;
   logic [15:0] arm_cycles;
   logic        arm_cycles_load;
   logic        arm_missed;
@@ -81,6 +82,7 @@ module detector_tb;
   int errors = 0;
   logic [2:0]  seen_peak_valid;
   logic [14:0] seen_peak_bin;
+  logic [11:0] seen_peak_fraction;
   logic [15:0] seen_arm_cycles;
   logic [2:0]  ready_peak_valid;
   logic [14:0] ready_peak_bin;
@@ -176,6 +178,7 @@ module detector_tb;
       arm_cycle <= cycle;
       seen_peak_valid <= arm_peak_valid;
       seen_peak_bin <= arm_peak_bin;
+      seen_peak_fraction <= arm_peak_fraction;
       seen_arm_cycles <= arm_cycles;
       if (!arm_cycles_load) begin
         $display("ERROR cycle %0d: arm without arm_cycles_load", cycle);
@@ -283,6 +286,7 @@ module detector_tb;
       check("arm_cycles", 64'(seen_arm_cycles), 64'(expected[base+2]));
       check("peak valid", 64'(seen_peak_valid), 64'(expected[base+1][18:16]));
       check("peak bins", 64'(seen_peak_bin & {{5{seen_peak_valid[2]}}, {5{seen_peak_valid[1]}}, {5{seen_peak_valid[0]}}}), 64'(expected[base+1][14:0]));
+      check("peak fractions", 64'(seen_peak_fraction & {{4{seen_peak_valid[2]}}, {4{seen_peak_valid[1]}}, {4{seen_peak_valid[0]}}}), 64'(expected[base+1][31:20]));
     end
     if (expected[base+3][31]) begin
       check("mean", 64'(status[15:8]), 64'(expected[base+3][15:8]));
@@ -303,8 +307,9 @@ module detector_tb;
         check($sformatf("fft bin %0d", n), 64'(u_fft0.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[n]), 64'(expected[base+12+n]));
       end
     end
-    $display("window %0d channel %0d: arm %0d missed %0d peaks %b %h, %s", window, window_channel, arm_count,
-             missed_count, seen_peak_valid, seen_peak_bin, errors == errors_before ? "ok" : "MISMATCH");
+    $display("window %0d channel %0d: arm %0d missed %0d peaks %b %h fractions %h, %s", window, window_channel,
+             arm_count, missed_count, seen_peak_valid, seen_peak_bin, seen_peak_fraction,
+             errors == errors_before ? "ok" : "MISMATCH");
   endtask
 
   initial begin
