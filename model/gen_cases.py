@@ -687,16 +687,14 @@ def notch_tracking():
     case.stop_after_packet(info)
     case.check_window(info, peaks=[21, 7])
 
-    # a tone half-way between bins 12 and 13, which ties the two, and tones on the two edge bins, which have one
-    # neighbour and start on the bin centre
-    for tag, (channel, position, estimate) in enumerate(EDGE_TONES):
+    # tones on the two edge bins, which have one neighbour, so PEAKS shows the bin centre. The half-bin tie is a
+    # directed check of the registers run.
+    for tag, (channel, position, bin_index) in enumerate(((39, 0.3, 0), (45, 31.2, 31))):
         info = case.window(channel, None, tones=[(position, 600.0)], tag=7 + tag)
-        tolerance = FRACTION_TOLERANCE if estimate == position else 0
-        case.op("FRACTION", cycle=info["start_cycle"] + FINE_READ_CYCLES, data=round(estimate * 256),
-                extra=tolerance)
-        case.advance(2 * READ_CYCLES)
+        case.op("FRACTION", cycle=info["start_cycle"] + FINE_READ_CYCLES, data=bin_index * 256, extra=0)
+        case.advance(READ_CYCLES)
         case.stop(info["start_cycle"] + 6600, info)
-        case.check_window(info)
+        case.check_window(info, peaks=[bin_index])
     case.finish()
     check_fine_starts(case)
     return case
@@ -704,9 +702,6 @@ def notch_tracking():
 
 # Host software of release 1.0 writes this tuned notch setting
 TUNED_NOTCH_CONFIG = 0x0028_2BB7
-
-# Tone position, and the estimate that PEAKS must show, of the half-bin tie and the two edge bins
-EDGE_TONES = ((38, 12.5, 12.5), (39, 0.3, 0), (45, 31.2, 31))
 
 # Detector setting with the reset floor and average, and a threshold of 10 in place of 24
 REVISIT_DETECTOR_CONFIG = 0x0058_0A02
@@ -944,6 +939,10 @@ def stimulus_only(name, seed):
     for channel, tones in ((5, [(9, 300.0)]), (40, []), (63, [(4, 200.0), (27, 200.0)])):
         case.tune(channel, noise_rms=300.0, tones=[(bin_offset_hz(b), level) for b, level in tones])
         case.sample_cursor += 4000
+
+    # a clean tone half-way between bins 12 and 13 from core cycle 72,000 on, for the directed start checks
+    case.tune(44, noise_rms=4.0, tones=[(bin_offset_hz(12.5), 600.0)])
+    case.sample_cursor += 4000
     case.close_segment()
     case.finish(tail_cycles=0)
     return case

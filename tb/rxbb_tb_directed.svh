@@ -176,6 +176,45 @@ task automatic run_registers();
 
   $display("bench: every transfer gets ERROR while the core is in reset");
   check_core_reset_errors();
+
+  $display("bench: a fresh section starts between bins at a half-bin tie, and on the bin centre with coarse_start");
+  check_tie_start();
+endtask
+
+// The case holds a clean tone at bin 12.5 on channels 44 and 48 from this core cycle on
+localparam longint TIE_TONE_CYCLE = 72_000;
+localparam logic [31:0] TUNED_NOTCH_CONFIG = 32'h0028_2BB7;
+localparam logic [31:0] COARSE_START = 32'h0040_0000;
+
+// Both bins read equal, so the peak is bin 12 at +8/16; the fine start sits on the tone and the coarse one on bin 12
+task automatic check_tie_start();
+  watchdog_cycles = TIE_TONE_CYCLE + 40_000;
+  while (core_cycle < TIE_TONE_CYCLE + 600)
+    @(negedge clk_core);
+  host_write(CTRL, 32'h0000_0003);
+  host_write(NOTCH_CONFIG, TUNED_NOTCH_CONFIG);
+  tie_window(44, 16'(-896));
+  host_write(NOTCH_CONFIG, TUNED_NOTCH_CONFIG | COARSE_START);
+  tie_window(48, 16'(-1024));
+  host_write(CTRL, 32'h0);
+endtask
+
+// PEAKS: peak 0 valid on bin 12 with fraction +8 (4'b1000), and no other peak
+localparam logic [31:0] TIE_PEAKS = 32'h0080_00C1;
+
+task automatic tie_window(input int channel, input logic [15:0] angle);
+  longint start;
+  link_start(channel, core_cycle + 2);
+  start = core_cycle;
+
+  // arming ends within 6,000 cycles of the start; read before the section moves far
+  while (core_cycle < start + 6100)
+    @(negedge clk_core);
+  host_expect(PEAKS, TIE_PEAKS, 32'hFFFF_FFFF, $sformatf("PEAKS on channel %0d", channel));
+  check_coefficient(NOTCH_COEF0, {16'd24, angle}, 32'h0148_4000);
+  link_stop(core_cycle + 2);
+  repeat (40)
+    @(negedge clk_core);
 endtask
 
 logic [11:0] unmapped_addresses [6] = '{12'h100, 12'h200, 12'h3FC, 12'h800, 12'hC00, 12'hFFC};
