@@ -552,6 +552,7 @@ PROBE_CORE_EARLY = 2
 PROBE_CORE_FIRST = 3
 PROBE_CORE_HOST = 4
 PROBE_ADC = 5
+PROBE_TIE = 7
 
 
 def mid_payload_cycle(info, fraction=0.5):
@@ -687,10 +688,15 @@ def notch_tracking():
     case.stop_after_packet(info)
     case.check_window(info, peaks=[21, 7])
 
-    # tones on the two edge bins, which have one neighbour, so PEAKS shows the bin centre. The half-bin tie is a
-    # directed check of the registers run.
+    # a tone half-way between bins 12 and 13 ties the two, so the peak is bin 12 at +8/16
+    info = case.window(38, None, tones=[(12.5, 600.0)], tag=7)
+    fine_start_checks(case, info, [(12, 12.5)])
+    case.stop(info["start_cycle"] + 6600, info)
+    case.check_window(info, peaks=[12])
+
+    # tones on the two edge bins, which have one neighbour, so PEAKS shows the bin centre
     for tag, (channel, position, bin_index) in enumerate(((39, 0.3, 0), (45, 31.2, 31))):
-        info = case.window(channel, None, tones=[(position, 600.0)], tag=7 + tag)
+        info = case.window(channel, None, tones=[(position, 600.0)], tag=8 + tag)
         case.op("FRACTION", cycle=info["start_cycle"] + FINE_READ_CYCLES, data=bin_index * 256, extra=0)
         case.advance(READ_CYCLES)
         case.stop(info["start_cycle"] + 6600, info)
@@ -933,6 +939,9 @@ def capture_window(case, channel, tag, probe_phase=None, tap=0, tones=()):
     case.write(CTRL, RX_ENABLE | NOTCH_ENABLE)
 
 
+TIE_TONE_CYCLE = 12000 * SAMPLE_CYCLES
+
+
 def stimulus_only(name, seed):
     """ADC stimulus for the directed runs: noise and tones on a few channels."""
     case = Case(name, seed=seed, watchdog=200_000)
@@ -940,7 +949,7 @@ def stimulus_only(name, seed):
         case.tune(channel, noise_rms=300.0, tones=[(bin_offset_hz(b), level) for b, level in tones])
         case.sample_cursor += 4000
 
-    # a clean tone half-way between bins 12 and 13 from core cycle 72,000 on, for the directed start checks
+    # a clean tone half-way between bins 12 and 13 from core cycle TIE_TONE_CYCLE on, for the directed start checks
     case.tune(44, noise_rms=4.0, tones=[(bin_offset_hz(12.5), 600.0)])
     case.sample_cursor += 4000
     case.close_segment()
@@ -962,6 +971,7 @@ def config_reset_checks(case):
 def registers():
     case = stimulus_only("registers", 19)
     config_reset_checks(case)
+    case.lines.insert(len(case.lines) - 1, (0, OP["PROBE"], PROBE_TIE, TIE_TONE_CYCLE, 0))
     return case
 
 

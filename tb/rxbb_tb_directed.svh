@@ -17,6 +17,9 @@ typedef struct {
 
 localparam int REGISTER_COUNT = 22;
 
+// A case that holds a clean tone at bin 12.5 on channels 44 and 48 gives the core cycle it starts on
+longint tie_tone_cycle = 0;
+
 function automatic register_t register_entry(input int index);
   register_t entry;
   entry.reset_mask = 32'hFFFFFFFF;
@@ -177,19 +180,22 @@ task automatic run_registers();
   $display("bench: every transfer gets ERROR while the core is in reset");
   check_core_reset_errors();
 
-  $display("bench: a fresh section starts between bins at a half-bin tie, and on the bin centre with coarse_start");
-  check_tie_start();
+  // release 1.0's case has no half-bin tone, so its run leaves these checks out
+  if (tie_tone_cycle > 0) begin
+    $display("bench: a fresh section starts between bins at a half-bin tie, and on the bin centre with coarse_start");
+    check_tie_start();
+  end else begin
+    $display("bench: the case has no half-bin tone, so the start checks are not run");
+  end
 endtask
 
-// The case holds a clean tone at bin 12.5 on channels 44 and 48 from this core cycle on
-localparam longint TIE_TONE_CYCLE = 72_000;
 localparam logic [31:0] TUNED_NOTCH_CONFIG = 32'h0028_2BB7;
 localparam logic [31:0] COARSE_START = 32'h0040_0000;
 
 // Both bins read equal, so the peak is bin 12 at +8/16; the fine start sits on the tone and the coarse one on bin 12
 task automatic check_tie_start();
-  watchdog_cycles = TIE_TONE_CYCLE + 40_000;
-  while (core_cycle < TIE_TONE_CYCLE + 600)
+  watchdog_cycles = tie_tone_cycle + 40_000;
+  while (core_cycle < tie_tone_cycle + 600)
     @(negedge clk_core);
   host_write(CTRL, 32'h0000_0003);
   host_write(NOTCH_CONFIG, TUNED_NOTCH_CONFIG);
@@ -344,6 +350,7 @@ localparam int PROBE_CORE_FIRST = 3;
 localparam int PROBE_CORE_HOST = 4;
 localparam int PROBE_ADC = 5;
 localparam int PROBE_ALL = 6;
+localparam int PROBE_TIE = 7;
 
 int adc_resume_sample = -1;
 int adc_stop_sample = -1;
@@ -362,6 +369,8 @@ task automatic run_probe(input int kind, input logic [31:0] data, input logic [3
       probe_adc(int'(data));
     PROBE_ALL:
       pulse_resets(3'b111, RESET_CORE_CYCLES > RESET_HOST_CYCLES ? RESET_CORE_CYCLES : RESET_HOST_CYCLES);
+    PROBE_TIE:
+      tie_tone_cycle = longint'(data);
     default:
       bench_fail($sformatf("unknown probe %0d", kind));
   endcase
