@@ -307,9 +307,8 @@ class Case:
         results = None
         if self.modelled:
             receiver = rxbb.Receiver(adc_i, adc_q)
-            trace = trace_coefficients(receiver)
             windows = receiver.run(self.events, FIRST_TAKEN_SAMPLE, len(adc_i))
-            results = dict(receiver=receiver, windows=windows, case=self, trace=trace)
+            results = dict(receiver=receiver, windows=windows, case=self)
         lines = []
         for line in self.lines:
             if not callable(line):
