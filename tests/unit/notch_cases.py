@@ -16,6 +16,8 @@ CONFIG = notch.CONFIG_RESET
 CONFIG_FAST = 0x0000_0345
 CONFIG_FAST_NO_NORMALIZE = 0x0000_0245
 PAYLOAD_STEP_LIMIT = 0x003F_2BEE
+TUNED = 0x0028_2BB7
+COARSE_START = 1 << 22
 
 
 def tones(length, start, components, noise, rng):
@@ -41,22 +43,27 @@ class Case:
         self.slots.append(dict(reset=1))
 
     def window(self, channel, components, noise, before_arm, after_arm, peaks, config=CONFIG,
-               end_offset=None, corrupt=None, sync_after=None):
+               end_offset=None, corrupt=None, sync_after=None, fractions=None):
         """One window: start, samples before the arm strobe, arm, tracking, end."""
         samples = tones(before_arm + after_arm, self.time, components, noise, self.rng)
         self.time += len(samples)
         listed = peaks or []
         valid = [1 if index < len(listed) else 0 for index in range(3)]
         bins = [listed[index] if index < len(listed) else 0 for index in range(3)]
+        fractions = list(fractions or []) + [0] * (3 - len(fractions or []))
         for index, sample in enumerate(samples):
             slot = dict(sample=sample, channel=channel, config=config)
+
+            # hold the peaks through the window, as the detector holds them from well before arming
+            if peaks is not None:
+                slot.update(peak_valid=valid, peak_bin=bins, peak_fraction=fractions)
             if sync_after is not None and index >= before_arm + sync_after:
                 slot["sync"] = 1
             if index == 0:
                 slot["start"] = 1
                 slot["corrupt"] = corrupt
             if index == before_arm and peaks is not None:
-                slot.update(arm=1, peak_valid=valid, peak_bin=bins)
+                slot["arm"] = 1
             if index == len(samples) - 1:
                 slot["end"] = notch.SAMPLE_CYCLES - 2 if end_offset is None else end_offset
             self.slots.append(slot)
@@ -75,7 +82,7 @@ def expected(case, multipliers):
         if slot.get("reset"):
             bank.reset()
             bank.memory = dict(bank.memory)
-            lines.append(("1 0 0 0 0 0 0 ff 0 0 0 0", "0 0 0 0 0 0 0 0 0 0"))
+            lines.append(("1 0 0 0 0 0 0 ff 0 0 0 0 0", "0 0 0 0 0 0 0 0 0 0"))
             tracking = False
             continue
         if slot.get("start"):
@@ -85,7 +92,7 @@ def expected(case, multipliers):
             saved = dict(bank.memory)
             if corrupt != NO_CORRUPT:
                 bank.memory = {address: word ^ (1 << corrupt) for address, word in saved.items()}
-            bank.arm(slot["channel"], slot["peak_valid"], slot["peak_bin"], slot["config"])
+            bank.arm(slot["channel"], slot["peak_valid"], slot["peak_bin"], slot["config"], slot["peak_fraction"])
             bank.memory = saved
             tracking = True
             events.append(("arm", list(bank.source), list(bank.check_failed)))
@@ -98,12 +105,13 @@ def expected(case, multipliers):
                 output = revised
                 busy = bank.busy
             events.append(("end", bank.coefficients()))
-        stimulus = "0 {} {} {:x} {:x} {:x} {:x} {:x} {:x} {:x} {:x} {}".format(
+        stimulus = "0 {} {} {:x} {:x} {:x} {:x} {:x} {:x} {:x} {:x} {} {:x}".format(
             slot.get("start", 0), slot.get("arm", 0),
             sum(v << index for index, v in enumerate(slot.get("peak_valid", [0, 0, 0]))),
             sum(b << (5 * index) for index, b in enumerate(slot.get("peak_bin", [0, 0, 0]))),
             slot["config"], end, corrupt if slot.get("start") else NO_CORRUPT, slot["channel"],
-            slot["sample"][0] & 0xFFFF, slot["sample"][1] & 0xFFFF, slot.get("sync", 0))
+            slot["sample"][0] & 0xFFFF, slot["sample"][1] & 0xFFFF, slot.get("sync", 0),
+            sum((f & 0xF) << (4 * index) for index, f in enumerate(slot.get("peak_fraction", [0, 0, 0]))))
         coefficients = ["{:08x}".format(((re & 0xFFFF) << 16) | (im & 0xFFFF)) for re, im in bank.coefficients()]
         armed = sum(int(a) << index for index, a in enumerate(bank.armed))
         mask = 0x7FFF if tracking else 0x01FF
@@ -180,6 +188,16 @@ def build_cases():
         case.window(50, [(14.6, 9000, 0.2), (17.3, 4000, 0.7)], 300, 5, 60, [15, 17], end_offset=offset)
         case.window(50, [(14.6, 9000, 0.2), (17.3, 4000, 0.7)], 300, 5, 3, [15, 17])
     cases.append(case)
+
+    # fresh sections start between bins, each of the three on its own code; coarse_start puts them on their bin
+    # centres; a revisit restores its stored words and leaves the fractions unused
+    case = Case("fine_start", 10)
+    tones_three = [(9.375, 9000, 0.0), (14.5, 6000, 1.0), (26.5625, 5000, 2.0)]
+    case.window(23, tones_three, 300, 10, 200, [9, 14, 27], config=TUNED, fractions=[6, 8, -7])
+    case.window(24, tones_three, 300, 10, 200, [9, 14, 27], config=TUNED | COARSE_START, fractions=[6, 8, -7])
+    case.window(23, tones_three, 300, 10, 100, [9, 14, 27], config=TUNED, fractions=[-3, 8, 5])
+    case.window(25, [(3.9375, 8000, 0.5)], 300, 10, 100, [4, 20, 30], config=TUNED, fractions=[-1, 7, 1])
+    cases.append(case)
     return cases
 
 
@@ -214,6 +232,11 @@ def check_claims(case, lines, events):
         print(f"  payload_mode: {differ} slots differ from the same windows without sync_found")
         if differ == 0:
             failures.append("sync_found changes nothing")
+    if case.name == "fine_start":
+        sources = [arm[1] for arm in arms]
+        print(f"  fine_start: sources per window {sources}")
+        if sources[:3] != [[0, 0, 0], [0, 0, 0], [1, 2, 3]]:
+            failures.append(f"restore decisions {sources}")
     if case.name == "restore_and_reset":
         sources = [arm[1][0] for arm in arms]
         failed = [arm[2] for arm in arms]

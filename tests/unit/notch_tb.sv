@@ -21,6 +21,7 @@ module notch_tb;
   logic        arm = 1'b0;
   logic [2:0]  arm_peak_valid = '0;
   logic [14:0] arm_peak_bin = '0;
+  logic [11:0] arm_peak_fraction = '0;
   logic [31:0] configuration = '0;
   logic        sync_found = 1'b0;
 
@@ -61,6 +62,7 @@ module notch_tb;
     .arm_peak_valid        (arm_peak_valid),
     .sync_found            (sync_found),
     .arm_peak_bin          (arm_peak_bin),
+    .arm_peak_fraction     (arm_peak_fraction),
     .configuration         (configuration),
     .notch_state_enable    (state_enable),
     .notch_state_write     (state_write),
@@ -130,6 +132,7 @@ module notch_tb;
     int arm_flag;
     int peak_valid_value;
     int peak_bin_value;
+    int peak_fraction_value;
     int end_cycle;
     int corrupt_bit;
     int channel;
@@ -170,10 +173,10 @@ module notch_tb;
     #1 rst_n = 1'b1;
 
     forever begin
-      count = $fscanf(stimulus_file, "%d %d %d %h %h %h %h %h %h %h %h %d", reset_slot, start_flag, arm_flag,
+      count = $fscanf(stimulus_file, "%d %d %d %h %h %h %h %h %h %h %h %d %h", reset_slot, start_flag, arm_flag,
                       peak_valid_value, peak_bin_value, config_value, end_cycle, corrupt_bit, channel,
-                      sample_i, sample_q, sync_flag);
-      if (count != 12) begin
+                      sample_i, sample_q, sync_flag, peak_fraction_value);
+      if (count != 13) begin
         break;
       end
       count = $fscanf(expect_file, "%d %h %h %h %h %h %h %h %h %h", compare, want_i, want_q,
@@ -213,6 +216,7 @@ module notch_tb;
             arm = arm_flag != 0;
             arm_peak_valid = 3'(peak_valid_value);
             arm_peak_bin = 15'(peak_bin_value);
+            arm_peak_fraction = 12'(peak_fraction_value);
             if (start_flag != 0) begin
               corrupt_mask = corrupt_bit == 'hff ? '0 : 64'd1 << corrupt_bit;
             end
