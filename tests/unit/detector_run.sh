@@ -33,8 +33,8 @@ fi
 fault="$out/fault"
 mkdir -p "$fault/rtl"
 cp "$rtl"/rx_detector*.sv "$fault/rtl/"
-sed -i "s/fraction = 4'sd8;/fraction = 4'sd7;/" "$fault/rtl/rx_detector_fraction.sv"
-grep -q "4'sd7" "$fault/rtl/rx_detector_fraction.sv" && ! grep -q "4'sd8" "$fault/rtl/rx_detector_fraction.sv" \
+sed -i "s/fraction = 4'd8;/fraction = 4'd7;/" "$fault/rtl/rx_detector_fraction.sv"
+grep -q "fraction = 4'd7;" "$fault/rtl/rx_detector_fraction.sv" && ! grep -q "fraction = 4'd8;" "$fault/rtl/rx_detector_fraction.sv" \
   || { echo "DETECTOR FAIL: the fault was not applied"; exit 1; }
 if run_bench "$fault/rtl" "$fault"; then
   echo "DETECTOR FAIL: the bench passed a half-bin tie at +7/16"
