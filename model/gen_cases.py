@@ -693,6 +693,11 @@ def notch_tracking():
     case.stop(info["start_cycle"] + 6600, info)
     case.check_window(info, peaks=[12])
 
+    # four tones with the weakest on the highest bin, so the last candidate falls below all three listed peaks
+    info = case.window(46, None, tones=[(5, 900.0), (12, 700.0), (20, 500.0), (27, 300.0)], tag=11)
+    case.stop(info["start_cycle"] + 6600, info)
+    case.check_window(info, peaks=[5, 12, 20], exact_peaks=True)
+
     # tones on the two edge bins, which have one neighbour, so PEAKS shows the bin centre
     for tag, (channel, position, bin_index) in enumerate(((39, 0.3, 0), (45, 31.2, 31))):
         info = case.window(channel, None, tones=[(position, 600.0)], tag=8 + tag)
