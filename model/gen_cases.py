@@ -671,8 +671,12 @@ def notch_tracking():
     packet = radio.Packet("DH1", body=list(range(20)), seed=73)
     info = case.window(27, packet, tones=[(9.375, 300.0)], tag=4)
     fine_start_checks(case, info, [(9, 9.375)])
+
+    # NOTCH_CONFIG holds from arming, so coarse_start and other payload steps written after it change nothing
+    case.write(NOTCH_CONFIG, (TUNED_NOTCH_CONFIG & ~0x3C_0000) | 0x14_0000 | COARSE_START)
     case.stop_after_packet(info)
     case.check_window(info, peaks=[9])
+    case.write(NOTCH_CONFIG, TUNED_NOTCH_CONFIG)
 
     # two tones appear on a channel whose history was written flat and without them, so the neighbours stand only
     # about 5 dB below the peak. The averaged peak stands a quarter as high above the mean, so the threshold is
