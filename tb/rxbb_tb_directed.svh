@@ -159,6 +159,18 @@ task automatic run_registers();
   end
   expect_error(PAYLOAD, 1, 3'd2);
   expect_error(12'h7FC, 1, 3'd2);
+
+  // an ERROR with the next read already in its address phase, to a register and to the payload buffer
+  host_clear();
+  host_queue(0, ID + 12'd1, 0);
+  host_queue(0, ID, 0);
+  host_queue(1, CTRL + 12'd2, 32'h37);
+  host_queue(0, PAYLOAD, 0);
+  host_queue(0, 12'h100, 0);
+  host_queue(0, ID, 0);
+  host_run();
+  if (response_data[1] !== ID_VALUE || response_data[5] !== ID_VALUE)
+    bench_fail($sformatf("ID reads %08h and %08h right after an ERROR", response_data[1], response_data[5]));
   host_expect(ID, ID_VALUE, 32'hFFFF_FFFF, "ID after the ERROR responses");
   check_reset_values("after refused transfers");
 
