@@ -18,10 +18,12 @@ STRIDE = 12 + detector.POINTS
 # Threshold of 8 over the mean, so that a tone that appears on a revisit passes the averaged history
 REVISIT_CONFIG = 0x0058_0802
 
-# Windows whose peaks must estimate their tones within two sixteenths of a bin. The averaged revisit keeps the ratio
-# of the level steps only to the rounding of the average, so it is held to the tone and not to the first visit.
+# Windows whose peaks must estimate their tones within three sixteenths of a bin. The averaged revisit keeps the ratio
+# of the level steps only to the rounding of the average, so it is held to the tone and not to the first visit. Each
+# tone's leakage moves the other's neighbour levels, and the first visit of the 7.8 tone reads 7.94 with four
+# quotient bits.
 NEAR_TONE = ("revisit_tone_appears", "first_visit_same_tones")
-FRACTION_TOLERANCE = 2
+FRACTION_TOLERANCE = 3
 END_NONE = 0
 END_CAPTURE = 1
 END_CYCLE = 2

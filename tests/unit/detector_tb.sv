@@ -285,8 +285,9 @@ module detector_tb;
       check("arm cycle", 64'(arm_cycle - (start_cycle + SAMPLE_CYCLES * 255)), 64'(expected[base+2]));
       check("arm_cycles", 64'(seen_arm_cycles), 64'(expected[base+2]));
       check("peak valid", 64'(seen_peak_valid), 64'(expected[base+1][18:16]));
-      check("peak bins", 64'(seen_peak_bin & {{5{seen_peak_valid[2]}}, {5{seen_peak_valid[1]}}, {5{seen_peak_valid[0]}}}), 64'(expected[base+1][14:0]));
-      check("peak fractions", 64'(seen_peak_fraction & {{4{seen_peak_valid[2]}}, {4{seen_peak_valid[1]}}, {4{seen_peak_valid[0]}}}), 64'(expected[base+1][31:20]));
+      // the list shows with notch_enable low too, so bins and fractions are compared whatever the valid bits
+      check("peak bins", 64'(seen_peak_bin), 64'(expected[base+1][14:0]));
+      check("peak fractions", 64'(seen_peak_fraction), 64'(expected[base+1][31:20]));
     end
     if (expected[base+3][31]) begin
       check("mean", 64'(status[15:8]), 64'(expected[base+3][15:8]));

@@ -10,6 +10,7 @@ mkdir -p "$out"
 run_bench() {
   echo "building the bench on $1"
   verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module tables_tb -Mdir "$2/obj" -o tables_tb \
+    -GQUOTIENT_BITS="$(cat "$out/quotient_bits.txt")" \
     tests/unit/tables_tb.sv "$1"/rx_notch_rom.sv "$1"/rx_detector_fraction.sv \
     > "$2/build.log" 2>&1 || { tail -30 "$2/build.log"; echo "TABLES FAIL: build"; exit 1; }
   echo "reading every entry"

@@ -2,7 +2,11 @@
 
 `timescale 1ns / 1ps
 
-module tables_tb;
+module tables_tb #(
+  parameter int QUOTIENT_BITS = 4
+);
+
+  localparam int CODES = 2 << QUOTIENT_BITS;
 
   logic [4:0]         bin;
   logic [3:0]         fraction_code;
@@ -10,9 +14,9 @@ module tables_tb;
   logic signed [15:0] coefficient_im;
   logic signed [15:0] edge_value;
   logic               negative;
-  logic [4:0]         quotient;
+  logic [QUOTIENT_BITS-1:0] quotient;
   logic [3:0]         fraction;
-  logic [31:0]        expected [512 + 64];
+  logic [31:0]        expected [512 + CODES];
   int                 errors = 0;
 
   rx_notch_rom u_rom (
@@ -34,10 +38,10 @@ module tables_tb;
     string directory;
     if (!$value$plusargs("cases=%s", directory))
       directory = "build/tables/unit";
-    for (int index = 0; index < 512 + 64; index++)
+    for (int index = 0; index < 512 + CODES; index++)
       expected[index] = 'x;
     $readmemh({directory, "/tables.hex"}, expected);
-    if ($isunknown(expected[511 + 64])) begin
+    if ($isunknown(expected[511 + CODES])) begin
       $display("TABLES FAIL: %s/tables.hex is short", directory);
       $finish;
     end
@@ -55,9 +59,9 @@ module tables_tb;
     end
 
     // Read every fraction code
-    $display("checking 64 fraction codes");
-    for (int index = 0; index < 64; index++) begin
-      {negative, quotient} = 6'(index);
+    $display("checking %0d fraction codes", CODES);
+    for (int index = 0; index < CODES; index++) begin
+      {negative, quotient} = (QUOTIENT_BITS + 1)'(index);
       #1;
       if (fraction !== expected[512 + index][3:0]) begin
         $display("ERROR negative %0d quotient %0d: code %0d, expected %0d", negative, quotient, fraction,
@@ -67,7 +71,7 @@ module tables_tb;
     end
 
     if (errors == 0)
-      $display("TABLES PASS: 576 entries");
+      $display("TABLES PASS: %0d entries", 512 + CODES);
     else
       $display("TABLES FAIL: %0d errors", errors);
     $finish;
