@@ -1,7 +1,7 @@
 Release 1.1 fine start: design file
 
 diff --git a/design.json b/design.json
-index 7bd0a08..5e2d758 100644
+index 7bd0a08..c1a14e2 100644
 --- a/design.json
 +++ b/design.json
 @@ -16,6 +16,7 @@
@@ -12,3 +12,13 @@ index 7bd0a08..5e2d758 100644
      "rtl/rx_detector_history.sv",
      "rtl/rx_detector_peak.sv",
      "rtl/rx_detector_sine.sv",
+@@ -103,7 +104,8 @@
+       "+test=resets",
+       "+test=reset_crossings",
+       "+test=registers",
+-      "+test=revisits"
++      "+test=revisits",
++      "+test=coarse_start"
+     ]
+   },
+   "spec": "doc/plan.rst",
