@@ -331,6 +331,89 @@ for the RTL that it describes.
        them after a core reset, and it was 255 at every arm in both
        designs.
 
+Release 1.1
+-----------
+
+The plan of release 1.1 (the notch start between bins, built as the
+functional ECO ``fine_start``) was reviewed in the same way from the
+requirements, the whole plan and the signed-off design. Cases E1 to E4 come
+from that review. The fixes are part of the section Release 1.1 of
+*Cividale-RXBB receive baseband* and of its interface's register changes.
+Testbench results are those of ``signoff run signoff/rxbb_fine_start.toml
+--only lock,design,bench,coverage,mutants`` on the patched copy of commit
+b613f47, in which all twelve runs passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The ECO adds at least 24 flops. The frozen synthesis maps plain
+       flops, scan replacement runs only before the grid, and the ECO had
+       no scan step, so the new flops would stay off every chain while the
+       chain check and the scan shift simulation, which counted only scan
+       flops, still passed. Their clock pins would hang on an inferred gate
+       whose leaves already drive 8 sinks, against 0.071 ns of
+       ``clk_core`` skew margin.
+     - serious
+     - The edit places every new flop as a scan flop, links it into the
+       nearest chain of its own domain (still 16 chains) and puts its clock
+       on a leaf of its own gated branch, with a new leaf buffer where the
+       leaves already drive 8, before hold repair in both modes. The chain
+       check and the scan shift simulation now fail on any flip-flop that
+       no chain reaches.
+     - ``make check-floorplan-fault`` and ``make scan-sim-fault`` see both
+       checks fail on a flop swapped to a plain flop off its chain and on a
+       scan flop that its chain skips, naming each. On release 1.0 both pass
+       with 6,882 of 6,882 flops on the chains. On the ECO layout the chain
+       check, the scan shift simulation and the clock check run in
+       ``make signoff-fine-start``.
+   * - E2
+     - On a revisit with a newly appeared tone the history is old + (new -
+       old)/4, so a table on the two level differences would start the
+       section 0.27 bin from a tone at +0.1 bin, worse than release 1.0.
+     - serious
+     - The fraction is a function of the ratio (L+ - L-) / (2 L0 - L- -
+       L+) alone, which the average leaves unchanged where the old history
+       is flat. The tuning and held-out draws include revisits on which a
+       tone appears.
+     - ``eco/fine_start/estimator_test.py`` on the model (scaled levels),
+       seen to fail with an estimator on the two differences; the peak
+       unit bench (``peak_run.sh``) on averaged revisit levels at shifts 1
+       to 3, seen to fail with a difference-only divisor; a revisit window
+       in ``notch_tracking``. The premise holds only for a flat old
+       history: where it is a noise floor, the estimate on a revisit is
+       worse than the bin centre (tuning draw: median error 10.3 kHz), as
+       the section Release 1.1 of the plan reports. This stays open.
+   * - E3
+     - The peak pick gives a tie to the lower bin, so a tone half-way
+       between bins has a true fraction of +8/16, which a range of -8/16
+       to +7/16 cannot hold.
+     - minor
+     - The range is -7/16 to +8/16.
+     - The half-bin tie in ``estimator_test.py``, ``peak_run.sh`` and
+       ``detector_run.sh``, each seen to fail with the tie coded as +7; a
+       directed tie on channels 44 and 48 in ``registers`` (``PEAKS`` =
+       0x008000C1, start -896).
+   * - E4
+     - As an enable resetting to 1, the fine start would be cleared by any
+       release 1.0 host write of ``NOTCH_CONFIG`` (unused bits written 0,
+       for example 0x0028_2BB7), and every target ran at the reset value,
+       so none would see it.
+     - minor
+     - Bit 22 is a disable, ``coarse_start``, resetting to 0. The reset
+       value stays 0x002A2BD7. With the bit set the block behaves as
+       release 1.0.
+     - ``notch_tracking`` writes 0x0028_2BB7 and checks the start of a tone
+       at bin 9.375 against a bound that the coarse start misses;
+       ``coarse_start`` runs release 1.0's ``interferers`` case with bit 22
+       set against release 1.0's expected data, and fails without the bit.
+
 The status of coverage, mutants and the other sign-off checks is given in
 *Cividale-RXBB integration notes*, section Status.
 
