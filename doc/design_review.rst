@@ -396,10 +396,10 @@ b613f47, in which all twelve runs passed.
        to +7/16 cannot hold.
      - minor
      - The range is -7/16 to +8/16.
-     - The half-bin tie in ``estimator_test.py``, ``peak_run.sh`` and
-       ``detector_run.sh``, each seen to fail with the tie coded as +7; a
-       directed tie on channels 44 and 48 in ``registers`` (``PEAKS`` =
-       0x008000C1, start -896).
+     - The half-bin tie in ``estimator_test.py`` (seen to fail with the
+       range -8/16 to +7/16), in ``peak_run.sh`` (seen to fail with the tie
+       coded as +7) and in ``detector_run.sh``; a directed tie on channels
+       44 and 48 in ``registers`` (``PEAKS`` = 0x008000C1, start -896).
    * - E4
      - As an enable resetting to 1, the fine start would be cleared by any
        release 1.0 host write of ``NOTCH_CONFIG`` (unused bits written 0,
