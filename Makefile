@@ -76,6 +76,9 @@ $(BUILD)/cts.odb: $(CTS_STAMP) $(BUILD)/place.odb
 # Routing, final layout and hand-off views
 include flow/route.mk
 
+# Release 1.1 ECO on the routed layout of release 1.0
+include eco/fine_start/eco.mk
+
 # Insertion, spread and skew of the trial tree at each corner
 clock-report: $(BUILD)/cts.odb
 	status=0; for corner in slow typ fast; do \
@@ -124,8 +127,10 @@ check-floorplan-fault: $(BUILD)/place.odb
 
 # Sign-off
 # Rebuild to the GDS and the hand-off views, run the sign-off command, then the project's own checks.
-# Every check runs even when an earlier one fails, and the target fails if any did.
+# Every check runs even when an earlier one fails, and the target fails if any did. Release 1.1 is
+# then built and signed off by its own target, and its failure fails this one too.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, for a run that sets a new baseline.
+# SIGNOFF_FS_FLAGS does the same for release 1.1's configuration.
 SIGNOFF_OUT ?= build/signoff/rxbb
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := power-sources power-sources-fault check-floorplan-final clock-check hold-report hold-report-fault clock-check-fault \
@@ -139,7 +144,9 @@ signoff: gds views
 		$(MAKE) --no-print-directory $$check > $(LOGS)/$$check.log 2>&1 \
 			&& echo "signoff: $$check passed" || { tail -5 $(LOGS)/$$check.log; echo "signoff: $$check FAILED"; status=1; }; \
 	done; \
-	tail -1 $(LOGS)/signoff.log; exit $$status
+	tail -1 $(LOGS)/signoff.log; \
+	$(MAKE) --no-print-directory signoff-fine-start || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)

@@ -1,0 +1,102 @@
+include = ["signoff/rxbb.limits.toml", "signoff/rxbb.power.toml"]
+design = "build/fine_start/src/design.json"
+patience = 4
+
+# one synthesizer, edge-aligned within 0.15 ns
+related_clocks = [["clk_core", "hclk", "clk_adc"]]
+
+# The ECO's build folder and release 1.0's, whose final layout it starts from
+[vars]
+build = "build/fine_start"
+start = "build/flow"
+
+[files]
+synth = "$build/synth.v"
+odb = "$build/final.odb"
+gds = "$build/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# Scan port budgets in shift, derived in the Implementation flow section:
+# the tester launches and captures on the scan_clk edge at 20 ns.
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift"]
+input_ns = [1.0, 8.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_ns = [0.0, 8.0]
+
+# Functional outputs toggle while the chains shift
+[[timing.port]]
+name = ["lc_*", "h*"]
+modes = ["shift"]
+output_ns = [0.0, 8.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_pct = [0, 50]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted by the flow after synthesis, and by the ECO for its new flops"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_core_n", "rst_adc_n"]
+modes = ["func"]
+reason = "chip reset controller pins, synchronized for assertion and release in their own domains"
+
+# AHB-Lite: IDLE and BUSY both mean no transfer and NONSEQ and SEQ both start one, so the slave
+# decodes htrans[1] alone
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "htrans[1] alone tells a transfer (NONSEQ, SEQ) from none (IDLE, BUSY); the slave treats SEQ like NONSEQ"
+
+# The ECO works on release 1.0's routed layout, which keeps its ports, pins and outline
+[frozen]
+start = "$start/final.odb"
+keep = ["ports", "pins", "pin_order", "outline"]
+
+# Size of the ECO against the 54,651 cells of release 1.0's layout
+[[goal]]
+figure = "cells_added"
+max = 2000
+
+[[goal]]
+figure = "cells_removed"
+max = 1000
+
+[[goal]]
+figure = "nets_rerouted"
+max = 4000
+
+# Hand-off views of release 1.1, rebuilt and compared on every run
+[[rebuilt]]
+committed = "views/fine_start/rxbb.lef"
+built = "$build/views/rxbb.lef"
+
+[[rebuilt]]
+committed = "views/fine_start/rxbb_*.lib"
+built = "$build/views/rxbb_*.lib"
