@@ -1,5 +1,5 @@
 include = ["signoff/rxbb.limits.toml", "signoff/rxbb.power.toml"]
-design = "build/fine_start/src/design.json"
+design = "$build/src/design.json"
 patience = 4
 
 # one synthesizer, edge-aligned within 0.15 ns

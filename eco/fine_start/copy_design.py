@@ -39,6 +39,18 @@ def main():
                 rewritten.append(name)
         table[keys[-1]] = rewritten if isinstance(value, list) else rewritten[0]
 
+    # Send the bench to the copy's cases
+    # The bench runs from the project's root, where tests/cases holds release 1.0's cases. A bench
+    # that takes +cases=FOLDER is given the copy's folder in every run.
+    bench = design.get("bench") or {}
+    reads_folder = any('"cases=%s"' in file.read_text() for file in (arguments.copy / "tb").glob("*.sv*"))
+    if reads_folder and bench.get("plusargs"):
+        folder = arguments.copy / "tests" / "cases"
+        bench["plusargs"] = [f"{entry} +cases={folder}" for entry in bench["plusargs"]]
+        print(f"copy_design: {len(bench['plusargs'])} bench runs read their cases from {folder}")
+    else:
+        print("copy_design: the bench takes no +cases=FOLDER, so its runs read tests/cases of the project's root")
+
     missing = [name for name in design.get("files", []) if not Path(name).is_file()]
     if missing:
         print(f"copy_design: FAIL {len(missing)} RTL files missing, first {missing[0]}")

@@ -1,9 +1,10 @@
 # Release 1.1 ECO: notch start between bins
 
-FS := build/fine_start
+FS ?= build/fine_start
 FS_SRC := $(FS)/src
 FS_LOGS := $(FS)/logs
-FS_PATCHES := $(sort $(wildcard eco/fine_start/*.patch))
+FS_PATCH_FOLDER ?= eco/fine_start
+FS_PATCHES := $(sort $(wildcard $(FS_PATCH_FOLDER)/*.patch))
 FS_SOURCES := $(shell find rtl model tb tests constraints scripts -type f -not -name '*.pyc' | sort) design.json
 FS_COPIED := rtl model tb tests constraints scripts design.json
 FS_EDIT_SCRIPT ?= eco/fine_start/edit.tcl
