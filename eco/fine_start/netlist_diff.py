@@ -2,6 +2,7 @@
 # Netlist difference of the fine_start ECO
 
 import argparse
+import fnmatch
 import glob
 import os
 import re
@@ -31,15 +32,17 @@ def read(path, directions):
 # Follow a clock net forward through buffers to the flops it reaches
 def gate_flops(netlist, gate, flop_names):
     flops = set()
-    nets = [netlist.instances[gate][1]["GCLK"]]
+    nets = [netlist.instances[gate][1].get("GCLK")]
     while nets:
         net = nets.pop()
+        if net is None:
+            continue
         for name, pin in netlist.loads.get(net, []):
             master, pins = netlist.instances[name]
             if name in flop_names and pin == "CLK":
                 flops.add(netlist.register(name))
             elif BUFFER.match(master):
-                nets.append(pins["X"])
+                nets.append(pins.get("X"))
     return flops
 
 
@@ -94,14 +97,15 @@ def cut_points(netlist, gate_names):
             if pin in pins:
                 inputs[f"{prefix}:{register}"] = [pins[pin]]
         for pin, prefix in (("D", "d"), ("RESET_B", "r"), ("CLK", "k")):
-            outputs[f"{prefix}:{register}"] = pins[pin]
+            outputs[f"{prefix}:{register}"] = pins.get(pin, f"open:{name}/{pin}")
     for name, gates in copies.items():
         for index, gate in enumerate(sorted(gates)):
             pins = netlist.instances[gate][1]
-            inputs.setdefault(f"c:{name}", []).append(pins["GCLK"])
+            if "GCLK" in pins:
+                inputs.setdefault(f"c:{name}", []).append(pins["GCLK"])
             suffix = f"#{index}" if len(gates) > 1 else ""
             for pin, prefix in (("GATE", "g"), ("SCE", "e"), ("CLK", "l")):
-                outputs[f"{prefix}:{name}{suffix}"] = pins[pin]
+                outputs[f"{prefix}:{name}{suffix}"] = pins.get(pin, f"open:{gate}/{pin}")
     for name in netlist.macros():
         master, pins = netlist.instances[name]
         for pin, net in pins.items():
@@ -186,6 +190,11 @@ def prepare(arguments):
                     net = outputs.pop(f"{prefix}:{name}")
                     for index in range(count):
                         outputs[f"{prefix}:{name}#{index}"] = net
+
+    # Leave out the ports that scan insertion rewired
+    for outputs in (reference_outputs, other_outputs):
+        for name in [name for name in outputs if any(fnmatch.fnmatchcase(name, pattern) for pattern in arguments.exclude)]:
+            del outputs[name]
 
     input_names = sorted(set(reference_inputs) | set(other_inputs))
     output_names = sorted(set(reference_outputs) & set(other_outputs))
@@ -331,6 +340,7 @@ def main():
     step.add_argument("other")
     step.add_argument("out")
     step.add_argument("--mode", choices=["diff", "verify"], default="diff")
+    step.add_argument("--exclude", action="append", default=[], help="endpoints left out, as glob patterns")
     step = sub.add_parser("cones")
     step.add_argument("other")
     step.add_argument("changes")

@@ -13,7 +13,13 @@ file mkdir $out
 
 # Cut both netlists at flops, clock gates and macros
 puts "netlist_diff: $mode of $other against $reference"
-exec python3 $here/netlist_diff.py prepare $reference $other $out --mode $mode >@ stdout 2>@ stderr
+set exclude {}
+if {[info exists ::env(ECO_EXCLUDE)]} {
+    foreach pattern $::env(ECO_EXCLUDE) {
+        lappend exclude --exclude $pattern
+    }
+}
+exec python3 $here/netlist_diff.py prepare $reference $other $out --mode $mode {*}$exclude >@ stdout 2>@ stderr
 
 # Turn each cut into an AIG whose ports are the cut points
 foreach side {reference other} {
@@ -103,7 +109,11 @@ foreach name [lrange $changed 0 39] {
     puts "netlist_diff: changed $name"
 }
 
-# Write the cones of the changes for the edit
+# Write the cones of the changes for the edit, or fail on any difference left by it
 if {$mode eq "diff"} {
     exec python3 $here/netlist_diff.py cones $other $out/changes.txt $out/cones.txt >@ stdout 2>@ stderr
+} elseif {[llength $changed] || $added || $removed} {
+    error "netlist_diff: $other differs from $reference"
+} else {
+    puts "netlist_diff: $other is equal to $reference at every endpoint"
 }

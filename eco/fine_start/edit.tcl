@@ -1,0 +1,860 @@
+# Functional edit of the routed database
+
+set build $::env(FLOW_BUILD)
+set database [expr {[info exists ::env(ECO_DATABASE)] ? $::env(ECO_DATABASE) : "build/flow/final.odb"}]
+set diff [expr {[info exists ::env(ECO_DIFF)] ? $::env(ECO_DIFF) : "$build/diff"}]
+set_thread_count $::env(FLOW_THREADS)
+read_db $database
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set flop_master sg13g2_sdfrbpq_1
+puts "edit: $database with the changes in $diff"
+
+# Remove the fillers, which new cells need the room of
+remove_fillers
+
+# Note each signal net's pins and each cell's place
+proc net_signatures {} {
+    set signatures {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend pins [list [$inst getName] [[$iterm getMTerm] getName] {*}[$inst getLocation] [$inst getOrient]]
+        }
+        foreach bterm [$net getBTerms] {
+            lappend pins [list PIN [$bterm getName]]
+        }
+        dict set signatures [$net getName] [lsort $pins]
+    }
+    return $signatures
+}
+set nets_before [net_signatures]
+array set status_before {}
+array set place_before {}
+foreach inst [$block getInsts] {
+    set status_before([$inst getName]) [$inst getPlacementStatus]
+    set place_before([$inst getName]) [$inst getLocation]
+}
+
+# Read the changes and their cones
+proc read_lines {path} {
+    set handle [open $path]
+    set lines [split [string trim [read $handle]] "\n"]
+    close $handle
+    return $lines
+}
+set changes [read_lines $diff/changes.txt]
+set cones [read_lines $diff/cones.txt]
+
+# Index the flops by register and the clock gates by the registers they clock
+proc is_flop {inst} {
+    return [regexp {^sg13g2_s?dfrbpq?_} [[$inst getMaster] getName]]
+}
+proc is_buffer {inst} {
+    return [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]
+}
+proc register_of {name} {
+    set name [string map [list "\\" ""] $name]
+    set index [string last {$} $name]
+    return [expr {$index < 0 ? $name : [string range $name 0 [expr {$index - 1}]]}]
+}
+proc driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+proc loads {net} {
+    set result {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+            lappend result $iterm
+        }
+    }
+    return $result
+}
+array set flops {}
+foreach inst [$block getInsts] {
+    if {[is_flop $inst]} {
+        set flops([register_of [$inst getName]]) $inst
+    }
+}
+array set gate_registers {}
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_slgcp* [[$inst getMaster] getName]]} continue
+    set registers {}
+    set nets [list [[$inst findITerm GCLK] getNet]]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        if {$net eq "NULL"} continue
+        foreach iterm [loads $net] {
+            set load [$iterm getInst]
+            if {[is_flop $load]} {
+                lappend registers [register_of [$load getName]]
+            } elseif {[is_buffer $load]} {
+                lappend nets [[$load findITerm X] getNet]
+            }
+        }
+    }
+    set gate_registers([$inst getName]) $registers
+}
+puts "edit: [array size flops] flops, [array size gate_registers] clock gates in the database"
+
+# Find the source of a net above its buffers and hold cells
+array set root_cache {}
+proc root {net} {
+    global root_cache
+    set start [$net getName]
+    if {[info exists root_cache($start)]} {
+        return $root_cache($start)
+    }
+    while {1} {
+        set iterm [driver $net]
+        if {$iterm eq "" || ![is_buffer [$iterm getInst]]} break
+        set net [[[$iterm getInst] findITerm A] getNet]
+    }
+    set iterm [driver $net]
+    set key [$net getName]
+    if {$iterm ne ""} {
+        switch [[[$iterm getInst] getMaster] getName] {
+            sg13g2_tielo { set key const0 }
+            sg13g2_tiehi { set key const1 }
+        }
+    }
+    set root_cache($start) $key
+    return $key
+}
+
+# Hash every logic cell by its master's function and the sources of its inputs
+# A patched cell with the same function on the same sources reuses the cell in place.
+proc function_of {master} {
+    regsub {_[0-9]+$} $master {} function
+    return $function
+}
+proc cell_key {function inputs} {
+    return [list $function {*}[lsort -index 0 $inputs]]
+}
+array set cell_hash {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[is_flop $inst] || [is_buffer $inst] || [[$inst getMaster] isBlock]} continue
+    if {[regexp {^sg13g2_(slgcp|tie|antenna|fill|decap)} $master]} continue
+    set inputs {}
+    set output ""
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        if {[$iterm isOutputSignal]} {
+            set output [$iterm getNet]
+        } elseif {[$iterm getNet] ne "NULL"} {
+            lappend inputs [list [[$iterm getMTerm] getName] [root [$iterm getNet]]]
+        }
+    }
+    if {$output ne "" && $output ne "NULL"} {
+        set cell_hash([cell_key [function_of $master] $inputs]) $output
+    }
+}
+puts "edit: [array size cell_hash] logic cells hashed"
+
+# Counters and records of the edit
+set added_cells {}
+set reused 0
+set removed_cells {}
+set touched_nets {}
+set cell_index 0
+proc new_net {} {
+    global block cell_index
+    incr cell_index
+    return [odb::dbNet_create $block fine_start_net_$cell_index]
+}
+proc new_cell {master} {
+    global block db cell_index added_cells
+    incr cell_index
+    set inst [odb::dbInst_create $block [$db findMaster $master] fine_start_cell_$cell_index]
+    if {$inst eq "NULL"} {
+        error "edit: cannot create a $master"
+    }
+    lappend added_cells $inst
+    return $inst
+}
+proc move_pin {iterm net} {
+    global touched_nets
+    set old [$iterm getNet]
+    if {$old ne "NULL"} {
+        lappend touched_nets $old
+        $iterm disconnect
+    }
+    $iterm connect $net
+}
+
+# Map the patched netlist's leaves to the database's nets
+# Each mapped net is {net key}: the net that a new pin joins and the source that the hash uses.
+# A constant gets a tie cell of its own for each pin that needs it.
+array set mapped {}
+proc tap {bnet} {
+    global mapped
+    if {![info exists mapped($bnet)]} {
+        error "edit: the patched net $bnet is not mapped"
+    }
+    return $mapped($bnet)
+}
+proc connect_input {iterm bnet} {
+    lassign [tap $bnet] net key
+    if {$net eq "const0" || $net eq "const1"} {
+        set high [expr {$net eq "const1"}]
+        set tie [new_cell [expr {$high ? "sg13g2_tiehi" : "sg13g2_tielo"}]]
+        set net [new_net]
+        [$tie findITerm [expr {$high ? "L_HI" : "L_LO"}]] connect $net
+    }
+    move_pin $iterm $net
+}
+foreach line $cones {
+    set words [split $line]
+    if {[lindex $words 0] ne "leaf"} continue
+    lassign $words - bnet kind name pin
+    switch $kind {
+        q {
+            if {![info exists flops($name)]} continue
+            set net [[$flops($name) findITerm Q] getNet]
+            if {$net eq "NULL"} {
+                set net [new_net]
+                [$flops($name) findITerm Q] connect $net
+            }
+            set mapped($bnet) [list $net [root $net]]
+        }
+        pi {
+            set bterm [$block findBTerm $name]
+            if {$bterm eq "NULL"} {
+                error "edit: no port $name"
+            }
+            set net [$bterm getNet]
+            set portloads [loads $net]
+            if {[llength $portloads] == 1 && [is_buffer [[lindex $portloads 0] getInst]]} {
+                set net [[[[lindex $portloads 0] getInst] findITerm X] getNet]
+            }
+            set mapped($bnet) [list $net [root $net]]
+        }
+        mo {
+            set iterm [[$block findInst $name] findITerm $pin]
+            set net [$iterm getNet]
+            if {$net eq "NULL"} {
+                set net [new_net]
+                $iterm connect $net
+            }
+            set mapped($bnet) [list $net [root $net]]
+        }
+        const {
+            set mapped($bnet) [list const$name const$name]
+        }
+        default {
+            error "edit: unknown leaf $line"
+        }
+    }
+}
+
+# Create the new flops, which are scan flops from the start
+# A flop that only the patched netlist has takes its name, so that its register keeps its name.
+set new_flops {}
+foreach line $changes {
+    lassign [split $line] verdict point
+    if {$verdict ne "added" || ![string match d:* $point]} continue
+    set register [string range $point 2 end]
+    set name ""
+    foreach cone_line $cones {
+        set words [split $cone_line]
+        if {[lindex $words 0] eq "flopname" && [lindex $words 1] eq $register} {
+            set name [lindex $words 2]
+        }
+    }
+    if {$name eq ""} {
+        set name "$register\$_DFF_PN0_"
+    }
+    set inst [odb::dbInst_create $block [$db findMaster $flop_master] [string map {[ \\[ ] \\]} $name]]
+    lappend added_cells $inst
+    set flops($register) $inst
+    lappend new_flops $register
+    set net [new_net]
+    [$inst findITerm Q] connect $net
+    set mapped(new:$register) [list $net [$net getName]]
+}
+foreach line $cones {
+    set words [split $line]
+    if {[lindex $words 0] eq "leaf" && [lindex $words 2] eq "q" && [lsearch -exact $new_flops [lindex $words 3]] >= 0} {
+        set mapped([lindex $words 1]) $mapped(new:[lindex $words 3])
+    }
+}
+puts "edit: [llength $new_flops] new flops"
+
+# Copy the cones, reusing every cell that the database already has
+foreach line $cones {
+    set words [split $line]
+    if {[lindex $words 0] ne "cell"} continue
+    set inputs [lrange $words 5 end]
+    lassign $words - name master output_pin output_net
+
+    # Let the patched netlist's buffers through, since the flow buffers the nets again
+    if {[regexp {^sg13g2_(buf|dlygate)} $master]} {
+        set mapped($output_net) [tap [lindex $inputs 1]]
+        continue
+    }
+    set keys {}
+    foreach {pin bnet} $inputs {
+        lappend keys [list $pin [lindex [tap $bnet] 1]]
+    }
+    set key [cell_key [function_of $master] $keys]
+    if {[info exists cell_hash($key)]} {
+        set net $cell_hash($key)
+        set mapped($output_net) [list $net [$net getName]]
+        incr reused
+        continue
+    }
+    set inst [new_cell $master]
+    set net [new_net]
+    [$inst findITerm $output_pin] connect $net
+    foreach {pin bnet} $inputs {
+        connect_input [$inst findITerm $pin] $bnet
+    }
+    set mapped($output_net) [list $net [$net getName]]
+    set cell_hash($key) $net
+}
+puts "edit: [llength $added_cells] cells added, $reused patched cells found in place"
+
+# Reconnect the changed endpoints
+array set gate_flops {}
+foreach line $cones {
+    set words [split $line]
+    if {[lindex $words 0] eq "gateflops"} {
+        set gate_flops([lindex $words 1]) [lrange $words 2 end]
+    }
+}
+proc gate_family {bgate} {
+    global gate_flops gate_registers block
+    set family {}
+    foreach name [array names gate_registers] {
+        foreach register $gate_registers($name) {
+            if {[lsearch -exact $gate_flops($bgate) $register] >= 0} {
+                lappend family [$block findInst $name]
+                break
+            }
+        }
+    }
+    if {[llength $family] == 0} {
+        error "edit: no clock gate of the database clocks the flops of $bgate"
+    }
+    return $family
+}
+set reconnected 0
+set clock_moves {}
+foreach line $cones {
+    set words [split $line]
+    switch [lindex $words 0] {
+        connect {
+            lassign $words - kind key bnet
+            switch $kind {
+                d - r {
+                    set pin [expr {$kind eq "d" ? "D" : "RESET_B"}]
+                    connect_input [$flops($key) findITerm $pin] $bnet
+                }
+                g - e {
+                    set pin [expr {$kind eq "g" ? "GATE" : "SCE"}]
+                    foreach gate [gate_family $key] {
+                        connect_input [$gate findITerm $pin] $bnet
+                    }
+                }
+                mi {
+                    set bnet [lindex $words 4]
+                    connect_input [[$block findInst $key] findITerm [lindex $words 3]] $bnet
+                }
+                po {
+                    set bterm [$block findBTerm $key]
+                    set iterm [driver [$bterm getNet]]
+                    if {$iterm ne "" && [is_buffer [$iterm getInst]]} {
+                        connect_input [[$iterm getInst] findITerm A] $bnet
+                    } else {
+                        lappend touched_nets [$bterm getNet]
+                        $bterm disconnect
+                        $bterm connect [lindex [tap $bnet] 0]
+                    }
+                }
+            }
+            incr reconnected
+        }
+        clock {
+            lappend clock_moves [lindex $words 1] [lindex $words 2]
+        }
+    }
+}
+puts "edit: $reconnected endpoints reconnected, [expr {[llength $clock_moves] / 2}] flop clocks to place"
+
+# Take the dropped flops out of their chains
+# The scan input of the flop after a dropped one moves to the dropped flop's own scan input.
+proc chain_links {net} {
+    set links {}
+    foreach iterm [loads $net] {
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "SCD"} {
+            lappend links $iterm
+        } elseif {[is_buffer $inst] && [chain_reaches [[$inst findITerm X] getNet]]} {
+            lappend links $iterm
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        lappend links $bterm
+    }
+    return $links
+}
+proc chain_reaches {net} {
+    if {[llength [$net getBTerms]]} {
+        return 1
+    }
+    foreach iterm [loads $net] {
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "SCD"} {
+            return 1
+        }
+        if {[is_buffer $inst] && [chain_reaches [[$inst findITerm X] getNet]]} {
+            return 1
+        }
+    }
+    return 0
+}
+proc chain_ends {net} {
+    if {[llength [$net getBTerms]]} {
+        return 1
+    }
+    foreach iterm [loads $net] {
+        set inst [$iterm getInst]
+        if {[is_buffer $inst] && [chain_reaches [[$inst findITerm X] getNet]] && [chain_ends [[$inst findITerm X] getNet]]} {
+            return 1
+        }
+    }
+    return 0
+}
+proc move_link {link net} {
+    global touched_nets
+    lappend touched_nets [$link getNet]
+    $link disconnect
+    $link connect $net
+}
+set dropped {}
+foreach line $changes {
+    lassign [split $line] verdict point
+    if {$verdict ne "removed" || ![string match d:* $point]} continue
+    set register [string range $point 2 end]
+    set inst $flops($register)
+    set scan_input [[$inst findITerm SCD] getNet]
+    foreach link [chain_links [[$inst findITerm Q] getNet]] {
+        move_link $link $scan_input
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+            lappend touched_nets [$iterm getNet]
+        }
+    }
+    lappend dropped $register
+    lappend removed_cells [$inst getName]
+    odb::dbInst_destroy $inst
+    unset flops($register)
+}
+puts "edit: [llength $dropped] flops dropped"
+
+# Sweep the cells left without loads, repeatedly
+# Antenna diodes do not count as loads and go with their net.
+proc sweep {nets} {
+    global removed_cells touched_nets block destroyed
+    set count 0
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        if {[info exists destroyed($net)]} continue
+        if {[llength [loads $net]] || [llength [$net getBTerms]]} continue
+        set iterm [driver $net]
+        if {$iterm ne ""} {
+            set inst [$iterm getInst]
+            if {[is_flop $inst] || [[$inst getMaster] isBlock]} continue
+            set live 0
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [$output getNet] ne $net} {
+                    set live 1
+                }
+            }
+            if {$live} continue
+            foreach input [$inst getITerms] {
+                if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                    lappend nets [$input getNet]
+                    lappend touched_nets [$input getNet]
+                }
+            }
+            lappend removed_cells [$inst getName]
+            odb::dbInst_destroy $inst
+            incr count
+        }
+        foreach diode [$net getITerms] {
+            lappend removed_cells [[$diode getInst] getName]
+            odb::dbInst_destroy [$diode getInst]
+            incr count
+        }
+        if {[llength [$net getITerms]] == 0} {
+            set destroyed($net) 1
+            odb::dbNet_destroy $net
+        }
+    }
+    return $count
+}
+array set destroyed {}
+set swept [sweep [lsort -unique $touched_nets]]
+puts "edit: $swept cells swept"
+
+# Check that every load still has a driver
+set undriven 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {[llength [loads $net]] && [driver $net] eq "" && [llength [$net getBTerms]] == 0} {
+        puts "edit: [$net getName] has loads and no driver"
+        incr undriven
+    }
+}
+if {$undriven} {
+    error "edit: $undriven nets without a driver"
+}
+
+# Place each new cell at the centroid of the pins it connects to
+# Cells that only meet other new cells take their places from the previous round. Nets of more
+# than 16 pins (resets, enables) are left out of the centroid, since they span the die.
+proc pin_point {iterm} {
+    set box [[$iterm getInst] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+array set centre {}
+set placed_cells {}
+foreach inst $added_cells {
+    lappend placed_cells $inst
+}
+for {set round 0} {$round < 20} {incr round} {
+    foreach inst $placed_cells {
+        set sum_x 0.0
+        set sum_y 0.0
+        set count 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            set pins [$net getITerms]
+            if {[llength $pins] > 16} continue
+            foreach other $pins {
+                set neighbour [$other getInst]
+                if {$neighbour eq $inst} continue
+                if {[info exists centre($neighbour)]} {
+                    lassign $centre($neighbour) x y
+                } elseif {[$neighbour getPlacementStatus] ne "NONE"} {
+                    lassign [pin_point $other] x y
+                } else {
+                    continue
+                }
+                set sum_x [expr {$sum_x + $x}]
+                set sum_y [expr {$sum_y + $y}]
+                incr count
+            }
+            foreach bterm [$net getBTerms] {
+                set box [$bterm getBBox]
+                set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2}]
+                set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2}]
+                incr count
+            }
+        }
+        if {$count > 0} {
+            set centre($inst) [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+        }
+    }
+}
+set core [$block getCoreArea]
+foreach inst $placed_cells {
+    if {![info exists centre($inst)]} {
+        error "edit: [$inst getName] has no placed neighbour"
+    }
+    lassign $centre($inst) x y
+    set x [expr {min(max(round($x), [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
+    set y [expr {min(max(round($y), [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+}
+puts "edit: [llength $placed_cells] new cells placed at their centroids"
+
+# Trace a clock pin back to its functional clock mux
+array set mux_domain {}
+foreach port {clk_core hclk clk_adc} {
+    foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+        set mux_domain([[$iterm getInst] getName]) $port
+    }
+}
+proc domain_of {inst} {
+    global mux_domain
+    set pin [$inst findITerm CLK]
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set net [$pin getNet]
+        if {$net eq "NULL"} { return "" }
+        set iterm [driver $net]
+        if {$iterm eq ""} { return "" }
+        set source [$iterm getInst]
+        if {[info exists mux_domain([$source getName])]} { return $mux_domain([$source getName]) }
+        set pin [$source findITerm CLK]
+        if {$pin eq "NULL"} { set pin [$source findITerm A] }
+        if {$pin eq "NULL"} { return "" }
+    }
+    return ""
+}
+
+# Put each new or moved flop on a leaf of its own branch
+# The branch is found by the flops that the patched netlist clocks from the same source. The
+# nearest leaf with room takes the flop, and where the leaves near it already drive 8 sinks, a
+# copy of the nearest leaf buffer on the same parent net is added beside the flop.
+array set source {}
+foreach line $cones {
+    set words [split $line]
+    if {[lindex $words 0] eq "source"} {
+        lappend sources([lindex $words 2]) [lindex $words 1]
+        set source([lindex $words 1]) [lindex $words 2]
+    }
+}
+proc distance {a b} {
+    return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+proc location {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set leaf_reach [expr {60 * $dbu}]
+set clock_report {}
+set new_leaves {}
+set clocked {}
+foreach register $new_flops {
+    dict set clocked $register $source($register)
+}
+foreach {register clock} $clock_moves {
+    dict set clocked $register $clock
+}
+dict for {register clock} $clocked {
+    set inst $flops($register)
+    set here [location $inst]
+    set leaves {}
+    foreach reference $sources($clock) {
+        if {![info exists flops($reference)] || $reference in $new_flops} continue
+        set net [[$flops($reference) findITerm CLK] getNet]
+        if {$net ne "NULL" && [lsearch -exact $leaves $net] < 0} {
+            lappend leaves $net
+        }
+    }
+    foreach net $new_leaves {
+        if {[dict get $net clock] eq $clock} {
+            lappend leaves [dict get $net net]
+        }
+    }
+    if {[llength $leaves] == 0} {
+        error "edit: no flop of the database shares the clock $clock of $register"
+    }
+    set ranked {}
+    foreach net $leaves {
+        lappend ranked [list [distance $here [location [[driver $net] getInst]]] $net]
+    }
+    set ranked [lsort -integer -index 0 $ranked]
+    set chosen ""
+    foreach entry $ranked {
+        lassign $entry gap net
+        if {$gap > $leaf_reach && $chosen eq "" && $entry ne [lindex $ranked 0]} break
+        if {[llength [loads $net]] < 8} {
+            set chosen $net
+            break
+        }
+    }
+    if {$chosen eq ""} {
+        set leaf [[driver [lindex [lindex $ranked 0] 1]] getInst]
+        if {[$leaf findITerm A] eq "NULL"} {
+            error "edit: the leaf of $register is driven by [$leaf getName], which is no buffer"
+        }
+        set parent [[$leaf findITerm A] getNet]
+        set buffer [new_cell [[$leaf getMaster] getName]]
+        set chosen [new_net]
+        $chosen setSigType CLOCK
+        [$buffer findITerm A] connect $parent
+        [$buffer findITerm X] connect $chosen
+        lassign $here x y
+        $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+        $buffer setPlacementStatus PLACED
+        lappend placed_cells $buffer
+        lappend new_leaves [dict create clock $clock net $chosen]
+        lappend touched_nets $parent
+        puts "edit: new leaf buffer [$buffer getName] ([[$leaf getMaster] getName]) beside $register, parent [$parent getName] now drives [llength [loads $parent]]"
+        if {[llength [loads $parent]] > 8} {
+            puts "edit: WARNING [$parent getName] drives [llength [loads $parent]] sinks"
+        }
+    }
+    move_pin [$inst findITerm CLK] $chosen
+    lappend clock_report [list $register [$chosen getName] [[[driver $chosen] getInst] getName] [llength [loads $chosen]]]
+}
+
+# Link each new flop into the nearest chain of its own domain
+# The flop goes after its nearest scan flop of the same domain, and before it where that flop ends
+# its chain and the new one is a synchronizer's first stage.
+set first_stages {}
+foreach port {rst_core_n rst_adc_n} {
+    set nets [list [[$block findBTerm $port] getNet]]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[[$iterm getMTerm] getName] eq "D"} {
+                lappend first_stages [$inst getName]
+            } elseif {[$iterm isInputSignal] && [is_buffer $inst]} {
+                lappend nets [[$inst findITerm X] getNet]
+            }
+        }
+    }
+}
+set chain_report {}
+foreach register $new_flops {
+    set inst $flops($register)
+    set domain [domain_of $inst]
+    if {$domain eq ""} {
+        error "edit: no functional clock reaches $register"
+    }
+    set here [location $inst]
+    set best ""
+    foreach candidate [array names flops] {
+        set other $flops($candidate)
+        if {$other eq $inst || [[$other findITerm SCD] getNet] eq "NULL"} continue
+        set gap [distance $here [location $other]]
+        if {$best ne "" && $gap >= $best_gap} continue
+        if {[domain_of $other] ne $domain} continue
+        set best $other
+        set best_gap $gap
+    }
+    set output [[$best findITerm Q] getNet]
+    set links [chain_links $output]
+    set ends_chain [chain_ends $output]
+    if {$ends_chain && [$inst getName] in $first_stages} {
+        set input [[$best findITerm SCD] getNet]
+        [$inst findITerm SCD] connect $input
+        move_pin [$best findITerm SCD] [[$inst findITerm Q] getNet]
+        set position before
+    } else {
+        [$inst findITerm SCD] connect $output
+        lappend touched_nets $output
+        foreach link $links {
+            move_link $link [[$inst findITerm Q] getNet]
+        }
+        set position after
+    }
+    [$inst findITerm SCE] connect [[$best findITerm SCE] getNet]
+    lappend touched_nets [[$best findITerm SCE] getNet]
+    lappend chain_report [list $register $domain $position [$best getName]]
+}
+
+# Take the reset and scan enable from the nearest flop on the same source
+# A new flop's reset maps to the synchronizer's output, which the flow has buffered into a tree.
+foreach register $new_flops {
+    set inst $flops($register)
+    set pin [$inst findITerm RESET_B]
+    set wanted [root [$pin getNet]]
+    set here [location $inst]
+    set best ""
+    foreach candidate [array names flops] {
+        set other $flops($candidate)
+        if {$other eq $inst || $candidate in $new_flops} continue
+        set gap [distance $here [location $other]]
+        if {$best ne "" && $gap >= $best_gap} continue
+        set net [[$other findITerm RESET_B] getNet]
+        if {$net eq "NULL" || [root $net] ne $wanted} continue
+        set best $net
+        set best_gap $gap
+    }
+    if {$best ne ""} {
+        move_pin $pin $best
+    }
+}
+set swept [expr {$swept + [sweep [lsort -unique $touched_nets]]}]
+
+# Legalize the new cells with every other cell held
+set held {}
+foreach inst [$block getInsts] {
+    if {[lsearch -exact $placed_cells $inst] >= 0} continue
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+    }
+}
+detailed_placement
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+
+# Count what changed
+set moved 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[info exists place_before($name)] && $place_before($name) ne [$inst getLocation]} {
+        incr moved
+    }
+}
+set nets_after [net_signatures]
+set rerouted {}
+dict for {name pins} $nets_after {
+    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
+        lappend rerouted $name
+    }
+}
+set deleted 0
+dict for {name pins} $nets_before {
+    if {![dict exists $nets_after $name]} {
+        incr deleted
+    }
+}
+set added_count 0
+foreach inst [$block getInsts] {
+    if {![info exists place_before([$inst getName])]} {
+        incr added_count
+    }
+}
+set removed_count [llength [lsort -unique $removed_cells]]
+
+# Write the database, its netlist and the report
+write_db $build/edit.odb
+write_verilog $build/edit.v
+set handle [open $build/edit_nets.txt w]
+foreach name [lsort $rerouted] {
+    puts $handle $name
+}
+close $handle
+set report [open $build/edit.rpt w]
+puts $report "Functional edit of $database"
+puts $report ""
+puts $report "cells added      $added_count"
+puts $report "cells reused     $reused"
+puts $report "cells removed    $removed_count"
+puts $report "cells moved      $moved"
+puts $report "flops added      [llength $new_flops]"
+puts $report "flops dropped    [llength $dropped]"
+puts $report "nets touched     [llength $rerouted] (edit_nets.txt)"
+puts $report "nets deleted     $deleted"
+puts $report ""
+puts $report "Flops added: register, domain, place in the chain, neighbour"
+foreach entry $chain_report {
+    puts $report "  [join $entry {  }]"
+}
+puts $report ""
+puts $report "Clock leaves: register, leaf net, leaf driver, sinks on the leaf"
+foreach entry $clock_report {
+    puts $report "  [join $entry {  }]"
+}
+puts $report ""
+puts $report "Flops dropped"
+foreach register $dropped {
+    puts $report "  $register"
+}
+close $report
+puts "edit: $added_count cells added, $removed_count removed, $moved moved, [llength $rerouted] nets touched"
+puts "edit: wrote $build/edit.odb"
