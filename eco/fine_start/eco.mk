@@ -8,7 +8,7 @@ FS_PATCHES := $(sort $(wildcard $(FS_PATCH_FOLDER)/*.patch))
 FS_SOURCES := $(shell find rtl model tb tests constraints scripts -type f -not -name '*.pyc' | sort) design.json
 FS_COPIED := rtl model tb tests constraints scripts design.json
 FS_EDIT_SCRIPT ?= eco/fine_start/edit.tcl
-FS_EDIT_FILES := $(FS_EDIT_SCRIPT) $(filter-out $(FS_EDIT_SCRIPT),$(wildcard eco/fine_start/edit*.tcl))
+FS_EDIT_FILES ?= $(FS_EDIT_SCRIPT) eco/fine_start/netlist.py eco/fine_start/netlist_diff.py eco/fine_start/netlist_diff.tcl
 FS_GATE_ENABLES := $(wildcard eco/fine_start/gate_enables.tcl)
 FS_VIEWS_RUN ?= fs1
 FS_OPENROAD := FLOW_BUILD=$(FS) $(OPENROAD)
@@ -67,9 +67,14 @@ $(FS)/synth.v: $(FS_SYNTH_STAMP) $(FS_SRC)/design.json
 		yosys -c flow/synth.tcl > $(FS_LOGS)/synth.log 2>&1 || { tail -20 $(FS_LOGS)/synth.log; exit 1; }
 	python3 scripts/count_cells.py $(FS)/synth_stat.json $(LIBERTY_SLOW) | tee $(FS)/synth_cells.rpt
 
-# Edit the routed database of release 1.0
+# Compare the two synthesized netlists by endpoint, then edit the routed database of release 1.0
 $(FS)/edit.odb: $(FS_EDIT_STAMP) $(FS)/synth.v $(BUILD)/final.odb
-	time FLOW_CORNERS="slow fast" EDIT_START=$(BUILD) $(FS_OPENROAD) $(FS_EDIT_SCRIPT) 2>&1 | tee $(FS_LOGS)/edit.log
+	rm -rf $(FS)/diff
+	time ECO_REFERENCE=$(BUILD)/synth.v ECO_OTHER=$(FS)/synth.v ECO_OUT=$(FS)/diff yosys -c eco/fine_start/netlist_diff.tcl \
+		> $(FS_LOGS)/diff.log 2>&1 || { tail -20 $(FS_LOGS)/diff.log; exit 1; }
+	grep '^netlist_diff:' $(FS_LOGS)/diff.log | tail -5
+	time FLOW_CORNERS="slow fast" ECO_DATABASE=$(BUILD)/final.odb ECO_DIFF=$(FS)/diff $(FS_OPENROAD) $(FS_EDIT_SCRIPT) \
+		2>&1 | tee $(FS_LOGS)/edit.log
 	test -s $(FS)/edit.odb -a -f $(FS)/edit_nets.txt || { echo "edit: no edit.odb or edit_nets.txt"; exit 1; }
 
 # Reroute the nets that the edit touched
