@@ -1,9 +1,32 @@
 # Functional edit of the routed database
 
 set build $::env(FLOW_BUILD)
-set database [expr {[info exists ::env(ECO_DATABASE)] ? $::env(ECO_DATABASE) : "build/flow/final.odb"}]
-set diff [expr {[info exists ::env(ECO_DIFF)] ? $::env(ECO_DIFF) : "$build/diff"}]
+set start [expr {[info exists ::env(EDIT_START)] ? $::env(EDIT_START) : "build/flow"}]
+set script_folder [file dirname [file normalize [info script]]]
+set database $start/final.odb
+set diff $build/diff
 set_thread_count $::env(FLOW_THREADS)
+file mkdir $build/logs
+
+# Run the netlist difference in yosys and echo its progress
+proc run_difference {log args} {
+    global script_folder
+    puts "edit: [join $args] yosys -c $script_folder/netlist_diff.tcl"
+    set failed [catch {exec env {*}$args yosys -c $script_folder/netlist_diff.tcl > $log 2>@1}]
+    set handle [open $log]
+    foreach line [split [read $handle] "\n"] {
+        if {[string match netlist_diff:* $line] || [string match ERROR* $line]} {
+            puts $line
+        }
+    }
+    close $handle
+    if {$failed} {
+        error "edit: the netlist difference failed, see $log"
+    }
+}
+
+# Find the endpoints whose function changed
+run_difference $build/logs/netlist_diff.log ECO_REFERENCE=$start/synth.v ECO_OTHER=$build/synth.v ECO_OUT=$diff
 read_db $database
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -290,7 +313,29 @@ foreach line $cones {
 }
 puts "edit: [llength $new_flops] new flops"
 
+# Create the new clock gates
+# A gate that the patched netlist adds drives only new flops, so it gets a name of its own.
+array set new_gates {}
+foreach line $cones {
+    set words [split $line]
+    if {[lindex $words 0] ne "gateclock"} continue
+    set gate [new_cell sg13g2_slgcp_1]
+    set output [new_net]
+    $output setSigType CLOCK
+    [$gate findITerm GCLK] connect $output
+    set new_gates([lindex $words 1]) $gate
+}
+puts "edit: [array size new_gates] new clock gates"
+
 # Copy the cones, reusing every cell that the database already has
+array set created {}
+array set cone_inputs {}
+foreach line $cones {
+    set words [split $line]
+    if {[lindex $words 0] eq "cell"} {
+        set cone_inputs([lindex $words 4]) [list [lindex $words 2] [lrange $words 5 end]]
+    }
+}
 foreach line $cones {
     set words [split $line]
     if {[lindex $words 0] ne "cell"} continue
@@ -313,6 +358,7 @@ foreach line $cones {
         incr reused
         continue
     }
+    set created($output_net) 1
     set inst [new_cell $master]
     set net [new_net]
     [$inst findITerm $output_pin] connect $net
@@ -333,7 +379,10 @@ foreach line $cones {
     }
 }
 proc gate_family {bgate} {
-    global gate_flops gate_registers block
+    global gate_flops gate_registers block new_gates
+    if {[info exists new_gates($bgate)]} {
+        return [list $new_gates($bgate)]
+    }
     set family {}
     foreach name [array names gate_registers] {
         foreach register $gate_registers($name) {
@@ -390,6 +439,38 @@ foreach line $cones {
     }
 }
 puts "edit: $reconnected endpoints reconnected, [expr {[llength $clock_moves] / 2}] flop clocks to place"
+
+# Count the new and the reused cells in each endpoint's cone
+proc cone_count {bnet} {
+    global cone_inputs created
+    set seen {}
+    set stack [list $bnet]
+    set new 0
+    set total 0
+    while {[llength $stack]} {
+        set stack [lassign $stack net]
+        if {[dict exists $seen $net] || ![info exists cone_inputs($net)]} continue
+        dict set seen $net 1
+        lassign $cone_inputs($net) master inputs
+        if {![regexp {^sg13g2_(buf|dlygate)} $master]} {
+            incr total
+            if {[info exists created($net)]} {
+                incr new
+            }
+        }
+        foreach {pin input} $inputs {
+            lappend stack $input
+        }
+    }
+    return [list $new $total]
+}
+set cone_report {}
+foreach line $cones {
+    set words [split $line]
+    if {[lindex $words 0] ne "connect"} continue
+    lassign [cone_count [lindex $words end]] new total
+    lappend cone_report [list [join [lrange $words 1 end-1] :] $new $total]
+}
 
 # Take the dropped flops out of their chains
 # The scan input of the flop after a dropped one moves to the dropped flop's own scan input.
@@ -523,8 +604,8 @@ if {$undriven} {
 }
 
 # Place each new cell at the centroid of the pins it connects to
-# Cells that only meet other new cells take their places from the previous round. Nets of more
-# than 16 pins (resets, enables) are left out of the centroid, since they span the die.
+# Cells that only meet other new cells take their places from the previous round. Of a net with
+# more than 16 pins (resets, enables, selects), which spans the die, only the driver counts.
 proc pin_point {iterm} {
     set box [[$iterm getInst] getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -543,7 +624,9 @@ for {set round 0} {$round < 20} {incr round} {
             set net [$iterm getNet]
             if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
             set pins [$net getITerms]
-            if {[llength $pins] > 16} continue
+            if {[llength $pins] > 16} {
+                set pins [lmap other $pins {expr {[$other isOutputSignal] ? $other : [continue]}}]
+            }
             foreach other $pins {
                 set neighbour [$other getInst]
                 if {$neighbour eq $inst} continue
@@ -607,17 +690,32 @@ proc domain_of {inst} {
     return ""
 }
 
-# Put each new or moved flop on a leaf of its own branch
-# The branch is found by the flops that the patched netlist clocks from the same source. The
-# nearest leaf with room takes the flop, and where the leaves near it already drive 8 sinks, a
-# copy of the nearest leaf buffer on the same parent net is added beside the flop.
+# Find the source of each flop's and each gate's clock in the patched netlist
 array set source {}
+array set gate_source {}
 foreach line $cones {
     set words [split $line]
-    if {[lindex $words 0] eq "source"} {
-        lappend sources([lindex $words 2]) [lindex $words 1]
-        set source([lindex $words 1]) [lindex $words 2]
+    switch [lindex $words 0] {
+        source {
+            lappend sources([lindex $words 2]) [lindex $words 1]
+            set source([lindex $words 1]) [lindex $words 2]
+        }
+        gatesource {
+            lappend gates_on([lindex $words 3]) [lindex $words 1]
+            set gate_source([lindex $words 1]) [lindex $words 3]
+        }
     }
+}
+proc bisect {entries limit} {
+    if {[llength $entries] <= $limit} {
+        return [list $entries]
+    }
+    set xs [lsort -integer [lmap entry $entries {lindex $entry 0}]]
+    set ys [lsort -integer [lmap entry $entries {lindex $entry 1}]]
+    set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+    set sorted [lsort -integer -index $axis $entries]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [bisect [lrange $sorted 0 [expr {$half - 1}]] $limit] [bisect [lrange $sorted $half end] $limit]]
 }
 proc distance {a b} {
     return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
@@ -626,34 +724,23 @@ proc location {inst} {
     set box [$inst getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
+
+# Join a clock pin to the nearest of a branch's leaf nets that has room
+# A leaf with room within 60 um takes the pin. Where the leaves there already drive 8 sinks, a copy
+# of the nearest leaf's buffer on the same parent net is added beside the pin, and later pins of the
+# branch can join it.
 set leaf_reach [expr {60 * $dbu}]
-set clock_report {}
 set new_leaves {}
-set clocked {}
-foreach register $new_flops {
-    dict set clocked $register $source($register)
-}
-foreach {register clock} $clock_moves {
-    dict set clocked $register $clock
-}
-dict for {register clock} $clocked {
-    set inst $flops($register)
-    set here [location $inst]
-    set leaves {}
-    foreach reference $sources($clock) {
-        if {![info exists flops($reference)] || $reference in $new_flops} continue
-        set net [[$flops($reference) findITerm CLK] getNet]
-        if {$net ne "NULL" && [lsearch -exact $leaves $net] < 0} {
-            lappend leaves $net
-        }
-    }
-    foreach net $new_leaves {
-        if {[dict get $net clock] eq $clock} {
-            lappend leaves [dict get $net net]
+proc attach {iterm branch leaves} {
+    global leaf_reach new_leaves placed_cells touched_nets
+    set here [location [$iterm getInst]]
+    foreach entry $new_leaves {
+        if {[lindex $entry 0] eq $branch} {
+            lappend leaves [lindex $entry 1]
         }
     }
     if {[llength $leaves] == 0} {
-        error "edit: no flop of the database shares the clock $clock of $register"
+        error "edit: the branch $branch has no leaf for [[$iterm getInst] getName]"
     }
     set ranked {}
     foreach net $leaves {
@@ -663,16 +750,26 @@ dict for {register clock} $clocked {
     set chosen ""
     foreach entry $ranked {
         lassign $entry gap net
-        if {$gap > $leaf_reach && $chosen eq "" && $entry ne [lindex $ranked 0]} break
+        if {$gap > $leaf_reach && $entry ne [lindex $ranked 0]} break
         if {[llength [loads $net]] < 8} {
             set chosen $net
             break
         }
     }
     if {$chosen eq ""} {
-        set leaf [[driver [lindex [lindex $ranked 0] 1]] getInst]
+        set leaf ""
+        foreach entry $ranked {
+            set candidate [[driver [lindex $entry 1]] getInst]
+            if {[$candidate findITerm A] ne "NULL" && [llength [loads [[$candidate findITerm A] getNet]]] < 8} {
+                set leaf $candidate
+                break
+            }
+        }
+        if {$leaf eq ""} {
+            set leaf [[driver [lindex [lindex $ranked 0] 1]] getInst]
+        }
         if {[$leaf findITerm A] eq "NULL"} {
-            error "edit: the leaf of $register is driven by [$leaf getName], which is no buffer"
+            error "edit: the leaf of [[$iterm getInst] getName] is driven by [$leaf getName], which is no buffer"
         }
         set parent [[$leaf findITerm A] getNet]
         set buffer [new_cell [[$leaf getMaster] getName]]
@@ -684,14 +781,112 @@ dict for {register clock} $clocked {
         $buffer setLocation [expr {round($x)}] [expr {round($y)}]
         $buffer setPlacementStatus PLACED
         lappend placed_cells $buffer
-        lappend new_leaves [dict create clock $clock net $chosen]
+        lappend new_leaves [list $branch $chosen]
         lappend touched_nets $parent
-        puts "edit: new leaf buffer [$buffer getName] ([[$leaf getMaster] getName]) beside $register, parent [$parent getName] now drives [llength [loads $parent]]"
+        puts "edit: new leaf buffer [$buffer getName] ([[$leaf getMaster] getName]) on [$parent getName], which now drives [llength [loads $parent]]"
         if {[llength [loads $parent]] > 8} {
             puts "edit: WARNING [$parent getName] drives [llength [loads $parent]] sinks"
         }
     }
-    move_pin [$inst findITerm CLK] $chosen
+    move_pin $iterm $chosen
+    return $chosen
+}
+
+# Feed each new clock gate from a gate feed of its own clock, and place it among its flops
+# Its flops hang on the gate directly up to 8, and otherwise on leaf buffers of the master that the
+# neighbouring gates' leaves use, one for each group of at most 8 flops by place.
+set clock_report {}
+foreach {bgate gate} [array get new_gates] {
+    set members {}
+    foreach register $sources(gate:new:$bgate) {
+        lappend members $flops($register)
+    }
+    set points [lmap inst $members {location $inst}]
+    set sum_x 0
+    set sum_y 0
+    foreach point $points {
+        lassign $point x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    $gate setLocation [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]
+
+    set siblings {}
+    set masters {}
+    foreach other $gates_on($gate_source($bgate)) {
+        if {[info exists new_gates($other)]} continue
+        foreach inst [gate_family $other] {
+            lappend siblings [[$inst findITerm CLK] getNet]
+            foreach register $gate_registers([$inst getName]) {
+                set leaf [[driver [[$flops($register) findITerm CLK] getNet]] getInst]
+                if {[is_buffer $leaf]} {
+                    dict incr masters [[$leaf getMaster] getName]
+                }
+            }
+        }
+    }
+    set leaf_master [lindex [lsort -stride 2 -index 1 -integer -decreasing $masters] 0]
+    set feed [attach [$gate findITerm CLK] gate:$gate_source($bgate) $siblings]
+    puts "edit: new clock gate [$gate getName] for $bgate, fed from [$feed getName], [llength $members] flops"
+
+    set output [[$gate findITerm GCLK] getNet]
+    if {[llength $members] <= 8} {
+        foreach inst $members {
+            move_pin [$inst findITerm CLK] $output
+            lappend clock_report [list [register_of [$inst getName]] [$output getName] [$gate getName] [llength $members]]
+        }
+        continue
+    }
+    if {$leaf_master eq ""} {
+        error "edit: no leaf buffer of the gates beside $bgate to copy"
+    }
+    set entries {}
+    foreach inst $members {
+        lappend entries [list {*}[location $inst] $inst]
+    }
+    foreach group [bisect $entries 8] {
+        set buffer [new_cell $leaf_master]
+        set leaf [new_net]
+        $leaf setSigType CLOCK
+        [$buffer findITerm A] connect $output
+        [$buffer findITerm X] connect $leaf
+        set sum_x 0
+        set sum_y 0
+        foreach entry $group {
+            incr sum_x [lindex $entry 0]
+            incr sum_y [lindex $entry 1]
+        }
+        $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+        $buffer setPlacementStatus PLACED
+        lappend placed_cells $buffer
+        foreach entry $group {
+            set inst [lindex $entry 2]
+            move_pin [$inst findITerm CLK] $leaf
+            lappend clock_report [list [register_of [$inst getName]] [$leaf getName] [$buffer getName] [llength $group]]
+        }
+    }
+}
+
+# Put each other new or moved flop on a leaf of its own branch
+# The branch is found by the flops that the patched netlist clocks from the same source.
+set clocked {}
+foreach register $new_flops {
+    dict set clocked $register $source($register)
+}
+foreach {register clock} $clock_moves {
+    dict set clocked $register $clock
+}
+dict for {register clock} $clocked {
+    if {[string match gate:new:* $clock]} continue
+    set leaves {}
+    foreach reference $sources($clock) {
+        if {![info exists flops($reference)] || $reference in $new_flops} continue
+        set net [[$flops($reference) findITerm CLK] getNet]
+        if {$net ne "NULL" && [lsearch -exact $leaves $net] < 0} {
+            lappend leaves $net
+        }
+    }
+    set chosen [attach [$flops($register) findITerm CLK] $clock $leaves]
     lappend clock_report [list $register [$chosen getName] [[[driver $chosen] getInst] getName] [llength [loads $chosen]]]
 }
 
@@ -752,27 +947,37 @@ foreach register $new_flops {
     lappend chain_report [list $register $domain $position [$best getName]]
 }
 
-# Take the reset and scan enable from the nearest flop on the same source
-# A new flop's reset maps to the synchronizer's output, which the flow has buffered into a tree.
-foreach register $new_flops {
-    set inst $flops($register)
-    set pin [$inst findITerm RESET_B]
-    set wanted [root [$pin getNet]]
-    set here [location $inst]
+# Take resets and scan enables from the nearest old cell on the same source
+# They map to the synchronizer's output or the scan_en port, which the flow has buffered into trees.
+proc nearest_tap {iterm candidates} {
+    set pin [[$iterm getMTerm] getName]
+    set wanted [root [$iterm getNet]]
+    set here [location [$iterm getInst]]
     set best ""
-    foreach candidate [array names flops] {
-        set other $flops($candidate)
-        if {$other eq $inst || $candidate in $new_flops} continue
+    foreach other $candidates {
         set gap [distance $here [location $other]]
         if {$best ne "" && $gap >= $best_gap} continue
-        set net [[$other findITerm RESET_B] getNet]
+        set net [[$other findITerm $pin] getNet]
         if {$net eq "NULL" || [root $net] ne $wanted} continue
         set best $net
         set best_gap $gap
     }
-    if {$best ne ""} {
-        move_pin $pin $best
+    if {$best ne "" && $best ne [$iterm getNet]} {
+        move_pin $iterm $best
     }
+}
+set old_flops {}
+foreach register [array names flops] {
+    if {$register ni $new_flops} {
+        lappend old_flops $flops($register)
+    }
+}
+foreach register $new_flops {
+    nearest_tap [$flops($register) findITerm RESET_B] $old_flops
+}
+set old_gates [lmap name [array names gate_registers] {$block findInst $name}]
+foreach {bgate gate} [array get new_gates] {
+    nearest_tap [$gate findITerm SCE] $old_gates
 }
 set swept [expr {$swept + [sweep [lsort -unique $touched_nets]]}]
 
@@ -790,7 +995,21 @@ foreach inst $held {
     $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+
+# Connect the supplies of the new cells
 global_connect
+set unconnected 0
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            puts "edit: [$inst getName]/[[$iterm getMTerm] getName] has no supply"
+            incr unconnected
+        }
+    }
+}
+if {$unconnected > 0} {
+    error "edit: $unconnected supply pins unconnected"
+}
 
 # Count what changed
 set moved 0
@@ -821,9 +1040,14 @@ foreach inst [$block getInsts] {
 }
 set removed_count [llength [lsort -unique $removed_cells]]
 
-# Write the database, its netlist and the report
-write_db $build/edit.odb
+# Prove the edited netlist equal to the patched one before writing the database
+# Scan is left out: the flops' scan pins are not compared and scan_out is not an endpoint.
 write_verilog $build/edit.v
+run_difference $build/logs/edit_verify.log ECO_MODE=verify ECO_EXCLUDE=po:scan_out* ECO_REFERENCE=$build/synth.v \
+    ECO_OTHER=$build/edit.v ECO_OUT=$build/verify
+
+# Write the database and the report
+write_db $build/edit.odb
 set handle [open $build/edit_nets.txt w]
 foreach name [lsort $rerouted] {
     puts $handle $name
@@ -851,10 +1075,21 @@ foreach entry $clock_report {
     puts $report "  [join $entry {  }]"
 }
 puts $report ""
+puts $report "Cones: endpoint, new cells, logic cells in the patched cone"
+set whole 0
+foreach entry $cone_report {
+    lassign $entry endpoint new total
+    if {$total > 0 && $new == $total} {
+        incr whole
+    }
+    puts $report "  $endpoint  $new  $total[expr {$total > 0 && $new == $total ? {  copied whole} : {}}]"
+}
+puts $report "  $whole cones copied whole"
+puts $report ""
 puts $report "Flops dropped"
 foreach register $dropped {
     puts $report "  $register"
 }
 close $report
-puts "edit: $added_count cells added, $removed_count removed, $moved moved, [llength $rerouted] nets touched"
+puts "edit: $added_count cells added, $removed_count removed, $moved moved, [llength $rerouted] nets touched, $whole cones copied whole"
 puts "edit: wrote $build/edit.odb"

@@ -233,8 +233,7 @@ def cones(arguments):
                 changed.append(words[1])
 
     # Name the source of each flop's clock: its gate, or the net above its buffers
-    def clock_source(register):
-        net = patched.instances[flops[register]][1]["CLK"]
+    def clock_source(net):
         while True:
             name, pin = patched.driver.get(net, ("", net))
             if not name:
@@ -247,7 +246,7 @@ def cones(arguments):
             else:
                 return f"net:{net}"
 
-    sources = {register: clock_source(register) for register in flops}
+    sources = {register: clock_source(patched.instances[flops[register]][1]["CLK"]) for register in flops}
     flop_names = set(flops.values())
     emitted = set()
     lines = []
@@ -319,6 +318,9 @@ def cones(arguments):
             lines.append(f"connect po {key} {net}")
         elif kind == "k":
             lines.append(f"clock {key} {sources[key]}")
+        elif kind == "l" and key.startswith("new:"):
+            gate = key[len("new:"):]
+            lines.append(f"gateclock {gate} {clock_source(patched.instances[gate][1]['CLK'])}")
         elif kind in ("q", "qn", "pi", "mo", "c", "l"):
             raise ValueError(f"netlist_diff: no edit for the changed point {point}")
     with open(arguments.out, "w") as out:
@@ -329,6 +331,7 @@ def cones(arguments):
         for gate in sorted(gate_name):
             registers = sorted(gate_flops(patched, gate, flop_names))
             out.write(f"gateflops {gate} " + " ".join(registers) + "\n")
+            out.write(f"gatesource {gate} {gate_name[gate]} {clock_source(patched.instances[gate][1]['CLK'])}\n")
     log(f"netlist_diff: {sum(1 for line in lines if line.startswith('cell '))} cells in the changed cones")
 
 
