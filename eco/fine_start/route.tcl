@@ -33,25 +33,23 @@ foreach net [$block getNets] {
 puts "route: $unlisted unrouted nets that the edit did not list"
 
 # Route the touched nets globally
-# The incremental router takes only nets whose pins change inside it, so each touched net loses
-# its wire and guides there and has its pins connected again.
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
-global_route -start_incremental
+# The incremental router needs the grid of a full run, and a full run already routes every net
+# that has no wire while it skips the rest, so the touched nets lose their wires and guides first.
+# On the draft's edit a full run at 50 congestion iterations ended with GRT-0116 after 18 minutes,
+# so this one may end with overflow, and the detailed router, whose markers fail this stage,
+# settles it.
 dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
     $net clearGuides
-    foreach iterm [$net getITerms] {
-        $iterm disconnect
-        $iterm connect $net
-    }
 }
-global_route -end_incremental -congestion_report_file $build/route_congestion.rpt
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+global_route -congestion_iterations 10 -allow_congestion -verbose -congestion_report_file $build/route_congestion.rpt
 
 # Stop on a touched net that got no global route
 set unguided {}
