@@ -25,8 +25,9 @@ proc run_difference {log args} {
     }
 }
 
-# Find the endpoints whose function changed
-run_difference $build/logs/netlist_diff.log ECO_REFERENCE=$start/synth.v ECO_OTHER=$build/synth.v ECO_OUT=$diff
+# Find the endpoints whose function changed, and the nets of their cones that the database has
+run_difference $build/logs/netlist_diff.log ECO_REFERENCE=$start/synth.v ECO_OTHER=$build/synth.v ECO_OUT=$diff \
+    ECO_BASE=$start/final.v
 read_db $database
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -56,10 +57,8 @@ proc net_signatures {} {
     return $signatures
 }
 set nets_before [net_signatures]
-array set status_before {}
 array set place_before {}
 foreach inst [$block getInsts] {
-    set status_before([$inst getName]) [$inst getPlacementStatus]
     set place_before([$inst getName]) [$inst getLocation]
 }
 
@@ -274,6 +273,16 @@ foreach line $cones {
         const {
             set mapped($bnet) [list const$name const$name]
         }
+        net {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+            }
+            if {$net eq "NULL"} {
+                error "edit: no net $name in the database"
+            }
+            set mapped($bnet) [list $net [root $net]]
+        }
         default {
             error "edit: unknown leaf $line"
         }
@@ -282,21 +291,19 @@ foreach line $cones {
 
 # Create the new flops, which are scan flops from the start
 # A flop that only the patched netlist has takes its name, so that its register keeps its name.
+array set flop_name {}
+foreach line $cones {
+    set words [split $line]
+    if {[lindex $words 0] eq "flopname"} {
+        set flop_name([lindex $words 1]) [lindex $words 2]
+    }
+}
 set new_flops {}
 foreach line $changes {
     lassign [split $line] verdict point
     if {$verdict ne "added" || ![string match d:* $point]} continue
     set register [string range $point 2 end]
-    set name ""
-    foreach cone_line $cones {
-        set words [split $cone_line]
-        if {[lindex $words 0] eq "flopname" && [lindex $words 1] eq $register} {
-            set name [lindex $words 2]
-        }
-    }
-    if {$name eq ""} {
-        set name "$register\$_DFF_PN0_"
-    }
+    set name $flop_name($register)
     set inst [odb::dbInst_create $block [$db findMaster $flop_master] [string map {[ \\[ ] \\]} $name]]
     lappend added_cells $inst
     set flops($register) $inst
@@ -472,56 +479,52 @@ foreach line $cones {
     lappend cone_report [list [join [lrange $words 1 end-1] :] $new $total]
 }
 
-# Take the dropped flops out of their chains
-# The scan input of the flop after a dropped one moves to the dropped flop's own scan input.
-proc chain_links {net} {
-    set links {}
-    foreach iterm [loads $net] {
-        set inst [$iterm getInst]
-        if {[[$iterm getMTerm] getName] eq "SCD"} {
-            lappend links $iterm
-        } elseif {[is_buffer $inst] && [chain_reaches [[$inst findITerm X] getNet]]} {
-            lappend links $iterm
-        }
-    }
-    foreach bterm [$net getBTerms] {
-        lappend links $bterm
-    }
-    return $links
-}
-proc chain_reaches {net} {
-    if {[llength [$net getBTerms]]} {
-        return 1
-    }
-    foreach iterm [loads $net] {
-        set inst [$iterm getInst]
-        if {[[$iterm getMTerm] getName] eq "SCD"} {
-            return 1
-        }
-        if {[is_buffer $inst] && [chain_reaches [[$inst findITerm X] getNet]]} {
-            return 1
-        }
-    }
-    return 0
-}
+# Find the pins where a flop's scan path ends: the next flop's scan input, or the port buffer of a
+# scan_out. The path may pass repair and hold buffers that also feed functional logic, so the end
+# pin moves and the buffers stay, and hold repair mends the new scan path later.
 proc chain_ends {net} {
-    if {[llength [$net getBTerms]]} {
-        return 1
+    set ends {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach bterm [$net getBTerms] {
+            lappend ends [list port $bterm]
+        }
+        foreach iterm [loads $net] {
+            set inst [$iterm getInst]
+            if {[[$iterm getMTerm] getName] eq "SCD"} {
+                lappend ends [list flop $iterm]
+            } elseif {[is_buffer $inst]} {
+                set output [[$inst findITerm X] getNet]
+                if {$output eq "NULL"} continue
+                if {[llength [$output getBTerms]] && [string match scan_out* [[lindex [$output getBTerms] 0] getName]]} {
+                    lappend ends [list port $iterm]
+                } else {
+                    lappend nets $output
+                }
+            }
+        }
     }
-    foreach iterm [loads $net] {
-        set inst [$iterm getInst]
-        if {[is_buffer $inst] && [chain_reaches [[$inst findITerm X] getNet]] && [chain_ends [[$inst findITerm X] getNet]]} {
+    return $ends
+}
+proc ends_at_port {ends} {
+    foreach end $ends {
+        if {[lindex $end 0] eq "port"} {
             return 1
         }
     }
     return 0
 }
-proc move_link {link net} {
+proc move_link {end net} {
     global touched_nets
-    lappend touched_nets [$link getNet]
-    $link disconnect
-    $link connect $net
+    set pin [lindex $end 1]
+    lappend touched_nets [$pin getNet]
+    $pin disconnect
+    $pin connect $net
 }
+
+# Take the dropped flops out of their chains
+# The scan path after a dropped flop starts again from the dropped flop's own scan input.
 set dropped {}
 foreach line $changes {
     lassign [split $line] verdict point
@@ -529,7 +532,7 @@ foreach line $changes {
     set register [string range $point 2 end]
     set inst $flops($register)
     set scan_input [[$inst findITerm SCD] getNet]
-    foreach link [chain_links [[$inst findITerm Q] getNet]] {
+    foreach link [chain_ends [[$inst findITerm Q] getNet]] {
         move_link $link $scan_input
     }
     foreach iterm [$inst getITerms] {
@@ -792,9 +795,30 @@ proc attach {iterm branch leaves} {
     return $chosen
 }
 
+# List the buffer masters from a gated clock net down to its first flop
+proc clock_path {net} {
+    set path {}
+    for {set depth 0} {$depth < 16} {incr depth} {
+        set next ""
+        foreach iterm [loads $net] {
+            set inst [$iterm getInst]
+            if {[is_flop $inst]} {
+                return $path
+            }
+            if {$next eq "" && [is_buffer $inst]} {
+                set next $inst
+            }
+        }
+        if {$next eq ""} break
+        lappend path [[$next getMaster] getName]
+        set net [[$next findITerm X] getNet]
+    }
+    error "edit: no flop below [$net getName]"
+}
+
 # Feed each new clock gate from a gate feed of its own clock, and place it among its flops
-# Its flops hang on the gate directly up to 8, and otherwise on leaf buffers of the master that the
-# neighbouring gates' leaves use, one for each group of at most 8 flops by place.
+# The gate gets the pads and tree levels of a gate on the same feed, so that its flops see the clock
+# about when that gate's flops do, with one leaf buffer for each group of at most 8 flops by place.
 set clock_report {}
 foreach {bgate gate} [array get new_gates] {
     set members {}
@@ -812,40 +836,58 @@ foreach {bgate gate} [array get new_gates] {
     $gate setLocation [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]
 
     set siblings {}
-    set masters {}
     foreach other $gates_on($gate_source($bgate)) {
         if {[info exists new_gates($other)]} continue
         foreach inst [gate_family $other] {
             lappend siblings [[$inst findITerm CLK] getNet]
-            foreach register $gate_registers([$inst getName]) {
-                set leaf [[driver [[$flops($register) findITerm CLK] getNet]] getInst]
-                if {[is_buffer $leaf]} {
-                    dict incr masters [[$leaf getMaster] getName]
-                }
-            }
         }
     }
-    set leaf_master [lindex [lsort -stride 2 -index 1 -integer -decreasing $masters] 0]
     set feed [attach [$gate findITerm CLK] gate:$gate_source($bgate) $siblings]
     puts "edit: new clock gate [$gate getName] for $bgate, fed from [$feed getName], [llength $members] flops"
 
+    # Copy the pads and tree levels that a gate on the same feed has above its flops
+    set model ""
+    foreach iterm [loads $feed] {
+        set inst [$iterm getInst]
+        if {[string match sg13g2_slgcp* [[$inst getMaster] getName]] && [lsearch -exact [array get new_gates] $inst] < 0} {
+            set model $inst
+            break
+        }
+    }
+    if {$model eq ""} {
+        error "edit: no clock gate shares the feed [$feed getName] of $bgate"
+    }
+    set path [clock_path [[$model findITerm GCLK] getNet]]
     set output [[$gate findITerm GCLK] getNet]
-    if {[llength $members] <= 8} {
+    foreach master [lrange $path 0 end-1] {
+        set buffer [new_cell $master]
+        [$buffer findITerm A] connect $output
+        set output [new_net]
+        $output setSigType CLOCK
+        [$buffer findITerm X] connect $output
+        $buffer setLocation {*}[$gate getLocation]
+        $buffer setPlacementStatus PLACED
+        lappend placed_cells $buffer
+    }
+    puts "edit: new clock gate [$gate getName] for $bgate, fed from [$feed getName], [llength $members] flops, levels of [$model getName]: $path"
+
+    # Hang the flops on leaf buffers of the model's leaf master, at most 8 on each
+    if {[llength $path] == 0} {
+        if {[llength $members] > 8} {
+            error "edit: [llength $members] flops on $bgate and no leaf buffer to copy"
+        }
         foreach inst $members {
             move_pin [$inst findITerm CLK] $output
             lappend clock_report [list [register_of [$inst getName]] [$output getName] [$gate getName] [llength $members]]
         }
         continue
     }
-    if {$leaf_master eq ""} {
-        error "edit: no leaf buffer of the gates beside $bgate to copy"
-    }
     set entries {}
     foreach inst $members {
         lappend entries [list {*}[location $inst] $inst]
     }
     foreach group [bisect $entries 8] {
-        set buffer [new_cell $leaf_master]
+        set buffer [new_cell [lindex $path end]]
         set leaf [new_net]
         $leaf setSigType CLOCK
         [$buffer findITerm A] connect $output
@@ -864,6 +906,9 @@ foreach {bgate gate} [array get new_gates] {
             move_pin [$inst findITerm CLK] $leaf
             lappend clock_report [list [register_of [$inst getName]] [$leaf getName] [$buffer getName] [llength $group]]
         }
+    }
+    if {[llength [loads $output]] > 8} {
+        puts "edit: WARNING [$output getName] drives [llength [loads $output]] leaf buffers"
     }
 }
 
@@ -927,8 +972,8 @@ foreach register $new_flops {
         set best_gap $gap
     }
     set output [[$best findITerm Q] getNet]
-    set links [chain_links $output]
-    set ends_chain [chain_ends $output]
+    set links [chain_ends $output]
+    set ends_chain [ends_at_port $links]
     if {$ends_chain && [$inst getName] in $first_stages} {
         set input [[$best findITerm SCD] getNet]
         [$inst findITerm SCD] connect $input
@@ -982,9 +1027,13 @@ foreach {bgate gate} [array get new_gates] {
 set swept [expr {$swept + [sweep [lsort -unique $touched_nets]]}]
 
 # Legalize the new cells with every other cell held
+set free {}
+foreach inst $placed_cells {
+    dict set free $inst [$inst getLocation]
+}
 set held {}
 foreach inst [$block getInsts] {
-    if {[lsearch -exact $placed_cells $inst] >= 0} continue
+    if {[dict exists $free $inst]} continue
     if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend held $inst
@@ -995,6 +1044,27 @@ foreach inst $held {
     $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+
+# Measure how far legalization took the new cells from their centroids
+set displacements {}
+dict for {inst target} $free {
+    lappend displacements [expr {[distance $target [$inst getLocation]] / double($dbu)}]
+}
+set displacements [lsort -real $displacements]
+set count [llength $displacements]
+set far 0
+foreach value $displacements {
+    if {$value > 20.0} {
+        incr far
+    }
+}
+if {$count > 0} {
+    set displacement_line [format "legalization moved the %d new cells %.1f um at the median, %.1f um at most, %d by over 20 um" \
+        $count [lindex $displacements [expr {$count / 2}]] [lindex $displacements end] $far]
+} else {
+    set displacement_line "legalization had no new cell to place"
+}
+puts "edit: $displacement_line"
 
 # Connect the supplies of the new cells
 global_connect
@@ -1064,6 +1134,8 @@ puts $report "flops added      [llength $new_flops]"
 puts $report "flops dropped    [llength $dropped]"
 puts $report "nets touched     [llength $rerouted] (edit_nets.txt)"
 puts $report "nets deleted     $deleted"
+puts $report ""
+puts $report "The $displacement_line."
 puts $report ""
 puts $report "Flops added: register, domain, place in the chain, neighbour"
 foreach entry $chain_report {

@@ -122,6 +122,10 @@ def cut_cells(netlist):
     return [name for name in netlist.instances if name not in skip and netlist.instances[name][1]]
 
 
+def side_net(prefix, net):
+    return net if net.startswith("1'b") else f"{prefix}:{net}"
+
+
 def escape(name):
     return name if name.startswith("1'b") else f"\\{name} "
 
@@ -248,6 +252,12 @@ def cones(arguments):
 
     sources = {register: clock_source(patched.instances[flops[register]][1]["CLK"]) for register in flops}
     flop_names = set(flops.values())
+    matches = {}
+    if arguments.matches:
+        with open(arguments.matches) as handle:
+            for line in handle:
+                patched_net, base_net = line.split()
+                matches[patched_net] = base_net
     emitted = set()
     lines = []
 
@@ -260,6 +270,10 @@ def cones(arguments):
             if net.startswith("1'b"):
                 emitted.add(net)
                 lines.append(f"leaf {net} const {net[-1]}")
+                continue
+            if net in matches:
+                emitted.add(net)
+                lines.append(f"leaf {net} net {matches[net]}")
                 continue
             name, pin = patched.driver.get(net, (None, None))
             if name is None:
@@ -335,6 +349,112 @@ def cones(arguments):
     log(f"netlist_diff: {sum(1 for line in lines if line.startswith('cell '))} cells in the changed cones")
 
 
+# Put the database's logic and the patched cones in one netlist over the same cut points
+# Every output of a database logic cell and every net of the cones becomes an output, so that
+# SAT sweeping can show which cone nets the database already computes.
+def match(arguments):
+    directions = read_liberty_directions(liberty_files())
+    patched = read(arguments.other, directions)
+    base = read(arguments.base, directions)
+    _, base_names, _, _ = match_gates(patched, base, False)
+    base_inputs, _, _ = cut_points(base, base_names)
+    patched_inputs, _, _ = cut_points(patched, {gate: gate for gate in patched.clock_gates()})
+    cone_cells = set()
+    with open(arguments.cones) as handle:
+        for line in handle:
+            words = line.split()
+            if words[0] == "cell":
+                cone_cells.add(words[1])
+    input_names = sorted(set(base_inputs) | set(patched_inputs))
+    outputs = {}
+    sides = []
+    for prefix, netlist, inputs, cells, exposed in (
+            ("a", base, base_inputs, cut_cells(base), "x"),
+            ("b", patched, patched_inputs, [name for name in cut_cells(patched) if name in cone_cells], "y")):
+        cut_nets = {net for nets in inputs.values() for net in nets}
+        for name in cells:
+            master, pins = netlist.instances[name]
+            if prefix == "a" and (BUFFER.match(master) or master.startswith("sg13g2_tie")):
+                continue
+            for pin, net in pins.items():
+                if netlist.is_output(master, pin) and net not in cut_nets and not net.startswith("1'b"):
+                    outputs[f"{exposed}:{net}"] = f"{prefix}:{net}"
+        sides.append((prefix, netlist, inputs, cells))
+    output_names = sorted(outputs)
+    with open(os.path.join(arguments.out, "match.v"), "w") as out:
+        out.write(f"// Logic of {arguments.base} and the cones of {arguments.other}, written by netlist_diff.py\n")
+        out.write("module cut(" + ", ".join(escape(name) for name in input_names + output_names) + ");\n")
+        for name in input_names:
+            out.write(f"  input {escape(name)};\n")
+        for name in output_names:
+            out.write(f"  output {escape(name)};\n")
+        for prefix, netlist, inputs, cells in sides:
+            nets = set()
+            for name in cells:
+                nets.update(netlist.instances[name][1].values())
+            for nets_of_input in inputs.values():
+                nets.update(nets_of_input)
+            for net in sorted(nets):
+                if not net.startswith("1'b"):
+                    out.write(f"  wire {escape(prefix + ':' + net)};\n")
+            for name, nets_of_input in inputs.items():
+                for net in nets_of_input:
+                    out.write(f"  assign {escape(prefix + ':' + net)} = {escape(name)};\n")
+            for name in cells:
+                master, pins = netlist.instances[name]
+                connections = [f".{pin}({escape(side_net(prefix, net))})" for pin, net in pins.items()]
+                out.write(f"  {master} {escape(prefix + ':i:' + name)} (" + ", ".join(connections) + ");\n")
+        for name in output_names:
+            out.write(f"  assign {escape(name)} = {escape(outputs[name])};\n")
+        out.write("endmodule\n")
+    with open(os.path.join(arguments.out, "match_outputs.txt"), "w") as out:
+        out.write("\n".join(output_names) + "\n")
+    log(f"netlist_diff: {sum(1 for name in output_names if name.startswith('x:'))} database nets and "
+        f"{sum(1 for name in output_names if name.startswith('y:'))} cone nets to match")
+
+
+# Read the swept AIG and pair each cone net with a database net on the same node
+def matched(arguments):
+    # Name the outputs by the map, which leaves out those driven by constants
+    with open(os.path.join(arguments.out, "match_outputs.txt")) as handle:
+        expected = set(handle.read().split())
+    index_name = {}
+    with open(os.path.join(arguments.out, "match.map")) as handle:
+        for line in handle:
+            words = line.split()
+            if words[0] == "output":
+                if words[3] not in expected:
+                    raise ValueError(f"netlist_diff: match.aig has the unknown output {words[3]}")
+                index_name[int(words[1])] = words[3]
+    with open(arguments.aig, "rb") as handle:
+        header = handle.readline().split()
+        if header[0] != b"aig":
+            raise ValueError(f"netlist_diff: {arguments.aig} is no binary AIGER file")
+        latches, count = int(header[3]), int(header[4])
+        if latches:
+            raise ValueError(f"netlist_diff: {arguments.aig} has latches")
+        literals = [int(handle.readline().split()[0]) for _ in range(count)]
+    if count != len(expected):
+        raise ValueError(f"netlist_diff: {count} outputs in {arguments.aig} for {len(expected)} nets")
+    names = [index_name.get(index, "") for index in range(count)]
+    base = {}
+    for name, literal in zip(names, literals):
+        if name.startswith("x:") and literal > 1:
+            base.setdefault(literal, name[2:])
+    pairs = 0
+    inverted = 0
+    with open(os.path.join(arguments.out, "matches.txt"), "w") as out:
+        for name, literal in zip(names, literals):
+            if not name.startswith("y:") or literal <= 1:
+                continue
+            if literal in base:
+                out.write(f"{name[2:]} {base[literal]}\n")
+                pairs += 1
+            elif literal ^ 1 in base:
+                inverted += 1
+    log(f"netlist_diff: {pairs} cone nets found in the database, {inverted} more only inverted")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Compare two gate-level netlists endpoint by endpoint")
     sub = parser.add_subparsers(dest="command", required=True)
@@ -348,8 +468,17 @@ def main():
     step.add_argument("other")
     step.add_argument("changes")
     step.add_argument("out")
+    step.add_argument("--matches")
+    step = sub.add_parser("match")
+    step.add_argument("base")
+    step.add_argument("other")
+    step.add_argument("cones")
+    step.add_argument("out")
+    step = sub.add_parser("matched")
+    step.add_argument("aig")
+    step.add_argument("out")
     arguments = parser.parse_args()
-    {"prepare": prepare, "cones": cones}[arguments.command](arguments)
+    {"prepare": prepare, "cones": cones, "match": match, "matched": matched}[arguments.command](arguments)
 
 
 if __name__ == "__main__":

@@ -112,6 +112,30 @@ foreach name [lrange $changed 0 39] {
 # Write the cones of the changes for the edit, or fail on any difference left by it
 if {$mode eq "diff"} {
     exec python3 $here/netlist_diff.py cones $other $out/changes.txt $out/cones.txt >@ stdout 2>@ stderr
+}
+
+# Find the cone nets that the database already computes, and cut the cones there
+# A sweep of the database's logic together with the cones merges every cone net that is proved equal
+# to a database net. The database is the routed netlist that the edit starts from.
+if {$mode eq "diff" && [info exists ::env(ECO_BASE)]} {
+    exec python3 $here/netlist_diff.py match $::env(ECO_BASE) $other $out/cones.txt $out >@ stdout 2>@ stderr
+    design -reset
+    read_liberty -ignore_miss_func $liberty
+    read_verilog $out/match.v
+    hierarchy -top cut
+    flatten
+    techmap
+    opt_clean
+    aigmap
+    write_aiger -map $out/match.map $out/match.aig
+    set script "&r $out/match.aig; &fraig -x -C $conflicts; &w $out/matched.aig"
+    puts "netlist_diff: yosys-abc -c \"$script\""
+    set handle [open $out/abc_match.log w]
+    puts $handle [exec yosys-abc -c $script 2>@ stderr]
+    close $handle
+    exec python3 $here/netlist_diff.py matched $out/matched.aig $out >@ stdout 2>@ stderr
+    exec python3 $here/netlist_diff.py cones $other $out/changes.txt $out/cones.txt --matches $out/matches.txt \
+        >@ stdout 2>@ stderr
 } elseif {[llength $changed] || $added || $removed} {
     error "netlist_diff: $other differs from $reference"
 } else {
