@@ -1,12 +1,16 @@
 # Functional edit of the routed database
 
 set build $::env(FLOW_BUILD)
-set start [expr {[info exists ::env(EDIT_START)] ? $::env(EDIT_START) : "build/flow"}]
+set database [expr {[info exists ::env(ECO_DATABASE)] ? $::env(ECO_DATABASE) : "build/flow/final.odb"}]
+set diff [expr {[info exists ::env(ECO_DIFF)] ? $::env(ECO_DIFF) : "$build/diff"}]
 set script_folder [file dirname [file normalize [info script]]]
-set database $start/final.odb
-set diff $build/diff
 set_thread_count $::env(FLOW_THREADS)
 file mkdir $build/logs
+foreach name {changes.txt cones.txt} {
+    if {![file exists $diff/$name]} {
+        error "edit: $diff/$name is missing, so the netlist difference must run first"
+    }
+}
 
 # Run the netlist difference in yosys and echo its progress
 proc run_difference {log args} {
@@ -25,9 +29,6 @@ proc run_difference {log args} {
     }
 }
 
-# Find the endpoints whose function changed, and the nets of their cones that the database has
-run_difference $build/logs/netlist_diff.log ECO_REFERENCE=$start/synth.v ECO_OTHER=$build/synth.v ECO_OUT=$diff \
-    ECO_BASE=$start/final.v
 read_db $database
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -235,6 +236,7 @@ proc connect_input {iterm bnet} {
     }
     move_pin $iterm $net
 }
+set found 0
 foreach line $cones {
     set words [split $line]
     if {[lindex $words 0] ne "leaf"} continue
@@ -282,6 +284,7 @@ foreach line $cones {
                 error "edit: no net $name in the database"
             }
             set mapped($bnet) [list $net [root $net]]
+            incr found
         }
         default {
             error "edit: unknown leaf $line"
@@ -1127,7 +1130,8 @@ set report [open $build/edit.rpt w]
 puts $report "Functional edit of $database"
 puts $report ""
 puts $report "cells added      $added_count"
-puts $report "cells reused     $reused"
+puts $report "cone nets found  $found (proved equal to nets of the database)"
+puts $report "cells reused     $reused (same function on the same sources)"
 puts $report "cells removed    $removed_count"
 puts $report "cells moved      $moved"
 puts $report "flops added      [llength $new_flops]"

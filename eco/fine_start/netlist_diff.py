@@ -231,6 +231,8 @@ def cones(arguments):
     with open(arguments.changes) as handle:
         for line in handle:
             words = line.split()
+            if not words:
+                continue
             if words[0] == "gate":
                 gate_name[words[1]] = words[2]
             elif words[0] in ("changed", "added"):
@@ -363,7 +365,7 @@ def match(arguments):
     with open(arguments.cones) as handle:
         for line in handle:
             words = line.split()
-            if words[0] == "cell":
+            if words and words[0] == "cell":
                 cone_cells.add(words[1])
     input_names = sorted(set(base_inputs) | set(patched_inputs))
     outputs = {}

@@ -117,7 +117,7 @@ if {$mode eq "diff"} {
 # Find the cone nets that the database already computes, and cut the cones there
 # A sweep of the database's logic together with the cones merges every cone net that is proved equal
 # to a database net. The database is the routed netlist that the edit starts from.
-if {$mode eq "diff" && [info exists ::env(ECO_BASE)]} {
+if {$mode eq "diff" && [info exists ::env(ECO_BASE)] && ([llength $changed] || $added)} {
     exec python3 $here/netlist_diff.py match $::env(ECO_BASE) $other $out/cones.txt $out >@ stdout 2>@ stderr
     design -reset
     read_liberty -ignore_miss_func $liberty
