@@ -237,6 +237,7 @@ proc connect_input {iterm bnet} {
     move_pin $iterm $net
 }
 set found 0
+array set matched_leaf {}
 foreach line $cones {
     set words [split $line]
     if {[lindex $words 0] ne "leaf"} continue
@@ -284,6 +285,7 @@ foreach line $cones {
                 error "edit: no net $name in the database"
             }
             set mapped($bnet) [list $net [root $net]]
+            set matched_leaf($bnet) 1
             incr found
         }
         default {
@@ -452,15 +454,20 @@ puts "edit: $reconnected endpoints reconnected, [expr {[llength $clock_moves] / 
 
 # Count the new and the reused cells in each endpoint's cone
 proc cone_count {bnet} {
-    global cone_inputs created
+    global cone_inputs created matched_leaf
     set seen {}
     set stack [list $bnet]
     set new 0
     set total 0
+    set cuts 0
     while {[llength $stack]} {
         set stack [lassign $stack net]
-        if {[dict exists $seen $net] || ![info exists cone_inputs($net)]} continue
+        if {[dict exists $seen $net]} continue
         dict set seen $net 1
+        if {[info exists matched_leaf($net)]} {
+            incr cuts
+        }
+        if {![info exists cone_inputs($net)]} continue
         lassign $cone_inputs($net) master inputs
         if {![regexp {^sg13g2_(buf|dlygate)} $master]} {
             incr total
@@ -472,14 +479,14 @@ proc cone_count {bnet} {
             lappend stack $input
         }
     }
-    return [list $new $total]
+    return [list $new $total $cuts]
 }
 set cone_report {}
 foreach line $cones {
     set words [split $line]
     if {[lindex $words 0] ne "connect"} continue
-    lassign [cone_count [lindex $words end]] new total
-    lappend cone_report [list [join [lrange $words 1 end-1] :] $new $total]
+    lassign [cone_count [lindex $words end]] new total cuts
+    lappend cone_report [list [join [lrange $words 1 end-1] :] $new $total $cuts]
 }
 
 # Find the pins where a flop's scan path ends: the next flop's scan input, or the port buffer of a
@@ -1139,11 +1146,12 @@ puts $report "flops dropped    [llength $dropped]"
 puts $report "nets touched     [llength $rerouted] (edit_nets.txt)"
 puts $report "nets deleted     $deleted"
 puts $report ""
-puts $report "The $displacement_line."
+puts $report "[string toupper $displacement_line 0 0]."
 puts $report ""
 puts $report "Flops added: register, domain, place in the chain, neighbour"
 foreach entry $chain_report {
-    puts $report "  [join $entry {  }]"
+    lassign $entry register domain position neighbour
+    puts $report "  $register  $domain  $position  [register_of $neighbour]"
 }
 puts $report ""
 puts $report "Clock leaves: register, leaf net, leaf driver, sinks on the leaf"
@@ -1151,14 +1159,18 @@ foreach entry $clock_report {
     puts $report "  [join $entry {  }]"
 }
 puts $report ""
-puts $report "Cones: endpoint, new cells, logic cells in the patched cone"
+puts $report "Cones: endpoint, new cells, cells of the patched cone, database nets at its edge"
+puts $report "A cone is copied whole where no net of it was found in the database, so that it reaches back to"
+puts $report "flops, ports and SRAM outputs."
 set whole 0
 foreach entry $cone_report {
-    lassign $entry endpoint new total
-    if {$total > 0 && $new == $total} {
+    lassign $entry endpoint new total cuts
+    set note ""
+    if {$total > 0 && $new == $total && $cuts == 0} {
         incr whole
+        set note "  copied whole"
     }
-    puts $report "  $endpoint  $new  $total[expr {$total > 0 && $new == $total ? {  copied whole} : {}}]"
+    puts $report "  $endpoint  $new  $total  $cuts$note"
 }
 puts $report "  $whole cones copied whole"
 puts $report ""

@@ -109,7 +109,7 @@ foreach name [lrange $changed 0 39] {
     puts "netlist_diff: changed $name"
 }
 
-# Write the cones of the changes for the edit, or fail on any difference left by it
+# Write the cones of the changes for the edit
 if {$mode eq "diff"} {
     exec python3 $here/netlist_diff.py cones $other $out/changes.txt $out/cones.txt >@ stdout 2>@ stderr
 }
@@ -136,8 +136,12 @@ if {$mode eq "diff" && [info exists ::env(ECO_BASE)] && ([llength $changed] || $
     exec python3 $here/netlist_diff.py matched $out/matched.aig $out >@ stdout 2>@ stderr
     exec python3 $here/netlist_diff.py cones $other $out/changes.txt $out/cones.txt --matches $out/matches.txt \
         >@ stdout 2>@ stderr
-} elseif {[llength $changed] || $added || $removed} {
-    error "netlist_diff: $other differs from $reference"
-} else {
+}
+
+# Fail a verification on any difference
+if {$mode eq "verify"} {
+    if {[llength $changed] || $added || $removed} {
+        error "netlist_diff: $other differs from $reference"
+    }
     puts "netlist_diff: $other is equal to $reference at every endpoint"
 }
