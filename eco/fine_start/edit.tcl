@@ -853,7 +853,6 @@ foreach {bgate gate} [array get new_gates] {
         }
     }
     set feed [attach [$gate findITerm CLK] gate:$gate_source($bgate) $siblings]
-    puts "edit: new clock gate [$gate getName] for $bgate, fed from [$feed getName], [llength $members] flops"
 
     # Copy the pads and tree levels that a gate on the same feed has above its flops
     set model ""
@@ -1121,7 +1120,7 @@ foreach inst [$block getInsts] {
 set removed_count [llength [lsort -unique $removed_cells]]
 
 # Prove the edited netlist equal to the patched one before writing the database
-# Scan is left out: the flops' scan pins are not compared and scan_out is not an endpoint.
+# Scan is left out, since the flops' scan pins are not compared and scan_out is no endpoint.
 write_verilog $build/edit.v
 run_difference $build/logs/edit_verify.log ECO_MODE=verify ECO_EXCLUDE=po:scan_out* ECO_REFERENCE=$build/synth.v \
     ECO_OTHER=$build/edit.v ECO_OUT=$build/verify
