@@ -354,7 +354,7 @@ foreach line $cones {
     set inputs [lrange $words 5 end]
     lassign $words - name master output_pin output_net
 
-    # Let the patched netlist's buffers through, since the flow buffers the nets again
+    # Let the patched netlist's buffers through, since the nets are buffered again below
     if {[regexp {^sg13g2_(buf|dlygate)} $master]} {
         set mapped($output_net) [tap [lindex $inputs 1]]
         continue
@@ -997,12 +997,12 @@ foreach register $new_flops {
         set position after
     }
     [$inst findITerm SCE] connect [[$best findITerm SCE] getNet]
-    lappend touched_nets [[$best findITerm SCE] getNet]
     lappend chain_report [list $register $domain $position [$best getName]]
 }
 
 # Take resets and scan enables from the nearest old cell on the same source
-# They map to the synchronizer's output or the scan_en port, which the flow has buffered into trees.
+# They map to the synchronizer's output or the scan_en port, which the flow has buffered into trees,
+# and a net of those trees with fewer than 8 loads takes the pin.
 proc nearest_tap {iterm candidates} {
     set pin [[$iterm getMTerm] getName]
     set wanted [root [$iterm getNet]]
@@ -1012,7 +1012,7 @@ proc nearest_tap {iterm candidates} {
         set gap [distance $here [location $other]]
         if {$best ne "" && $gap >= $best_gap} continue
         set net [[$other findITerm $pin] getNet]
-        if {$net eq "NULL" || [root $net] ne $wanted} continue
+        if {$net eq "NULL" || [root $net] ne $wanted || [llength [loads $net]] >= 8} continue
         set best $net
         set best_gap $gap
     }
@@ -1028,12 +1028,88 @@ foreach register [array names flops] {
 }
 foreach register $new_flops {
     nearest_tap [$flops($register) findITerm RESET_B] $old_flops
+    nearest_tap [$flops($register) findITerm SCE] $old_flops
 }
 set old_gates [lmap name [array names gate_registers] {$block findInst $name}]
 foreach {bgate gate} [array get new_gates] {
     nearest_tap [$gate findITerm SCE] $old_gates
 }
 set swept [expr {$swept + [sweep [lsort -unique $touched_nets]]}]
+
+# Buffer the nets that the edit left with more than 8 loads
+# The patched netlist's buffers were let through, and a net of the database can gain loads from the
+# cones. The new loads of such a net are grouped by place, at most 8 to a group, each group behind a
+# buffer at its centroid, and the buffers in turn until the net's driver is within the kit's fanout
+# limit of 8. The old loads stay where they are.
+set new_cell_set {}
+foreach inst $added_cells {
+    dict set new_cell_set $inst 1
+}
+set crowded {}
+foreach inst $added_cells {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isInputSignal] && $net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}} {
+            dict set crowded $net 1
+        }
+    }
+}
+set fanout_buffers 0
+set over_limit {}
+foreach net [dict keys $crowded] {
+    set fresh {}
+    set old 0
+    if {[lsearch -exact [lmap iterm [loads $net] {[$iterm getMTerm] getName}] CLK] >= 0} continue
+    foreach iterm [loads $net] {
+        if {[dict exists $new_cell_set [$iterm getInst]]} {
+            lappend fresh [list {*}[location [$iterm getInst]] $iterm]
+        } else {
+            incr old
+        }
+    }
+    set old [expr {$old + [llength [$net getBTerms]]}]
+    if {$old + [llength $fresh] <= 8} continue
+
+    # Group the old loads too where they leave no room, which keeps the bterms on the net
+    set room [expr {8 - $old}]
+    if {$room < 1} {
+        set fresh {}
+        foreach iterm [loads $net] {
+            lappend fresh [list {*}[location [$iterm getInst]] $iterm]
+        }
+        set room [expr {8 - [llength [$net getBTerms]]}]
+    }
+    set master sg13g2_buf_2
+    while {[llength $fresh] > $room} {
+        set next {}
+        foreach group [bisect $fresh 8] {
+            set buffer [new_cell $master]
+            set output [new_net]
+            [$buffer findITerm X] connect $output
+            set sum_x 0
+            set sum_y 0
+            foreach entry $group {
+                incr sum_x [lindex $entry 0]
+                incr sum_y [lindex $entry 1]
+                move_pin [lindex $entry 2] $output
+            }
+            set x [expr {$sum_x / [llength $group]}]
+            set y [expr {$sum_y / [llength $group]}]
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            [$buffer findITerm A] connect $net
+            lappend placed_cells $buffer
+            lappend next [list $x $y [$buffer findITerm A]]
+            incr fanout_buffers
+        }
+        set fresh $next
+        set master sg13g2_buf_4
+    }
+    if {[llength [loads $net]] + [llength [$net getBTerms]] > 8} {
+        lappend over_limit "[$net getName] ([llength [loads $net]])"
+    }
+}
+puts "edit: $fanout_buffers buffers added on [dict size $crowded] nets of new loads, [llength $over_limit] nets still over 8 loads"
 
 # Legalize the new cells with every other cell held
 set free {}
@@ -1146,6 +1222,9 @@ puts $report "nets touched     [llength $rerouted] (edit_nets.txt)"
 puts $report "nets deleted     $deleted"
 puts $report ""
 puts $report "[string toupper $displacement_line 0 0]."
+puts $report ""
+puts $report "Fanout buffers   $fanout_buffers"
+puts $report "Nets still driving more than 8 loads: [expr {[llength $over_limit] ? [join $over_limit {, }] : {none}}]"
 puts $report ""
 puts $report "Flops added: register, domain, place in the chain, neighbour"
 foreach entry $chain_report {
