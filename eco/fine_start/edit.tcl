@@ -1,12 +1,16 @@
 # Functional edit of the routed database
 
 set build $::env(FLOW_BUILD)
-set start [expr {[info exists ::env(EDIT_START)] ? $::env(EDIT_START) : "build/flow"}]
+set database [expr {[info exists ::env(ECO_DATABASE)] ? $::env(ECO_DATABASE) : "build/flow/final.odb"}]
+set diff [expr {[info exists ::env(ECO_DIFF)] ? $::env(ECO_DIFF) : "$build/diff"}]
 set script_folder [file dirname [file normalize [info script]]]
-set database $start/final.odb
-set diff $build/diff
 set_thread_count $::env(FLOW_THREADS)
 file mkdir $build/logs
+foreach name {changes.txt cones.txt} {
+    if {![file exists $diff/$name]} {
+        error "edit: $diff/$name is missing, so the netlist difference must run first"
+    }
+}
 
 # Run the netlist difference in yosys and echo its progress
 proc run_difference {log args} {
@@ -25,8 +29,6 @@ proc run_difference {log args} {
     }
 }
 
-# Find the endpoints whose function changed
-run_difference $build/logs/netlist_diff.log ECO_REFERENCE=$start/synth.v ECO_OTHER=$build/synth.v ECO_OUT=$diff
 read_db $database
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -56,10 +58,8 @@ proc net_signatures {} {
     return $signatures
 }
 set nets_before [net_signatures]
-array set status_before {}
 array set place_before {}
 foreach inst [$block getInsts] {
-    set status_before([$inst getName]) [$inst getPlacementStatus]
     set place_before([$inst getName]) [$inst getLocation]
 }
 
@@ -236,6 +236,8 @@ proc connect_input {iterm bnet} {
     }
     move_pin $iterm $net
 }
+set found 0
+array set matched_leaf {}
 foreach line $cones {
     set words [split $line]
     if {[lindex $words 0] ne "leaf"} continue
@@ -274,6 +276,18 @@ foreach line $cones {
         const {
             set mapped($bnet) [list const$name const$name]
         }
+        net {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+            }
+            if {$net eq "NULL"} {
+                error "edit: no net $name in the database"
+            }
+            set mapped($bnet) [list $net [root $net]]
+            set matched_leaf($bnet) 1
+            incr found
+        }
         default {
             error "edit: unknown leaf $line"
         }
@@ -282,21 +296,19 @@ foreach line $cones {
 
 # Create the new flops, which are scan flops from the start
 # A flop that only the patched netlist has takes its name, so that its register keeps its name.
+array set flop_name {}
+foreach line $cones {
+    set words [split $line]
+    if {[lindex $words 0] eq "flopname"} {
+        set flop_name([lindex $words 1]) [lindex $words 2]
+    }
+}
 set new_flops {}
 foreach line $changes {
     lassign [split $line] verdict point
     if {$verdict ne "added" || ![string match d:* $point]} continue
     set register [string range $point 2 end]
-    set name ""
-    foreach cone_line $cones {
-        set words [split $cone_line]
-        if {[lindex $words 0] eq "flopname" && [lindex $words 1] eq $register} {
-            set name [lindex $words 2]
-        }
-    }
-    if {$name eq ""} {
-        set name "$register\$_DFF_PN0_"
-    }
+    set name $flop_name($register)
     set inst [odb::dbInst_create $block [$db findMaster $flop_master] [string map {[ \\[ ] \\]} $name]]
     lappend added_cells $inst
     set flops($register) $inst
@@ -342,7 +354,7 @@ foreach line $cones {
     set inputs [lrange $words 5 end]
     lassign $words - name master output_pin output_net
 
-    # Let the patched netlist's buffers through, since the flow buffers the nets again
+    # Let the patched netlist's buffers through, since the nets are buffered again below
     if {[regexp {^sg13g2_(buf|dlygate)} $master]} {
         set mapped($output_net) [tap [lindex $inputs 1]]
         continue
@@ -442,15 +454,20 @@ puts "edit: $reconnected endpoints reconnected, [expr {[llength $clock_moves] / 
 
 # Count the new and the reused cells in each endpoint's cone
 proc cone_count {bnet} {
-    global cone_inputs created
+    global cone_inputs created matched_leaf
     set seen {}
     set stack [list $bnet]
     set new 0
     set total 0
+    set cuts 0
     while {[llength $stack]} {
         set stack [lassign $stack net]
-        if {[dict exists $seen $net] || ![info exists cone_inputs($net)]} continue
+        if {[dict exists $seen $net]} continue
         dict set seen $net 1
+        if {[info exists matched_leaf($net)]} {
+            incr cuts
+        }
+        if {![info exists cone_inputs($net)]} continue
         lassign $cone_inputs($net) master inputs
         if {![regexp {^sg13g2_(buf|dlygate)} $master]} {
             incr total
@@ -462,66 +479,62 @@ proc cone_count {bnet} {
             lappend stack $input
         }
     }
-    return [list $new $total]
+    return [list $new $total $cuts]
 }
 set cone_report {}
 foreach line $cones {
     set words [split $line]
     if {[lindex $words 0] ne "connect"} continue
-    lassign [cone_count [lindex $words end]] new total
-    lappend cone_report [list [join [lrange $words 1 end-1] :] $new $total]
+    lassign [cone_count [lindex $words end]] new total cuts
+    lappend cone_report [list [join [lrange $words 1 end-1] :] $new $total $cuts]
+}
+
+# Find the pins where a flop's scan path ends: the next flop's scan input, or the port buffer of a
+# scan_out. The path may pass repair and hold buffers that also feed functional logic, so the end
+# pin moves and the buffers stay, and hold repair mends the new scan path later.
+proc chain_ends {net} {
+    set ends {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach bterm [$net getBTerms] {
+            lappend ends [list port $bterm]
+        }
+        foreach iterm [loads $net] {
+            set inst [$iterm getInst]
+            if {[[$iterm getMTerm] getName] eq "SCD"} {
+                lappend ends [list flop $iterm]
+            } elseif {[is_buffer $inst]} {
+                set output [[$inst findITerm X] getNet]
+                if {$output eq "NULL"} continue
+                if {[llength [$output getBTerms]] && [string match scan_out* [[lindex [$output getBTerms] 0] getName]]} {
+                    lappend ends [list port $iterm]
+                } else {
+                    lappend nets $output
+                }
+            }
+        }
+    }
+    return $ends
+}
+proc ends_at_port {ends} {
+    foreach end $ends {
+        if {[lindex $end 0] eq "port"} {
+            return 1
+        }
+    }
+    return 0
+}
+proc move_link {end net} {
+    global touched_nets
+    set pin [lindex $end 1]
+    lappend touched_nets [$pin getNet]
+    $pin disconnect
+    $pin connect $net
 }
 
 # Take the dropped flops out of their chains
-# The scan input of the flop after a dropped one moves to the dropped flop's own scan input.
-proc chain_links {net} {
-    set links {}
-    foreach iterm [loads $net] {
-        set inst [$iterm getInst]
-        if {[[$iterm getMTerm] getName] eq "SCD"} {
-            lappend links $iterm
-        } elseif {[is_buffer $inst] && [chain_reaches [[$inst findITerm X] getNet]]} {
-            lappend links $iterm
-        }
-    }
-    foreach bterm [$net getBTerms] {
-        lappend links $bterm
-    }
-    return $links
-}
-proc chain_reaches {net} {
-    if {[llength [$net getBTerms]]} {
-        return 1
-    }
-    foreach iterm [loads $net] {
-        set inst [$iterm getInst]
-        if {[[$iterm getMTerm] getName] eq "SCD"} {
-            return 1
-        }
-        if {[is_buffer $inst] && [chain_reaches [[$inst findITerm X] getNet]]} {
-            return 1
-        }
-    }
-    return 0
-}
-proc chain_ends {net} {
-    if {[llength [$net getBTerms]]} {
-        return 1
-    }
-    foreach iterm [loads $net] {
-        set inst [$iterm getInst]
-        if {[is_buffer $inst] && [chain_reaches [[$inst findITerm X] getNet]] && [chain_ends [[$inst findITerm X] getNet]]} {
-            return 1
-        }
-    }
-    return 0
-}
-proc move_link {link net} {
-    global touched_nets
-    lappend touched_nets [$link getNet]
-    $link disconnect
-    $link connect $net
-}
+# The scan path after a dropped flop starts again from the dropped flop's own scan input.
 set dropped {}
 foreach line $changes {
     lassign [split $line] verdict point
@@ -529,7 +542,7 @@ foreach line $changes {
     set register [string range $point 2 end]
     set inst $flops($register)
     set scan_input [[$inst findITerm SCD] getNet]
-    foreach link [chain_links [[$inst findITerm Q] getNet]] {
+    foreach link [chain_ends [[$inst findITerm Q] getNet]] {
         move_link $link $scan_input
     }
     foreach iterm [$inst getITerms] {
@@ -792,9 +805,30 @@ proc attach {iterm branch leaves} {
     return $chosen
 }
 
+# List the buffer masters from a gated clock net down to its first flop
+proc clock_path {net} {
+    set path {}
+    for {set depth 0} {$depth < 16} {incr depth} {
+        set next ""
+        foreach iterm [loads $net] {
+            set inst [$iterm getInst]
+            if {[is_flop $inst]} {
+                return $path
+            }
+            if {$next eq "" && [is_buffer $inst]} {
+                set next $inst
+            }
+        }
+        if {$next eq ""} break
+        lappend path [[$next getMaster] getName]
+        set net [[$next findITerm X] getNet]
+    }
+    error "edit: no flop below [$net getName]"
+}
+
 # Feed each new clock gate from a gate feed of its own clock, and place it among its flops
-# Its flops hang on the gate directly up to 8, and otherwise on leaf buffers of the master that the
-# neighbouring gates' leaves use, one for each group of at most 8 flops by place.
+# The gate gets the pads and tree levels of a gate on the same feed, so that its flops see the clock
+# about when that gate's flops do, with one leaf buffer for each group of at most 8 flops by place.
 set clock_report {}
 foreach {bgate gate} [array get new_gates] {
     set members {}
@@ -812,40 +846,57 @@ foreach {bgate gate} [array get new_gates] {
     $gate setLocation [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]
 
     set siblings {}
-    set masters {}
     foreach other $gates_on($gate_source($bgate)) {
         if {[info exists new_gates($other)]} continue
         foreach inst [gate_family $other] {
             lappend siblings [[$inst findITerm CLK] getNet]
-            foreach register $gate_registers([$inst getName]) {
-                set leaf [[driver [[$flops($register) findITerm CLK] getNet]] getInst]
-                if {[is_buffer $leaf]} {
-                    dict incr masters [[$leaf getMaster] getName]
-                }
-            }
         }
     }
-    set leaf_master [lindex [lsort -stride 2 -index 1 -integer -decreasing $masters] 0]
     set feed [attach [$gate findITerm CLK] gate:$gate_source($bgate) $siblings]
-    puts "edit: new clock gate [$gate getName] for $bgate, fed from [$feed getName], [llength $members] flops"
 
+    # Copy the pads and tree levels that a gate on the same feed has above its flops
+    set model ""
+    foreach iterm [loads $feed] {
+        set inst [$iterm getInst]
+        if {[string match sg13g2_slgcp* [[$inst getMaster] getName]] && [lsearch -exact [array get new_gates] $inst] < 0} {
+            set model $inst
+            break
+        }
+    }
+    if {$model eq ""} {
+        error "edit: no clock gate shares the feed [$feed getName] of $bgate"
+    }
+    set path [clock_path [[$model findITerm GCLK] getNet]]
     set output [[$gate findITerm GCLK] getNet]
-    if {[llength $members] <= 8} {
+    foreach master [lrange $path 0 end-1] {
+        set buffer [new_cell $master]
+        [$buffer findITerm A] connect $output
+        set output [new_net]
+        $output setSigType CLOCK
+        [$buffer findITerm X] connect $output
+        $buffer setLocation {*}[$gate getLocation]
+        $buffer setPlacementStatus PLACED
+        lappend placed_cells $buffer
+    }
+    puts "edit: new clock gate [$gate getName] for $bgate, fed from [$feed getName], [llength $members] flops, levels of [$model getName]: $path"
+
+    # Hang the flops on leaf buffers of the model's leaf master, at most 8 on each
+    if {[llength $path] == 0} {
+        if {[llength $members] > 8} {
+            error "edit: [llength $members] flops on $bgate and no leaf buffer to copy"
+        }
         foreach inst $members {
             move_pin [$inst findITerm CLK] $output
             lappend clock_report [list [register_of [$inst getName]] [$output getName] [$gate getName] [llength $members]]
         }
         continue
     }
-    if {$leaf_master eq ""} {
-        error "edit: no leaf buffer of the gates beside $bgate to copy"
-    }
     set entries {}
     foreach inst $members {
         lappend entries [list {*}[location $inst] $inst]
     }
     foreach group [bisect $entries 8] {
-        set buffer [new_cell $leaf_master]
+        set buffer [new_cell [lindex $path end]]
         set leaf [new_net]
         $leaf setSigType CLOCK
         [$buffer findITerm A] connect $output
@@ -864,6 +915,9 @@ foreach {bgate gate} [array get new_gates] {
             move_pin [$inst findITerm CLK] $leaf
             lappend clock_report [list [register_of [$inst getName]] [$leaf getName] [$buffer getName] [llength $group]]
         }
+    }
+    if {[llength [loads $output]] > 8} {
+        puts "edit: WARNING [$output getName] drives [llength [loads $output]] leaf buffers"
     }
 }
 
@@ -927,8 +981,8 @@ foreach register $new_flops {
         set best_gap $gap
     }
     set output [[$best findITerm Q] getNet]
-    set links [chain_links $output]
-    set ends_chain [chain_ends $output]
+    set links [chain_ends $output]
+    set ends_chain [ends_at_port $links]
     if {$ends_chain && [$inst getName] in $first_stages} {
         set input [[$best findITerm SCD] getNet]
         [$inst findITerm SCD] connect $input
@@ -943,12 +997,12 @@ foreach register $new_flops {
         set position after
     }
     [$inst findITerm SCE] connect [[$best findITerm SCE] getNet]
-    lappend touched_nets [[$best findITerm SCE] getNet]
     lappend chain_report [list $register $domain $position [$best getName]]
 }
 
 # Take resets and scan enables from the nearest old cell on the same source
-# They map to the synchronizer's output or the scan_en port, which the flow has buffered into trees.
+# They map to the synchronizer's output or the scan_en port, which the flow has buffered into trees,
+# and a net of those trees with fewer than 8 loads takes the pin.
 proc nearest_tap {iterm candidates} {
     set pin [[$iterm getMTerm] getName]
     set wanted [root [$iterm getNet]]
@@ -958,7 +1012,7 @@ proc nearest_tap {iterm candidates} {
         set gap [distance $here [location $other]]
         if {$best ne "" && $gap >= $best_gap} continue
         set net [[$other findITerm $pin] getNet]
-        if {$net eq "NULL" || [root $net] ne $wanted} continue
+        if {$net eq "NULL" || [root $net] ne $wanted || [llength [loads $net]] >= 8} continue
         set best $net
         set best_gap $gap
     }
@@ -974,6 +1028,7 @@ foreach register [array names flops] {
 }
 foreach register $new_flops {
     nearest_tap [$flops($register) findITerm RESET_B] $old_flops
+    nearest_tap [$flops($register) findITerm SCE] $old_flops
 }
 set old_gates [lmap name [array names gate_registers] {$block findInst $name}]
 foreach {bgate gate} [array get new_gates] {
@@ -981,10 +1036,89 @@ foreach {bgate gate} [array get new_gates] {
 }
 set swept [expr {$swept + [sweep [lsort -unique $touched_nets]]}]
 
+# Buffer the nets that the edit left with more than 8 loads
+# The patched netlist's buffers were let through, and a net of the database can gain loads from the
+# cones. The new loads of such a net are grouped by place, at most 8 to a group, each group behind a
+# buffer at its centroid, and the buffers in turn until the net's driver is within the kit's fanout
+# limit of 8. The old loads stay where they are.
+set new_cell_set {}
+foreach inst $added_cells {
+    dict set new_cell_set $inst 1
+}
+set crowded {}
+foreach inst $added_cells {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isInputSignal] && $net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}} {
+            dict set crowded $net 1
+        }
+    }
+}
+set fanout_buffers 0
+set over_limit {}
+foreach net [dict keys $crowded] {
+    set fresh {}
+    set old 0
+    if {[lsearch -exact [lmap iterm [loads $net] {[$iterm getMTerm] getName}] CLK] >= 0} continue
+    foreach iterm [loads $net] {
+        if {[dict exists $new_cell_set [$iterm getInst]]} {
+            lappend fresh [list {*}[location [$iterm getInst]] $iterm]
+        } else {
+            incr old
+        }
+    }
+    set old [expr {$old + [llength [$net getBTerms]]}]
+    if {$old + [llength $fresh] <= 8} continue
+
+    # Group the old loads too where they leave no room, which keeps the bterms on the net
+    set room [expr {8 - $old}]
+    if {$room < 1} {
+        set fresh {}
+        foreach iterm [loads $net] {
+            lappend fresh [list {*}[location [$iterm getInst]] $iterm]
+        }
+        set room [expr {8 - [llength [$net getBTerms]]}]
+    }
+    set master sg13g2_buf_2
+    while {[llength $fresh] > $room} {
+        set next {}
+        foreach group [bisect $fresh 8] {
+            set buffer [new_cell $master]
+            set output [new_net]
+            [$buffer findITerm X] connect $output
+            set sum_x 0
+            set sum_y 0
+            foreach entry $group {
+                incr sum_x [lindex $entry 0]
+                incr sum_y [lindex $entry 1]
+                move_pin [lindex $entry 2] $output
+            }
+            set x [expr {$sum_x / [llength $group]}]
+            set y [expr {$sum_y / [llength $group]}]
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            [$buffer findITerm A] connect $net
+            lappend placed_cells $buffer
+            lappend next [list $x $y [$buffer findITerm A]]
+            incr fanout_buffers
+        }
+        set fresh $next
+        set master sg13g2_buf_4
+    }
+    if {[llength [loads $net]] + [llength [$net getBTerms]] > 8} {
+        lappend over_limit "[$net getName] ([llength [loads $net]])"
+    }
+}
+puts "edit: $fanout_buffers buffers added on [dict size $crowded] nets of new loads, [llength $over_limit] nets still over 8 loads"
+
 # Legalize the new cells with every other cell held
+set free {}
+foreach inst $placed_cells {
+    dict set free $inst [$inst getLocation]
+}
 set held {}
 foreach inst [$block getInsts] {
-    if {[lsearch -exact $placed_cells $inst] >= 0} continue
+    if {[dict exists $free $inst]} continue
     if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend held $inst
@@ -995,6 +1129,27 @@ foreach inst $held {
     $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+
+# Measure how far legalization took the new cells from their centroids
+set displacements {}
+dict for {inst target} $free {
+    lappend displacements [expr {[distance $target [$inst getLocation]] / double($dbu)}]
+}
+set displacements [lsort -real $displacements]
+set count [llength $displacements]
+set far 0
+foreach value $displacements {
+    if {$value > 20.0} {
+        incr far
+    }
+}
+if {$count > 0} {
+    set displacement_line [format "legalization moved the %d new cells %.1f um at the median, %.1f um at most, %d by over 20 um" \
+        $count [lindex $displacements [expr {$count / 2}]] [lindex $displacements end] $far]
+} else {
+    set displacement_line "legalization had no new cell to place"
+}
+puts "edit: $displacement_line"
 
 # Connect the supplies of the new cells
 global_connect
@@ -1041,7 +1196,7 @@ foreach inst [$block getInsts] {
 set removed_count [llength [lsort -unique $removed_cells]]
 
 # Prove the edited netlist equal to the patched one before writing the database
-# Scan is left out: the flops' scan pins are not compared and scan_out is not an endpoint.
+# Scan is left out, since the flops' scan pins are not compared and scan_out is no endpoint.
 write_verilog $build/edit.v
 run_difference $build/logs/edit_verify.log ECO_MODE=verify ECO_EXCLUDE=po:scan_out* ECO_REFERENCE=$build/synth.v \
     ECO_OTHER=$build/edit.v ECO_OUT=$build/verify
@@ -1057,7 +1212,8 @@ set report [open $build/edit.rpt w]
 puts $report "Functional edit of $database"
 puts $report ""
 puts $report "cells added      $added_count"
-puts $report "cells reused     $reused"
+puts $report "cone nets found  $found (proved equal to nets of the database)"
+puts $report "cells reused     $reused (same function on the same sources)"
 puts $report "cells removed    $removed_count"
 puts $report "cells moved      $moved"
 puts $report "flops added      [llength $new_flops]"
@@ -1065,9 +1221,15 @@ puts $report "flops dropped    [llength $dropped]"
 puts $report "nets touched     [llength $rerouted] (edit_nets.txt)"
 puts $report "nets deleted     $deleted"
 puts $report ""
+puts $report "[string toupper $displacement_line 0 0]."
+puts $report ""
+puts $report "Fanout buffers   $fanout_buffers"
+puts $report "Nets still driving more than 8 loads: [expr {[llength $over_limit] ? [join $over_limit {, }] : {none}}]"
+puts $report ""
 puts $report "Flops added: register, domain, place in the chain, neighbour"
 foreach entry $chain_report {
-    puts $report "  [join $entry {  }]"
+    lassign $entry register domain position neighbour
+    puts $report "  $register  $domain  $position  [register_of $neighbour]"
 }
 puts $report ""
 puts $report "Clock leaves: register, leaf net, leaf driver, sinks on the leaf"
@@ -1075,14 +1237,18 @@ foreach entry $clock_report {
     puts $report "  [join $entry {  }]"
 }
 puts $report ""
-puts $report "Cones: endpoint, new cells, logic cells in the patched cone"
+puts $report "Cones: endpoint, new cells, cells of the patched cone, database nets at its edge"
+puts $report "A cone is copied whole where no net of it was found in the database, so that it reaches back to"
+puts $report "flops, ports and SRAM outputs."
 set whole 0
 foreach entry $cone_report {
-    lassign $entry endpoint new total
-    if {$total > 0 && $new == $total} {
+    lassign $entry endpoint new total cuts
+    set note ""
+    if {$total > 0 && $new == $total && $cuts == 0} {
         incr whole
+        set note "  copied whole"
     }
-    puts $report "  $endpoint  $new  $total[expr {$total > 0 && $new == $total ? {  copied whole} : {}}]"
+    puts $report "  $endpoint  $new  $total  $cuts$note"
 }
 puts $report "  $whole cones copied whole"
 puts $report ""
