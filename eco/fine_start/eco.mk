@@ -29,7 +29,7 @@ FS_GDS_STAMP := $(call fs_stamp,gds,$(FS_FINAL_STAMP) scripts/gds.py)
 FS_VIEWS_STAMP := $(call fs_stamp,views,$(FS_FINAL_STAMP) flow/views.tcl constraints/func.sdc constraints/shift.sdc,$(FS_VIEWS_RUN))
 
 .PHONY: eco-fine-start fine-start-src fine-start-synth fine-start-edit fine-start-route fine-start-repair fine-start-final \
-	fine-start-gds fine-start-views fine-start-setup
+	fine-start-gds fine-start-views fine-start-setup fine-start-setup-fault
 
 eco-fine-start: $(FS)/views/rxbb.lef
 	@echo "eco-fine-start: views of release 1.1 in $(FS)/views"
@@ -106,15 +106,28 @@ $(FS)/eco.odb: $(FS_REPAIR_STAMP) $(FS)/route.odb
 	$(call FS_TIME,eco)
 
 # Setup at slow with the kit's Liberty and with the platform's copy that sign-off reads
+# The timing sessions print two decimals, so a slack or total that starts with a minus sign fails.
 fine-start-setup: $(FS)/eco.odb
 	status=0; for liberty in kit platform; do \
 		log=$(FS_LOGS)/time_eco_func_$$liberty.log; \
 		slack=$$(awk '/^worst slack max/ { print $$4 }' $$log); \
-		if [ -z "$$slack" ]; then echo "fine-start-setup: no setup slack in $$log"; status=1; continue; fi; \
-		if awk -v slack=$$slack 'BEGIN { exit !(slack < 0) }'; then \
-			echo "fine-start-setup: FAIL setup slack $$slack ns with the $$liberty Liberty"; status=1; \
-		else echo "fine-start-setup: setup slack $$slack ns with the $$liberty Liberty"; fi; \
+		total=$$(awk '/^tns max/ { print $$3 }' $$log); \
+		if [ -z "$$slack" ] || [ -z "$$total" ]; then echo "fine-start-setup: no setup slack in $$log"; status=1; continue; fi; \
+		if [ "$${slack:0:1}" = "-" ] || [ "$${total:0:1}" = "-" ]; then \
+			echo "fine-start-setup: FAIL setup slack $$slack ns, total $$total ns with the $$liberty Liberty"; status=1; \
+		else echo "fine-start-setup: setup slack $$slack ns, total $$total ns with the $$liberty Liberty"; fi; \
 	done; exit $$status
+
+# The setup check must reject timing logs whose kit slack reads -0.00
+fine-start-setup-fault: $(FS)/eco.odb
+	rm -rf $(FS)/setup_fault && mkdir -p $(FS)/setup_fault/logs
+	cp $(FS_LOGS)/time_eco_func_kit.log $(FS_LOGS)/time_eco_func_platform.log $(FS)/setup_fault/logs/
+	sed -i 's/^worst slack max .*/worst slack max -0.00/' $(FS)/setup_fault/logs/time_eco_func_kit.log
+	@if $(MAKE) --no-print-directory fine-start-setup FS=$(FS)/setup_fault -o $(FS)/setup_fault/eco.odb \
+		> $(FS)/setup_fault/check.log 2>&1; then \
+		echo "fine-start-setup-fault: the negative slack passed"; exit 1; fi
+	grep 'FAIL setup slack -0.00 ns' $(FS)/setup_fault/check.log
+	@echo "fine-start-setup-fault: the negative slack was rejected"
 
 # Fill and write the final database, DEF and netlist with the frozen script
 $(FS)/final.odb: $(FS_FINAL_STAMP) $(FS)/eco.odb
@@ -146,7 +159,7 @@ FS_CHECKS_OUT := build/checks/fine_start
 FS_CHECKS_VARS := CHECKS_DATABASE=$(FS)/final.odb CHECKS_GDS=$(FS)/final.gds CHECKS_PARASITICS=$(SIGNOFF_FS_OUT)/parasitics \
 	CHECKS_OUT=$(FS_CHECKS_OUT) READBACK_VIEWS=$(FS)/views READBACK_OUT=$(FS_CHECKS_OUT)/views
 FS_PROJECT_CHECKS := clock-check hold-report hold-report-fault scan-sim scan-sim-fault gds-topmetal2 views-readback views-readback-fault
-FS_OWN_CHECKS := fine-start-setup fine-start-floorplan fine-start-power-sources fine-start-four-state
+FS_OWN_CHECKS := fine-start-setup fine-start-setup-fault fine-start-floorplan fine-start-power-sources fine-start-four-state
 
 .PHONY: signoff-fine-start fine-start-floorplan fine-start-power-sources fine-start-four-state
 
