@@ -21,14 +21,15 @@ fs_stamp = $(shell mkdir -p $(FS)/stamps $(FS_LOGS) && { echo "$(3)"; md5sum $(2
 FS_SRC_STAMP := $(call fs_stamp,src,$(FS_SOURCES) $(FS_PATCHES) eco/fine_start/copy_design.py,$(FS_PATCHES))
 FS_SYNTH_STAMP := $(call fs_stamp,synth,$(FS_SRC_STAMP) flow/synth.tcl flow/abc_delay.script scripts/count_cells.py,$(NOTCH_MULTIPLIERS) $(PDK_ROOT))
 FS_EDIT_STAMP := $(call fs_stamp,edit,$(FS_SYNTH_STAMP) $(FS_EDIT_FILES) $(FINAL_STAMP),$(FS_EDIT_SCRIPT))
-FS_ROUTE_STAMP := $(call fs_stamp,route,$(FS_EDIT_STAMP) eco/fine_start/route.tcl)
+FS_PLACE_STAMP := $(call fs_stamp,place,$(FS_EDIT_STAMP) eco/fine_start/place.tcl flow/setup.tcl constraints/func.sdc)
+FS_ROUTE_STAMP := $(call fs_stamp,route,$(FS_PLACE_STAMP) eco/fine_start/route.tcl)
 FS_REPAIR_STAMP := $(call fs_stamp,repair,$(FS_ROUTE_STAMP) eco/fine_start/repair.tcl flow/eco.tcl flow/setup.tcl \
 	constraints/func.sdc constraints/shift.sdc $(FS_GATE_ENABLES),$(FS_GATE_ENABLES))
 FS_FINAL_STAMP := $(call fs_stamp,final,$(FS_REPAIR_STAMP) flow/final.tcl)
 FS_GDS_STAMP := $(call fs_stamp,gds,$(FS_FINAL_STAMP) scripts/gds.py)
 FS_VIEWS_STAMP := $(call fs_stamp,views,$(FS_FINAL_STAMP) flow/views.tcl constraints/func.sdc constraints/shift.sdc,$(FS_VIEWS_RUN))
 
-.PHONY: eco-fine-start fine-start-src fine-start-synth fine-start-edit fine-start-route fine-start-repair fine-start-final \
+.PHONY: eco-fine-start fine-start-src fine-start-synth fine-start-edit fine-start-place fine-start-route fine-start-repair fine-start-final \
 	fine-start-gds fine-start-views fine-start-setup fine-start-setup-fault
 
 eco-fine-start: $(FS)/views/rxbb.lef
@@ -37,6 +38,7 @@ eco-fine-start: $(FS)/views/rxbb.lef
 fine-start-src: $(FS_SRC)/design.json
 fine-start-synth: $(FS)/synth.v
 fine-start-edit: $(FS)/edit.odb
+fine-start-place: $(FS)/place.odb
 fine-start-route: $(FS)/route.odb
 fine-start-repair: $(FS)/eco.odb
 fine-start-final: $(FS)/final.odb
@@ -68,17 +70,22 @@ $(FS)/synth.v: $(FS_SYNTH_STAMP) $(FS_SRC)/design.json
 	python3 scripts/count_cells.py $(FS)/synth_stat.json $(LIBERTY_SLOW) | tee $(FS)/synth_cells.rpt
 
 # Compare the two synthesized netlists by endpoint, then edit the routed database of release 1.0
-$(FS)/edit.odb: $(FS_EDIT_STAMP) $(FS)/synth.v $(BUILD)/final.odb
+$(FS)/edit.odb: $(FS_EDIT_STAMP) $(FS)/synth.v $(BUILD)/final.odb $(BUILD)/final.v
 	rm -rf $(FS)/diff
-	time ECO_REFERENCE=$(BUILD)/synth.v ECO_OTHER=$(FS)/synth.v ECO_OUT=$(FS)/diff yosys -c eco/fine_start/netlist_diff.tcl \
+	time ECO_BASE=$(BUILD)/final.v ECO_REFERENCE=$(BUILD)/synth.v ECO_OTHER=$(FS)/synth.v ECO_OUT=$(FS)/diff yosys -c eco/fine_start/netlist_diff.tcl \
 		> $(FS_LOGS)/diff.log 2>&1 || { tail -20 $(FS_LOGS)/diff.log; exit 1; }
 	grep '^netlist_diff:' $(FS_LOGS)/diff.log | tail -5
 	time FLOW_CORNERS="slow fast" ECO_DATABASE=$(BUILD)/final.odb ECO_DIFF=$(FS)/diff $(FS_OPENROAD) $(FS_EDIT_SCRIPT) \
 		2>&1 | tee $(FS_LOGS)/edit.log
 	test -s $(FS)/edit.odb -a -f $(FS)/edit_nets.txt || { echo "edit: no edit.odb or edit_nets.txt"; exit 1; }
 
-# Reroute the nets that the edit touched
-$(FS)/route.odb: $(FS_ROUTE_STAMP) $(FS)/edit.odb
+# Buffer and size the edit's logic on placement estimates, then legalize
+$(FS)/place.odb: $(FS_PLACE_STAMP) $(FS)/edit.odb
+	time FLOW_CORNERS=slow $(FS_OPENROAD) eco/fine_start/place.tcl 2>&1 | tee $(FS_LOGS)/place.log
+	@grep '^place:\|^worst\|^tns' $(FS_LOGS)/place.log
+
+# Reroute the nets that the edit and its repair touched
+$(FS)/route.odb: $(FS_ROUTE_STAMP) $(FS)/place.odb
 	time FLOW_CORNERS=slow $(FS_OPENROAD) eco/fine_start/route.tcl 2>&1 | tee $(FS_LOGS)/route.log
 	@grep '^route:' $(FS_LOGS)/route.log
 

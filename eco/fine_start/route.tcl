@@ -1,23 +1,23 @@
 # Reroute after the functional edit
 
 source flow/setup.tcl
-open_stage edit
+open_stage place
 set block [ord::get_db_block]
 set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # Read the nets that the edit touched
-set input [open $build/edit_nets.txt]
+set input [open $build/place_nets.txt]
 set names [lsearch -all -inline -not -exact [split [read $input] \n] ""]
 close $input
 set touched {}
 foreach name $names {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
-        error "route: $name of edit_nets.txt is not a net of edit.odb"
+        error "route: $name of place_nets.txt is not a net of place.odb"
     }
     dict set touched $name $net
 }
-puts "route: [dict size $touched] nets named by the edit"
+puts "route: [dict size $touched] nets named by the edit and its repair"
 
 # Add every signal net that has two pins or more and no wire
 # A net that the edit created or rewired and left off its list would otherwise stay open.
