@@ -19,7 +19,10 @@ fs_stamp = $(shell mkdir -p $(FS)/stamps $(FS_LOGS) && { echo "$(3)"; md5sum $(2
 	then rm $(FS)/stamps/$(1).new; else mv $(FS)/stamps/$(1).new $(FS)/stamps/$(1); fi)$(FS)/stamps/$(1)
 
 FS_SRC_STAMP := $(call fs_stamp,src,$(FS_SOURCES) $(FS_PATCHES) eco/fine_start/copy_design.py,$(FS_PATCHES))
-FS_SYNTH_STAMP := $(call fs_stamp,synth,$(FS_SRC_STAMP) flow/synth.tcl flow/abc_delay.script scripts/count_cells.py,$(NOTCH_MULTIPLIERS) $(PDK_ROOT))
+# Synthesis and the layout stages follow the RTL alone, so that a change of the testbench, the model
+# or the cases reruns only the copy
+FS_SYNTH_STAMP := $(call fs_stamp,synth,$(RTL_FILES) $(FS_PATCH_FOLDER)/rtl.patch flow/synth.tcl flow/abc_delay.script \
+	scripts/count_cells.py,$(NOTCH_MULTIPLIERS) $(PDK_ROOT))
 FS_EDIT_STAMP := $(call fs_stamp,edit,$(FS_SYNTH_STAMP) $(FS_EDIT_FILES) $(FINAL_STAMP),$(FS_EDIT_SCRIPT))
 FS_PLACE_STAMP := $(call fs_stamp,place,$(FS_EDIT_STAMP) eco/fine_start/place.tcl flow/setup.tcl constraints/func.sdc)
 FS_ROUTE_STAMP := $(call fs_stamp,route,$(FS_PLACE_STAMP) eco/fine_start/route.tcl)
@@ -63,7 +66,7 @@ $(FS_SRC)/design.json: $(FS_SRC_STAMP)
 	python3 eco/fine_start/copy_design.py $(FS_SRC)
 
 # Synthesize the copy with the frozen script
-$(FS)/synth.v: $(FS_SYNTH_STAMP) $(FS_SRC)/design.json
+$(FS)/synth.v: $(FS_SYNTH_STAMP) | $(FS_SRC)/design.json
 	@echo "synth: $$(ls $(FS_SRC)/rtl/*.sv | wc -l) RTL files of the copy, NOTCH_MULTIPLIERS=$(NOTCH_MULTIPLIERS)"
 	time FLOW_BUILD=$(FS) RTL_FILES="$$(ls $(FS_SRC)/rtl/*.sv | sort | tr '\n' ' ')" NOTCH_MULTIPLIERS=$(NOTCH_MULTIPLIERS) \
 		yosys -c flow/synth.tcl > $(FS_LOGS)/synth.log 2>&1 || { tail -20 $(FS_LOGS)/synth.log; exit 1; }
