@@ -74,6 +74,18 @@ what = "unread_input"
 names = ["htrans[0]"]
 reason = "htrans[1] alone tells a transfer (NONSEQ, SEQ) from none (IDLE, BUSY); the slave treats SEQ like NONSEQ"
 
+# Generated tables of release 1.1
+# A top-level run reaches only the rows of the bins and fractions that its tones give, and the rows
+# of bins 0 and 31 with a fraction are never reached, because an edge peak takes fraction 0. The
+# table unit bench (tests/unit/tables_run.sh) reads every row back against its definition.
+[[coverage.exclude]]
+module = "rx_notch_rom"
+reason = "generated start and bin table; every row is read back against the unit circle by the table unit bench"
+
+[[coverage.exclude]]
+module = "rx_detector_fraction"
+reason = "generated fraction table; every code is read back against its rule by the table unit bench"
+
 # The ECO works on release 1.0's routed layout, which keeps its ports, pins and outline
 [frozen]
 start = "$start/final.odb"
