@@ -863,8 +863,16 @@ foreach {bgate gate} [array get new_gates] {
             break
         }
     }
+    # Take a gate of the same source where the feed is a new leaf of its own
     if {$model eq ""} {
-        error "edit: no clock gate shares the feed [$feed getName] of $bgate"
+        foreach other $gates_on($gate_source($bgate)) {
+            if {[info exists new_gates($other)]} continue
+            set model [lindex [gate_family $other] 0]
+            break
+        }
+    }
+    if {$model eq ""} {
+        error "edit: no clock gate shares the source of $bgate"
     }
     set path [clock_path [[$model findITerm GCLK] getNet]]
     set output [[$gate findITerm GCLK] getNet]
