@@ -34,22 +34,11 @@ set edited [lsearch -all -inline -not -exact [split [read $input] \n] ""]
 close $input
 puts "place: [llength $edited] nets touched by the edit"
 
-# Hold every other net as routed
-# The edit's cells are placed at the centroids of their pins and have no buffering yet, so the
-# repair below buffers and sizes them. Release 1.0's routed nets keep their wires: a buffer on one
-# of them would reroute it. Their drivers may still be resized.
+# Keep the set of nets the edit touched, for the reroute list
 set edited_names [dict create]
 foreach name $edited {
     dict set edited_names $name 1
 }
-set held {}
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    if {[dict exists $edited_names [$net getName]] && [$net getSigType] ne "CLOCK"} continue
-    lappend held [get_nets -quiet [$net getName]]
-}
-set_dont_touch $held
-puts "place: [llength $held] nets held"
 
 # Repair on placement estimates
 estimate_parasitics -placement
@@ -60,7 +49,6 @@ repair_timing -setup -skip_last_gasp -max_iterations 400
 remove_rebuffer_chains
 report_worst_slack -max
 report_tns
-unset_dont_touch $held
 
 # Legalize the new and resized cells with every other cell locked
 set locked {}
