@@ -40,13 +40,31 @@ foreach name $edited {
     dict set edited_names $name 1
 }
 
+# Place the new cells again by wire length, with every cell of release 1.0 held
+# The edit puts each new cell on the centroid of its pins and legalizes one cell at a time, which
+# scatters a cone of new cells whose pins are mostly each other's (run r13: 209 um worst, half of
+# them over 20 um).
+set held {}
+foreach inst [$block getInsts] {
+    if {[string match fine_start_* [$inst getName]]} continue
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+    }
+}
+puts "place: [expr {[llength [$block getInsts]] - [llength $held]}] new cells placed again"
+global_placement -skip_nesterov_place -disable_timing_driven -disable_routability_driven
+detailed_placement
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
+
 # Repair on placement estimates
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns
 repair_design
 repair_timing -setup -skip_last_gasp -max_iterations 400
-remove_rebuffer_chains
 report_worst_slack -max
 report_tns
 
