@@ -53,7 +53,7 @@ foreach inst [$block getInsts] {
     }
 }
 puts "place: [expr {[llength [$block getInsts]] - [llength $held]}] new cells placed again"
-global_placement -skip_nesterov_place -disable_timing_driven -disable_routability_driven
+global_placement -skip_nesterov_place
 detailed_placement
 foreach inst $held {
     $inst setPlacementStatus PLACED
