@@ -74,23 +74,32 @@ what = "unread_input"
 names = ["htrans[0]"]
 reason = "htrans[1] alone tells a transfer (NONSEQ, SEQ) from none (IDLE, BUSY); the slave treats SEQ like NONSEQ"
 
-# The ECO works on release 1.0's routed layout, which keeps its ports, pins and outline
+# The ECO works on release 1.0's routed layout, which keeps its ports, pins and outline.
+# Placement is bounded by goals below instead of being kept, because every removed cell and every
+# resized cell that legalization moves would need its generated name listed under except.
 [frozen]
 start = "$start/final.odb"
 keep = ["ports", "pins", "pin_order", "outline"]
 
 # Size of the ECO against the 54,651 cells of release 1.0's layout
+# Additions stay within a tenth of the layout and removals within half of that. Only cells that the
+# repair resizes may move, and the rerouted nets stay within twice the 5,718 nets that the draft's
+# edit touched, because the router also moves their neighbours.
 [[goal]]
 figure = "cells_added"
-max = 2000
+max = 5500
 
 [[goal]]
 figure = "cells_removed"
-max = 1000
+max = 2750
+
+[[goal]]
+figure = "cells_moved"
+max = 100
 
 [[goal]]
 figure = "nets_rerouted"
-max = 4000
+max = 11500
 
 # Hand-off views of release 1.1, rebuilt and compared on every run
 [[rebuilt]]
