@@ -53,7 +53,7 @@ foreach inst [$block getInsts] {
     }
 }
 puts "place: [expr {[llength [$block getInsts]] - [llength $held]}] new cells placed again"
-global_placement -skip_nesterov_place
+global_placement -density 0.85 -overflow 0.15
 detailed_placement
 foreach inst $held {
     $inst setPlacementStatus PLACED
