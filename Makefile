@@ -78,6 +78,10 @@ include flow/route.mk
 
 # Release 1.1 ECO on the routed layout of release 1.0
 include eco/fine_start/eco.mk
+# Release 1.1's held-out runs take the patched copy as the release 1.1 tree
+HELDOUT11_SOURCE := $(FS_SRC)
+include eco/fine_start/heldout.mk
+$(HELDOUT11_OUT)/release_1_1/obj/rxbb_tb heldout11-expected: $(FS_SRC)/design.json
 
 # Insertion, spread and skew of the trial tree at each corner
 clock-report: $(BUILD)/cts.odb
