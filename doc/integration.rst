@@ -18,6 +18,13 @@ run of release 1.0, rebuilt the layout from an empty build folder and
 gave the same layout, netlist and views byte for byte, so every figure of
 runs r10 and r11 below is also a figure of the release.
 
+These notes describe release 1.0, whose views are the ones committed under
+``views/``. Release 1.1 (the notch start between bins, built as a
+functional ECO on this layout) keeps the ports, pins, pin order and outline
+of release 1.0 and adds ``PEAKS`` [31:20] and ``NOTCH_CONFIG`` bit 22
+(*Cividale-RXBB interface*, section Release 1.1 register changes). Its
+layout is not yet routed or signed off, and it has no views yet.
+
 
 Outline and pins
 ================

@@ -1314,6 +1314,74 @@ the subtraction they replace for all 1,024 pairs of stored and peak bins.
 No gate-level simulation, coverage, mutant or equivalence run was made.
 
 
+The patches as they stand in ``eco/fine_start`` were then run together on
+the patched copy that make builds (``make fine-start-src``), with the
+ECO's sign-off configuration: ``signoff run signoff/rxbb_fine_start.toml
+--only lock,design,bench,coverage,mutants`` passed every check on the
+copy of commit b613f47. All twelve runs passed (16.4 s of simulation,
+``ARM_CYCLES`` 1,152, ``SAMPLE_BUSY_MAX`` 18), coverage reached 98.8% of
+lines and 98.1% of branches with the two generated tables left out (their
+rows are read back by ``tests/unit/tables_run.sh``; with them the figure
+is 64.6% of lines), and the mutant check caught 93% of the first draw and
+95% of the control draw, with release 1.0's survivors 17, 30 and 100.
+
+ECO flow
+--------
+
+Release 1.1 is built on the routed database of release 1.0 by the stages
+of ``eco/fine_start/eco.mk``, each a script that reads the previous stage's
+database and writes its own under ``build/fine_start``. A stage reruns only
+when the content of its inputs changes, and synthesis and the layout
+stages follow the RTL alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Stage
+     - What it does
+   * - ``src``
+     - Copies the sources to ``build/fine_start/src``, applies the patches
+       of ``eco/fine_start`` and regenerates the eleven default cases from
+       the patched model. ``coarse_start`` keeps release 1.0's data.
+   * - ``synth``
+     - Runs the frozen synthesis script on the copy's RTL.
+   * - ``edit``
+     - Cuts both synthesized netlists at flops, clock gates, SRAM pins and
+       ports, and proves each endpoint of the patched netlist equal to
+       release 1.0's with ABC (``netlist_diff.tcl``). An endpoint that is
+       not proved equal counts as changed. The edit copies the changed
+       endpoints' cones into the database, cut where a net is proved equal
+       to one that the database already has, sweeps the cells left without
+       loads, and adds each new flop as a scan flop linked into the
+       nearest chain of its own domain, with its clock on a leaf of its
+       own gated branch. The edited netlist is proved equal to the patched
+       synthesis before the database is written.
+   * - ``place``
+     - Places the new cells again with the global placer, every cell of
+       release 1.0 held, then buffers and sizes on placement estimates and
+       legalizes.
+   * - ``route``
+     - Global routes the touched nets after their wires are removed, then
+       runs the detailed router and the antenna repair. Any marker fails
+       the stage.
+   * - ``repair``
+     - Two rounds of setup and hold repair in both modes, as in release
+       1.0's timing ECO, with the clock-gate enable repair
+       (``gate_enables.tcl``), each timed with the kit's Liberty and with
+       sign-off's copy.
+   * - ``final``, ``gds``, ``views``
+     - The frozen final, GDS and view scripts on the ECO's database.
+
+``make signoff-fine-start`` runs the sign-off command on
+``signoff/rxbb_fine_start.toml`` and then the project's checks on the ECO's
+layout. The configuration includes the same locked limits as release 1.0,
+keeps the ports, pins, pin order and outline of release 1.0's layout
+frozen, and bounds the ECO's size by goals on the cells added, removed and
+moved and the nets rerouted. ``make signoff`` builds and signs off both
+releases.
+
+
 Memories
 ========
 

@@ -148,3 +148,33 @@ routing run.
      - 0 (router and DRC)
      - 54,651
      - 967,717
+   * - :doc:`r13_eco_pipeline_unchanged`
+     - 7d19f6c to 09bf4e8 (ECO flow), empty patches
+     - release 1.1 ECO flow on the unchanged r12 layout, through views and sign-off (FAIL only on ``rebuilt`` and ``record``)
+     - +0.174 sign-off (0.00 with the kit's Liberty)
+     - 0 sign-off
+     - +0.059 fast
+     - 0
+     - 0 (router)
+     - 54,658
+     -
+   * - :doc:`r14_eco_draft_route`
+     - draft RTL of the function, ECO flow of 00d6b0b
+     - edit of the draft, then detailed route, stopped
+     - -5.75 placement estimate
+     - -521.6 placement estimate
+     -
+     - 2,577
+     - 13,494 after the second router pass
+     - 4,524 added, 1,626 removed
+     -
+   * - :doc:`r15_eco_placement`
+     - 6fabd85 patches, ECO flow of 9011c8b
+     - release 1.1 edit, placement repair and global route
+     - -0.03 placement estimate
+     - -0.04 placement estimate
+     -
+     - 30
+     -
+     - 3,942 added, 978 removed
+     -

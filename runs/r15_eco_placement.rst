@@ -1,0 +1,53 @@
+ECO placement of release 1.1
+============================
+
+Run r15 took the release 1.1 patches of commit 6fabd85 (start registers
+filled before arming) through the edit and the new placement stage, on a
+copy of run r12's build, and judged each try at placement, on
+``estimate_parasitics -placement`` at the slow corner in func. Release
+1.0's own layout reads +0.01 ns on the same estimate.
+
+The edit added 3,904 cells (208 flops and 5 clock gates with their leaf
+buffers) and removed 978 (one flop, ``notch_config[22]``), and touched
+5,180 nets. Its netlist was proved equal to the patched synthesis before
+the database was written. The first try stopped in the edit, on a new
+clock gate whose feed was a new leaf with no other gate to copy its levels
+from; the edit now takes a gate of the same source.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Try
+     - Before repair (ns)
+     - After repair (ns)
+     - After legalization (ns, TNS)
+   * - Cells on their pins' centroids, legalized one at a time, nets of
+       release 1.0 held (``dont_touch``)
+     - -4.59
+     - stopped: ``ODB-0372``, the resizer rewires a held net
+     -
+   * - The same without held nets
+     - -4.59
+     - -0.83, then -1.26 after the rebuffer chains were removed
+     - -1.28 (-105.8)
+   * - New cells placed again by the initial placer only
+     - -5.24
+     - -0.72
+     - -1.56 (-81.7)
+   * - New cells placed again by the global placer, density 0.85, every
+       cell of release 1.0 held
+     - -2.45
+     - +0.01
+     - -0.03 (-0.04)
+
+The worst path of the first tries ran from the detector's divider and the
+arming match through new cells of size 1 that legalization had put up to
+243 um from their centroids (median 23.5 um, 2,014 cells over 20 um). The
+centroid of a cell's pins is a poor place when most of those pins belong
+to other new cells, and legalizing one cell at a time then scatters a
+cone. The global placer spreads the new cells by density around the held
+layout, so a cone stays together, and the repair then meets the estimate
+with 38 buffers and 58 resized cells.
+
+The global route of the 5,276 nets that the edit and its repair touched
+ended with an overflow of 30 (7.5% demand), against 2,577 in run r14.
