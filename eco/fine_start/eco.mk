@@ -169,7 +169,8 @@ FS_CHECKS_OUT := build/checks/fine_start
 FS_CHECKS_VARS := CHECKS_DATABASE=$(FS)/final.odb CHECKS_GDS=$(FS)/final.gds CHECKS_PARASITICS=$(SIGNOFF_FS_OUT)/parasitics \
 	CHECKS_OUT=$(FS_CHECKS_OUT) READBACK_VIEWS=$(FS)/views READBACK_OUT=$(FS_CHECKS_OUT)/views
 FS_PROJECT_CHECKS := clock-check hold-report hold-report-fault scan-sim scan-sim-fault gds-topmetal2 views-readback views-readback-fault
-FS_OWN_CHECKS := fine-start-setup fine-start-setup-fault fine-start-floorplan fine-start-power-sources fine-start-four-state
+FS_OWN_CHECKS := fine-start-setup fine-start-setup-fault fine-start-floorplan fine-start-power-sources fine-start-four-state \
+	fine-start-proof
 
 .PHONY: signoff-fine-start fine-start-floorplan fine-start-power-sources fine-start-four-state
 
@@ -203,3 +204,24 @@ fine-start-four-state: $(FS_SRC)/design.json
 	@if $(FS_SRC)/scripts/four_state_sim.sh --bad-reset > $(FS_LOGS)/four_state_bad.log 2>&1; then \
 		echo "fine-start-four-state: the four-state check passed an unknown reset"; exit 1; fi
 	@echo "fine-start-four-state: the four-state check rejected an unknown reset"
+
+# Prove that the start registers hold their table entries at arming, on the patched RTL
+# The proof must pass, and its task with a three-cycle hold must end in a counterexample.
+FS_PROOF_OUT := $(FS)/proof
+
+.PHONY: fine-start-proof
+
+fine-start-proof: $(FS_SRC)/design.json
+	mkdir -p $(FS_SRC)/eco/fine_start $(FS_PROOF_OUT)
+	cp eco/fine_start/start_hold.sby eco/fine_start/start_hold_check.sv $(FS_SRC)/eco/fine_start/
+	status=0; for task in proof short; do \
+		work=$(CURDIR)/$(FS_PROOF_OUT)/start_hold_$$task; \
+		(cd $(FS_SRC) && sby -f -d $$work eco/fine_start/start_hold.sby $$task) > $$work.log 2>&1 || true; \
+		read result code seconds < $$work/status 2>/dev/null || result=ERROR; \
+		echo "fine-start-proof: start_hold $$task $$result in $${seconds:-?} s"; \
+		case $$task:$$result in \
+			proof:PASS) ;; \
+			short:FAIL) test -s $$work/engine_0/trace.vcd || { echo "fine-start-proof: no counterexample trace"; status=1; } ;; \
+			*) tail -5 $$work.log; status=1 ;; \
+		esac; \
+	done; exit $$status
