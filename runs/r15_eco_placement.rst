@@ -51,3 +51,10 @@ with 38 buffers and 58 resized cells.
 
 The global route of the 5,276 nets that the edit and its repair touched
 ended with an overflow of 30 (7.5% demand), against 2,577 in run r14.
+
+.. figure:: r15_eco_change.png
+
+   Cells of the placement stage's database against release 1.0's layout:
+   added in red, resized in blue, unchanged in grey (drawn by
+   ``eco/fine_start/change_image.py`` from the two DEFs, fillers left
+   out). The 3,942 added cells stay in a few compact groups.
