@@ -35,9 +35,9 @@ puts "route: $unlisted unrouted nets that the edit did not list"
 # Route the touched nets globally
 # The incremental router needs the grid of a full run, and a full run already routes every net
 # that has no wire while it skips the rest, so the touched nets lose their wires and guides first.
-# On the draft's edit a full run at 50 congestion iterations ended with GRT-0116 after 18 minutes,
-# so this one may end with overflow, and the detailed router, whose markers fail this stage,
-# settles it.
+# The run may end with overflow, which the detailed router settles, but an antenna round's
+# incremental route then leaves guides that the router refuses (run r15: overflow 30 after 10
+# congestion iterations, DRT-0352 in the antenna round), so the congestion iterations are many.
 dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
@@ -49,7 +49,7 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
-global_route -congestion_iterations 10 -allow_congestion -verbose -congestion_report_file $build/route_congestion.rpt
+global_route -congestion_iterations 100 -allow_congestion -verbose -congestion_report_file $build/route_congestion.rpt
 
 # Stop on a touched net that got no global route
 set unguided {}
@@ -72,6 +72,11 @@ file delete -force $build/route_drc.rpt
 set route_options [list -output_drc $build/route_drc.rpt -verbose 1]
 puts "route: routing [dict size $touched] nets"
 detailed_route {*}$route_options
+
+# Keep the routed database before the antenna rounds
+# A diode's incremental global route can leave guides that the detailed router refuses (DRT-0352,
+# run r15 after 49 minutes), so the routed state is saved first.
+write_db $build/route_detailed.odb
 
 # Repair the antennas of the rerouted nets
 unset_dont_use sg13g2_antennanp
