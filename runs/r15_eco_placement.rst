@@ -50,7 +50,26 @@ layout, so a cone stays together, and the repair then meets the estimate
 with 38 buffers and 58 resized cells.
 
 The global route of the 5,276 nets that the edit and its repair touched
-ended with an overflow of 30 (7.5% demand), against 2,577 in run r14.
+ended with an overflow of 30 (7.5% demand) after 10 congestion
+iterations, against 2,577 in run r14. The detailed router settled it in
+eight passes, from 12,273 violations after the first to none after the
+eighth, in about 35 minutes on four threads.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 12273.
+   [INFO DRT-0199]   Number of violations = 4790.
+   [INFO DRT-0199]   Number of violations = 115.
+   [INFO DRT-0199]   Number of violations = 0.
+   route: antenna round 1 on 12 nets
+   [ERROR DRT-0352] Input route guides are congested.
+
+The stage then failed in its first antenna round: the diodes' incremental
+global route left guides that the detailed router refused, and the stage
+had not saved the routed database, so 49 minutes of routing were lost.
+The route stage now saves the routed database before the antenna rounds
+and gives the global route 100 congestion iterations, and the route was
+started again.
 
 .. figure:: r15_eco_change.png
 
