@@ -68,8 +68,20 @@ The stage then failed in its first antenna round: the diodes' incremental
 global route left guides that the detailed router refused, and the stage
 had not saved the routed database, so 49 minutes of routing were lost.
 The route stage now saves the routed database before the antenna rounds
-and gives the global route 100 congestion iterations, and the route was
-started again.
+and gives the global route 100 congestion iterations. Started again at
+twelve threads, the global route ended with no overflow in 1 minute 48
+seconds, the detailed router reached no violation in eight passes (4,839
+after the first), and three antenna rounds on 15, 2 and 1 nets left none.
+The stage passed in 53 minutes:
+
+.. code-block:: text
+
+   [INFO GRT-0096] Final congestion report:
+   Total          1121426         84860            7.57%             0 /  0 /  0
+   route: 0 router violations, 0 nets break the antenna rules, routed 1
+
+The repair rounds, the final stage, the views and sign-off of the ECO
+layout were not run in this run.
 
 .. figure:: r15_eco_change.png
 

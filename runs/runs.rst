@@ -170,11 +170,11 @@ routing run.
      -
    * - :doc:`r15_eco_placement`
      - 6fabd85 patches, ECO flow of 9011c8b
-     - release 1.1 edit, placement repair and global route
+     - release 1.1 edit, placement repair and reroute (clean)
      - -0.03 placement estimate
      - -0.04 placement estimate
      -
-     - 30
-     -
+     - 0 (30 in the first try)
+     - 0 (router), 0 antenna
      - 3,942 added, 978 removed
      -

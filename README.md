@@ -116,7 +116,7 @@ Closed:
 - The planned size is restated after the first synthesis as about
   50,000 placed cells, with the function behind each unit's excess
   (*Cividale-RXBB receive baseband*, section Planned size); 32,000 stays
-  as the first estimate. `signoff/pending` is empty.
+  as the first estimate. `signoff/pending` holds only release 1.1's rows.
 - The ECO's offset against sign-off is explained. `make eco-correlation`
   timed the ECO's 20 worst endpoints of the r12 layout three ways: the
   ECO's extraction and sign-off's agree to 0.1 ps, and the whole offset
@@ -210,18 +210,21 @@ r13 to r15.
 | Estimate error against the drawn tone, median / largest (draw) | 7.2 / 23.3 kHz | 2.0 / 25.6 kHz | improved |
 | First held-out set of 48, decoded (no longer held out) | 18 | 23; `packet_23` is lost | one loss listed |
 | ECO size | | the edit added 3,904 cells (208 flops) and removed 978 (1 flop), and touched 5,180 nets; the placement repair added 38 more and resized 58 (r15) | within the goals |
-| Setup at slow, placement estimate after the ECO's placement repair | | -0.03 ns (TNS -0.04 ns) (r15) | not yet routed |
+| Setup at slow, placement estimate after the ECO's placement repair | | -0.03 ns (TNS -0.04 ns) (r15) | repair after routing not yet run |
+| Reroute of the touched nets | | 5,276 nets; global route without overflow, detailed route and antenna repair with no violation left (r15) | met |
 | Routed timing, hold, clock skew, DRC, LVS, IR, views | all met | not run | open |
 
 Open for release 1.1:
 
-- The ECO layout is not yet routed, repaired or signed off, and no views
-  of release 1.1 are committed (`views/fine_start/` is empty), so
-  `make signoff-fine-start` fails its `rebuilt` check, and its `record`
-  check until a `--record` run has written the rows of `rxbb_fine_start`.
-  Run r14 showed that the draft edit's scattered cells could not be routed;
-  run r15 places the new cells with the global placer around the held
-  layout, which brought the placement estimate from -4.59 ns to -0.03 ns.
+- The ECO layout is routed clean but not yet repaired, filled or signed
+  off, and no views of release 1.1 are committed (`views/fine_start/` is
+  empty), so `make signoff-fine-start` fails its `rebuilt` check, and its
+  `record` check until a `--record` run has written the rows of
+  `rxbb_fine_start`. Both stand in `signoff/pending`. Run r14 showed that
+  the draft edit's scattered cells could not be routed; run r15 places the
+  new cells with the global placer around the held layout, which brought
+  the placement estimate from -4.59 ns to -0.03 ns, and then routed the
+  5,276 touched nets with no violation left.
 - On revisits where a tone appears over a history that is a noise floor
   rather than flat, the estimate is worse than the bin centre (tuning
   draw: median error 10.3 kHz). The review's case E2 assumes a flat old
