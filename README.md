@@ -27,8 +27,9 @@ What is still open is listed below.
 Release 1.1 starts each notch section between detector bins instead of on
 the bin centre, and is built as a functional ECO (`fine_start`) on the
 signed-off layout of release 1.0. Its function, testbench, held-out
-results and ECO flow are in the repository, but its layout is not yet
-routed and it is not signed off (section Release 1.1).
+results and ECO flow are in the repository, and its ECO layout is routed
+clean, but it is not yet repaired after routing and not signed off
+(section Release 1.1).
 
 ## Targets and results
 
