@@ -97,8 +97,15 @@ Closed:
   sign-off judges it as a goal (`die_area_um2` 2,544,727 um2).
 - `make ci` (the `.ci/run` test command) passed from a fresh clone of the
   release commit with an empty build folder and an empty HOME, in 21.8
-  minutes on four threads while run r12 shared the machine.
-- The review findings R1 to R15 are settled (`doc/design_review.rst`).
+  minutes on four threads while run r12 shared the machine (before the
+  groups ran side by side).
+- `.ci/run`, which now also applies release 1.1's patches, synthesizes the
+  copy and runs its testbench, coverage and mutants, passed from a fresh
+  clone of commit daa3aed with an empty build folder and an empty HOME in
+  14.5 minutes (870 s) on an otherwise idle machine, against the 20-minute
+  aim. Its three groups run side by side.
+- The review findings R1 to R15 are settled (`doc/design_review.rst`), and
+  release 1.1's findings E1 to E4 each have their tests.
 - `make proof` proves with SymbiYosys, on the RTL of commit 24b7225, that
   the notch bank's split add never reads a word that changes before its
   write, with one and with two multipliers, and that the front end and the
@@ -239,10 +246,6 @@ Open for release 1.1:
 - `clk_core` skew with the edit's new clock sinks, the hold report, the
   scan shift simulation and the clock check on the ECO layout are not yet
   measured.
-- `.ci/run` passed from a fresh clone of commit 8ecf07e with an empty build
-  folder and an empty HOME in 16.0 minutes (957 s), under the 20-minute
-  aim, but with run r15's detailed route on four threads beside it, not
-  on an idle machine.
 
 ## Building and testing
 
