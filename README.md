@@ -200,12 +200,14 @@ bit 22 (`coarse_start`) brings back release 1.0's start, and `PEAKS`
 applies to a copy; `rtl/`, `model/`, `tb/` and the release 1.0 flow are
 unchanged, so `make signoff` still rebuilds release 1.0 as it was.
 
-The figures below come from the commit of this README. The function
-figures are from `signoff run signoff/rxbb_fine_start.toml --only
-lock,design,bench,coverage,mutants` on the patched copy of commit b613f47,
-the held-out figures from `make heldout11` (*Cividale-RXBB receive
-baseband*, section Release 1.1 results), and the layout figures from runs
-r13 to r15.
+The patches of release 1.1 have not changed since commit b613f47, and
+every release 1.1 figure below was made with them. The function figures
+are from `signoff run signoff/rxbb_fine_start.toml --only
+lock,design,bench,coverage,mutants` on the patched copy of that commit,
+the held-out figures from `make heldout11` on the patched copy of commit
+9f103ce, which gave the same tables as the earlier runs that the plan
+reports (*Cividale-RXBB receive baseband*, section Release 1.1 results),
+and the layout figures from runs r13 to r15.
 
 | Target | Release 1.0 (r12) | Release 1.1 | Status of 1.1 |
 |---|---|---|---|
@@ -220,7 +222,7 @@ r13 to r15.
 | ECO size | | the edit added 3,904 cells (208 flops) and removed 978 (1 flop), and touched 5,180 nets; the placement repair added 38 more and resized 58 (r15) | within the goals |
 | Setup at slow, placement estimate after the ECO's placement repair | | -0.03 ns (TNS -0.04 ns) (r15) | repair after routing not yet run |
 | Reroute of the touched nets | | 5,276 nets; global route without overflow, detailed route and antenna repair with no violation left (r15) | met |
-| Routed timing, hold, clock skew, DRC, LVS, IR, views | all met | not run | open |
+| Routed timing, hold, clock skew, DRC, LVS, IR, views | all met | not yet run on the release 1.1 layout | open |
 
 Open for release 1.1:
 
