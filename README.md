@@ -205,7 +205,7 @@ every release 1.1 figure below was made with them. The function figures
 are from `signoff run signoff/rxbb_fine_start.toml --only
 lock,design,bench,coverage,mutants` on the patched copy of that commit,
 the held-out figures from `make heldout11` on the patched copy of commit
-9f103ce, which gave the same tables as the earlier runs that the plan
+e6754a4, which gave the same tables as the earlier runs that the plan
 reports (*Cividale-RXBB receive baseband*, section Release 1.1 results),
 and the layout figures from runs r13 to r15.
 
