@@ -80,8 +80,44 @@ The stage passed in 53 minutes:
    Total          1121426         84860            7.57%             0 /  0 /  0
    route: 0 router violations, 0 nets break the antenna rules, routed 1
 
-The repair rounds, the final stage, the views and sign-off of the ECO
-layout were not run in this run.
+The extraction of the routed database (the ECO's timing session, the
+first step of the repair stage) then gave figures far from the placement
+estimate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup at slow, kit / sign-off's Liberty (ns)
+     - TNS, kit / sign-off's (ns)
+     - Worst hold, kit / sign-off's (ns)
+   * - func
+     - -3.75 / -3.54
+     - -228.1 / -193.0
+     - -0.10 / -0.04
+   * - shift
+     - +8.76 / +8.85
+     - 0 / 0
+     - -0.10 / -0.04
+
+The worst paths run from the start table's index register through the
+table into the start registers (``start_fraction[3]`` to
+``start_re[35]``, -3.75 ns). On that path cells of size 1 drive up to
+0.155 pF, about a millimetre of wire, and edges reach 1.9 ns, where the
+placement estimate had short nets. The global route of the touched nets
+does not see the wires of the nets it leaves in place, so their guides run
+through full regions and the detailed router, which settled 4,839
+violations, detoured around them. The next worst group is the recovery
+check of flops behind the core reset tree (-0.66 ns), whose nets took the
+reset pins of new flops. The repair stage, which only resizes and swaps
+pins, cannot close this. It was left running at the end of the run and
+its result is not part of this record.
+
+Next: a reroute whose global route sees the wires that stay (or ripping up
+every net of the changed regions), buffering repair on the extracted
+parasitics before the detailed route is final, a reset buffer of its own
+for the new flops, and the table lookup split over two of the fourteen
+free cycles before arming.
 
 .. figure:: r15_eco_change.png
 

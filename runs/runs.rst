@@ -171,9 +171,9 @@ routing run.
    * - :doc:`r15_eco_placement`
      - 6fabd85 patches, ECO flow of 9011c8b
      - release 1.1 edit, placement repair and reroute (clean)
-     - -0.03 placement estimate
-     - -0.04 placement estimate
-     -
+     - -0.03 placement estimate, -3.75 routed and extracted (-3.54 with sign-off's Liberty)
+     - -0.04 placement estimate, -228.1 routed
+     - -0.10 fast, routed, before hold repair
      - 0 (30 in the first try)
      - 0 (router), 0 antenna
      - 3,942 added, 978 removed

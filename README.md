@@ -28,7 +28,7 @@ Release 1.1 starts each notch section between detector bins instead of on
 the bin centre, and is built as a functional ECO (`fine_start`) on the
 signed-off layout of release 1.0. Its function, testbench, held-out
 results and ECO flow are in the repository, and its ECO layout is routed
-clean, but it is not yet repaired after routing and not signed off
+clean, but it misses setup by 3.75 ns after routing and is not signed off
 (section Release 1.1).
 
 ## Targets and results
@@ -220,12 +220,19 @@ and the layout figures from runs r13 to r15.
 | Estimate error against the drawn tone, median / largest (draw) | 7.2 / 23.3 kHz | 2.0 / 25.6 kHz | improved |
 | First held-out set of 48, decoded (no longer held out) | 18 | 23; `packet_23` is lost | one loss listed |
 | ECO size | | the edit added 3,904 cells (208 flops) and removed 978 (1 flop), and touched 5,180 nets; the placement repair added 38 more and resized 58 (r15) | within the goals |
-| Setup at slow, placement estimate after the ECO's placement repair | | -0.03 ns (TNS -0.04 ns) (r15) | repair after routing not yet run |
+| Setup at slow | +0.094 ns | -0.03 ns (TNS -0.04) on the placement estimate after the ECO's placement repair; -3.75 ns (TNS -228.1) routed and extracted with the kit's Liberty, -3.54 with sign-off's, before repair (r15) | missed |
 | Reroute of the touched nets | | 5,276 nets; global route without overflow, detailed route and antenna repair with no violation left (r15) | met |
 | Routed timing, hold, clock skew, DRC, LVS, IR, views | all met | not yet run on the release 1.1 layout | open |
 
 Open for release 1.1:
 
+- Setup of the routed ECO layout misses by 3.75 ns at slow (TNS -228 ns)
+  before repair, on the start table's paths into the start registers,
+  where the detailed router detoured the touched nets around wires that
+  their global route did not see, and by 0.66 ns on the recovery checks
+  behind the core reset tree, which took the reset pins of the new flops
+  (run r15, with the next steps). Resizing alone, which is all the repair
+  stage does, cannot close it.
 - The ECO layout is routed clean but not yet repaired, filled or signed
   off, and no views of release 1.1 are committed (`views/fine_start/` is
   empty), so `make signoff-fine-start` fails its `rebuilt` check, and its
