@@ -55,14 +55,16 @@ proc legalize {places} {
 
 # Build the global router's grid
 # The router skips every net that has wires. Without its grid the resizer's incremental routing
-# crashes on its first pin swap.
+# crashes on its first pin swap. The nets that the func step added have no wires yet, and their
+# overflow is settled by the reroute below, so congestion does not stop the grid (run r15:
+# GRT-0116 in the shift step).
 proc start_router {} {
     set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
     set_global_routing_layer_adjustment Metal2 0.65
     set_global_routing_layer_adjustment Metal3 0.5
     set_global_routing_layer_adjustment Metal4 0.15
     set_global_routing_layer_adjustment Metal5 0.15
-    global_route -congestion_iterations 50
+    global_route -congestion_iterations 50 -allow_congestion
 }
 
 if {$step eq "func"} {
