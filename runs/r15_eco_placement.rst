@@ -110,8 +110,24 @@ through full regions and the detailed router, which settled 4,839
 violations, detoured around them. The next worst group is the recovery
 check of flops behind the core reset tree (-0.66 ns), whose nets took the
 reset pins of new flops. The repair stage, which only resizes and swaps
-pins, cannot close this. It was left running at the end of the run and
-its result is not part of this record.
+pins, cannot close this.
+
+The repair stage's first round (after its shift step stopped once on
+GRT-0116 while building the router's grid, which now allows congestion)
+resized the worst drivers, which took the func estimate on the routed
+extraction to -0.93 ns with hold +0.03 ns, and then rerouted the 457
+nets that it changed with no router or antenna violation. Extracted again,
+the round's result was worse than its start:
+
+.. code-block:: text
+
+   time: eco1 func kit: worst slack max -6.22 worst slack min 0.03 tns max -240.69
+   time: eco1 func platform: worst slack max -6.08 worst slack min 0.06 tns max -220.43
+   time: eco1 shift kit: worst slack max 6.44 worst slack min 0.03 tns max 0.00
+
+Each reroute of the touched nets detours again for the same reason, so
+the repair rounds do not converge while the reroute's global route is
+blind to the wires that stay.
 
 Next: a reroute whose global route sees the wires that stay (or ripping up
 every net of the changed regions), buffering repair on the extracted

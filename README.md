@@ -231,8 +231,10 @@ Open for release 1.1:
   where the detailed router detoured the touched nets around wires that
   their global route did not see, and by 0.66 ns on the recovery checks
   behind the core reset tree, which took the reset pins of the new flops
-  (run r15, with the next steps). Resizing alone, which is all the repair
-  stage does, cannot close it.
+  (run r15, with the next steps). The first repair round resized the
+  worst drivers (-0.93 ns on the same extraction), but its reroute
+  detoured again and left -6.22 ns, so the repair rounds do not converge
+  until the reroute's global route sees the wires that stay.
 - The ECO layout is routed clean but not yet repaired, filled or signed
   off, and no views of release 1.1 are committed (`views/fine_start/` is
   empty), so `make signoff-fine-start` fails its `rebuilt` check, and its
