@@ -132,7 +132,8 @@ module rx_host (
     end
   end
 
-  // Issue writes in the cycle after the data phase
+  // Issue writes in the cycle after the data phase. A core reset seen here
+  // drops the write, because a two-cycle reset can end before it lands.
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
       data_phase_address <= '0;
@@ -141,7 +142,7 @@ module rx_host (
       write_data         <= '0;
     end else begin
       data_phase_address <= haddr[7:2];
-      write_request      <= phase == WRITE;
+      write_request      <= phase == WRITE && core_rst_n;
       write_address      <= data_phase_address;
       write_data         <= hwdata;
     end

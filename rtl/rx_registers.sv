@@ -55,6 +55,7 @@ module rx_registers #(
   input  logic [31:0] coefficient2,
   input  logic [7:0]  notch_busy_cycles,
   input  logic        notch_busy_load,
+  input  logic        notch_clock_enable,
   input  logic        sync_found,
   input  logic [13:0] payload_bits,
   input  logic        payload_more,
@@ -114,6 +115,7 @@ module rx_registers #(
   logic [7:0]  busy_max;
   logic [7:0]  busy_base;
   logic [7:0]  busy_notch;
+  logic        notch_clock_ran;
   logic [7:0]  busy_demod;
   logic [7:0]  busy_max_next;
   logic [31:0] read_word;
@@ -163,8 +165,18 @@ module rx_registers #(
   assign flags_set  = {arm_missed, payload_more, fifo_overflow, channel_refused, start_refused};
   assign flags_next = (flags & ~flags_clear) | flags_set;
 
+  // Note each edge of the notch bank's clock. That clock can stop with
+  // busy_load high, so the load counts only after one of its edges.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      notch_clock_ran <= 1'b0;
+    end else begin
+      notch_clock_ran <= notch_clock_enable;
+    end
+  end
+
   // Take the larger busy figure
-  assign busy_notch    = notch_busy_load && notch_busy_cycles > busy_base ? notch_busy_cycles : busy_base;
+  assign busy_notch    = notch_busy_load && notch_clock_ran && notch_busy_cycles > busy_base ? notch_busy_cycles : busy_base;
   assign busy_demod    = demod_busy_load ? demod_busy_cycles : '0;
   assign busy_max_next = busy_demod > busy_notch ? busy_demod : busy_notch;
 

@@ -560,6 +560,7 @@ module rxbb #(
     .coefficient2      (coefficient2),
     .notch_busy_cycles (notch_busy_cycles),
     .notch_busy_load   (notch_busy_load),
+    .notch_clock_enable(notch_clock_enable),
     .sync_found        (lc_sync_found),
     .payload_bits      (payload_bits),
     .payload_more      (payload_more),
