@@ -267,7 +267,8 @@ Registers
 The host sees 32-bit registers at byte addresses 0x000 to 0x0FF and the
 payload buffer at 0x400 to 0x7FF. Only word accesses are allowed.
 Addresses in the register range that are not listed read 0, ignore writes
-and answer OKAY, and bits that are not listed read 0. W1C bits are cleared
+and answer OKAY, and bits that are not listed read 0, except in the four
+config registers, which keep every bit that is written. W1C bits are cleared
 by writing 1 and keep their value where 0 is written. RO registers ignore
 writes. The meaning of each unit's config and status fields is given in
 that unit's section of *Cividale-RXBB receive baseband*.
@@ -380,7 +381,8 @@ that unit's section of *Cividale-RXBB receive baseband*.
      - RO
      - 0
      - [13:0] payload bits stored in the current or last window, [31] more
-       bits arrived than were stored
+       bits arrived than were stored. In a capture window it counts the
+       bits that the demodulator packed, although none were stored.
    * - 0x050, 0x054, 0x058
      - ``NOTCH_COEF0`` to ``NOTCH_COEF2``
      - RO
@@ -404,8 +406,10 @@ that unit's section of *Cividale-RXBB receive baseband*.
      - RO
      - 0
      - [2:0] sections armed, [4:3], [6:5] and [8:7] source of sections 0
-       to 2, [11:9] stored words usable, [14:12] stored words that failed
-       their check, [15] prefetch or write-back busy
+       to 2, [11:9] stored words usable, [14:12] stored words whose valid
+       flag was set but whose channel, section or parity check failed (a
+       word whose coefficient lies outside the channel is not usable and is
+       not counted here), [15] prefetch or write-back busy
    * - 0x07C
      - ``DEMOD_STATUS``
      - RO
@@ -588,7 +592,8 @@ unit clocks have stopped. The demodulator takes at most 36 cycles of that,
 and a start that arrives before the window has closed is refused. A stop
 that arrives between an accepted start and the opening of its window is
 kept, and the window ends in the cycle after it opens. A stop while no
-window is accepted is ignored.
+window is accepted is ignored. A stop in the same cycle as the accepted
+start is ignored.
 
 Payload modulation
 ------------------
@@ -598,8 +603,8 @@ It drives ``lc_payload_mod`` with ``lc_payload_mod_valid`` high for one or
 more cycles during the window, and the block uses the last value given.
 Without one the payload is taken as GFSK. The value must arrive no later
 than 700 core cycles after the 54th header symbol enters the symbol FIFO,
-which is inside the 5 us guard. That is the cycle in which the symbol is
-first offered when ``lc_sym_ready`` was high for the symbols before it. The
+which is inside the 5 us guard. The symbol is first offered two cycles
+later when ``lc_sym_ready`` was high for the symbols before it. The
 outputs do not depend on when within the window it arrives up to that
 limit. The exact limit is stated in the section Demodulator of
 *Cividale-RXBB receive baseband*.

@@ -192,7 +192,8 @@ Register map
 
 Registers sit at 0x000 to 0x0FF and are decoded on ``haddr[7:2]``.
 Addresses in that range that are not listed read 0, ignore writes and
-answer OKAY. Bits not listed read 0. Unit status registers are read live
+answer OKAY. Bits not listed read 0, except in the four config registers,
+which keep every bit that is written. Unit status registers are read live
 from the unit's own flip-flops.
 
 .. list-table::
@@ -411,7 +412,8 @@ S, so that the decision is made in cycle S, the cycle after that edge.
    * - S
      - Start accepted when ``CTRL.rx_enable`` is 1, no window is pending,
        open or closing, ``notch_idle`` and ``demod_idle`` are 1 and
-       ``lc_channel`` is below 80
+       ``lc_channel`` is below 80. A stop in the same cycle as the accepted
+       start is ignored.
    * - S + 1
      - ``window_channel`` latched and ``nco_load`` high. The three clock
        enables are high, and the gated clocks give their first edge at the
@@ -469,7 +471,8 @@ Debug capture
 When ``CTRL.capture_enable`` is 1 in the ``window_start`` cycle,
 ``rx_capture`` latches ``CTRL.capture_tap`` and writes one word per tap
 strobe to payload words 0 to 255. It stops after word 255 or at
-``window_end``. The demodulator's payload writes are dropped from that
+``window_end``. A tap strobe in the ``window_end`` cycle is still written.
+The demodulator's payload writes are dropped from that
 ``window_start`` until the next one.
 
 .. list-table::
