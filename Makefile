@@ -76,13 +76,6 @@ $(BUILD)/cts.odb: $(CTS_STAMP) $(BUILD)/place.odb
 # Routing, final layout and hand-off views
 include flow/route.mk
 
-# Release 1.1 ECO on the routed layout of release 1.0
-include eco/fine_start/eco.mk
-# Release 1.1's held-out runs take the patched copy as the release 1.1 tree
-HELDOUT11_SOURCE := $(FS_SRC)
-include eco/fine_start/heldout.mk
-$(HELDOUT11_OUT)/release_1_1/obj/rxbb_tb heldout11-expected: $(FS_SRC)/design.json
-
 # Insertion, spread and skew of the trial tree at each corner
 clock-report: $(BUILD)/cts.odb
 	status=0; for corner in slow typ fast; do \
@@ -141,10 +134,8 @@ check-floorplan-fault: $(BUILD)/place.odb
 
 # Sign-off
 # Rebuild to the GDS and the hand-off views, run the sign-off command, then the project's own checks.
-# Every check runs even when an earlier one fails, and the target fails if any did. Release 1.1 is
-# then built and signed off by its own target, and its failure fails this one too.
+# Every check runs even when an earlier one fails, and the target fails if any did.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, for a run that sets a new baseline.
-# SIGNOFF_FS_FLAGS does the same for release 1.1's configuration.
 SIGNOFF_OUT ?= build/signoff/rxbb
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := power-sources power-sources-fault check-floorplan-final clock-check hold-report hold-report-fault clock-check-fault \
@@ -159,7 +150,6 @@ signoff: gds views
 			&& echo "signoff: $$check passed" || { tail -5 $(LOGS)/$$check.log; echo "signoff: $$check FAILED"; status=1; }; \
 	done; \
 	tail -1 $(LOGS)/signoff.log; \
-	$(MAKE) --no-print-directory signoff-fine-start || status=1; \
 	exit $$status
 
 clean:

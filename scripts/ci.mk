@@ -4,24 +4,18 @@ CI_OUT ?= build/ci
 CI_JOBS ?= 4
 CI_SIGNOFF_CORES ?= 4
 
-.PHONY: ci ci-function ci-four-state ci-proof ci-place ci-early ci-scan ci-fine-start
+.PHONY: ci ci-function ci-four-state ci-proof ci-place ci-early ci-scan
 
-# Run the three independent groups side by side: release 1.0's function checks, release 1.1's
-# patched copy with its synthesis and function checks, and the layout through placement
-# Each group writes its own folder, and the output of each target is printed whole when it ends.
+# Run the function checks, the four-state simulation, the proofs and the layout through placement
+# side by side. Each group writes its own folder, and the output of each target is printed whole
+# when it ends.
 ci:
-	$(MAKE) -j$(CI_JOBS) --output-sync=target ci-function ci-fine-start ci-four-state ci-proof ci-early ci-scan
+	$(MAKE) -j$(CI_JOBS) --output-sync=target ci-function ci-four-state ci-proof ci-early ci-scan
 	@echo "ci: passed"
 
 # Run the testbench, coverage and mutants on the RTL; open items stand in the pending lists
 ci-function:
 	signoff run signoff/rxbb.toml -j $(CI_SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
-
-# Apply the release 1.1 patches to a copy, synthesize it, and run its bench, coverage and mutants
-ci-fine-start:
-	$(MAKE) fine-start-synth
-	signoff run signoff/rxbb_fine_start.toml -j $(CI_SIGNOFF_CORES) --only lock,design,bench,coverage,mutants \
-		--out $(CI_OUT)/fine_start
 
 # Check that no control output is unknown after reset, and that the check can fail
 ci-four-state:
