@@ -68,7 +68,8 @@ of cycle n is called core edge n - 0.5.
    * - cycle 1
      - Data phase, ``hwdata`` driven by the master
    * - edge 1
-     - ``hwdata`` and the address registered as the write request. The next
+     - ``hwdata`` and the address registered as the write request. The
+       request is dropped when ``core_rst_n`` is low at this edge. The next
        address phase is sampled at the same edge.
    * - core edge 1.5
      - Register file updated
@@ -458,6 +459,42 @@ than cycle E + 3, one edge after the edge that captures ``window_end``.
 Every unit must drive its idle output high after reset, because its clock
 is stopped until the next accepted start.
 
+A flip-flop behind a clock gate keeps its value while the clock is
+stopped, so a one-cycle pulse that the unit's last edge raised stays high.
+The enable drops one edge after the idle input is seen, so every unit gets
+one more edge after it goes idle, and the pulses that reach ``clk_core``
+logic are handled as follows.
+
+.. list-table:: Unit pulses at a stopped clock
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Pulse
+     - Handling
+   * - ``busy_load`` of the notch bank
+     - It is raised in the cycle after cycle 17 of a sample whatever the
+       idle output is, so the notch clock can stop with it high. The
+       register file keeps a copy of ``notch_clock_enable`` taken one edge
+       later and counts the load only in the cycle after an edge of
+       ``clk_notch``.
+   * - ``arm``, ``arm_cycles_load``, ``arm_missed``
+     - ``detector_idle`` is high only in the detector's idle state with
+       ``arm_missed`` low and no SRAM request, and ``arm`` is low in that
+       state. ``arm_missed`` comes only with ``window_end``, while the idle
+       inputs are ignored.
+   * - ``pay_write``, ``busy_load`` and ``fifo_overflow`` of the
+       demodulator
+     - ``demod_idle`` rises at the flush, with the decision step at 0 and
+       the packer empty, and no sample is accepted after ``window_end``.
+       The edge after the flush clears all three.
+   * - ``lc_sym_valid``, ``lc_sync_found``
+     - Cleared at ``window_end``, before the demodulator can go idle.
+   * - ``nb_valid``
+     - It can stay high. ``rx_capture`` takes it only while recording,
+       which ends at ``window_end``, and the demodulator only in the open
+       window. The notch clock runs again from the accepted start, before
+       the next ``window_start``.
+
 A stop that arrives between an accepted start and the window opening is
 kept, and the window then ends in the cycle after it opens (``window_end``
 in cycle W + 2). ``rx_enable`` cleared in that span has the same effect. A
@@ -562,6 +599,9 @@ When a core reset starts between those edges, the write is answered OKAY
 and then cleared with the rest of the register file, as if it had landed
 just before the reset. No register that the host can write survives a core
 reset, so this outcome cannot be told apart from a write that came first.
+A two-cycle reset that starts just after edge 0 has ended by core edge
+1.5, so the slave drops the write request when it sees ``core_rst_n`` low
+at edge 1.
 
 Each reset must last two cycles of its own clock plus the deepest pipeline
 or handshake that it has to clear.
@@ -669,7 +709,7 @@ and passes only when the bench fails on it. The bench checks:
 * ERROR for every refused case, with the two-cycle protocol checked on
   every edge
 * back-to-back write and read of every host-writable register, W1C and
-  the busy clear
+  the busy clear, and a notch busy load held high after its clock stops
 * a hardware flag set in each core cycle around a clearing write
 * the payload buffer, with a demodulator write in each core cycle around
   a host read of the same word and of a neighbouring word
@@ -685,7 +725,7 @@ and passes only when the bench fails on it. The bench checks:
   ``lc_rx_start`` on each of the first four core edges after the core
   reset
 
-With the RTL of this section, the Verilator run reports 1,246 checks and
+With the RTL of this section, the Verilator run reports 1,252 checks and
 no failure, and the Icarus run gives the same result. The bench does not
 cover the real units behind the inputs, the ADC reset, random reset start
 states, or scan. The hold register for a second colliding write is not

@@ -54,6 +54,7 @@ module host_tb;
   logic [2:0]  armed = '0;
   logic [7:0]  notch_busy_cycles = '0;
   logic        notch_busy_load = 1'b0;
+  logic        notch_clock_running = 1'b0;
   logic [7:0]  demod_busy_cycles = '0;
   logic        demod_busy_load = 1'b0;
   logic        sync_found = 1'b0;
@@ -138,7 +139,8 @@ module host_tb;
     .start_refused, .channel_refused, .detector_idle, .arm, .arm_peak_valid,
     .arm_peak_bin, .arm_cycles, .arm_cycles_load, .arm_missed, .armed,
     .coefficient0(32'hC0EF_0000), .coefficient1(32'hC0EF_0001), .coefficient2(32'hC0EF_0002),
-    .notch_busy_cycles, .notch_busy_load, .sync_found, .payload_bits, .payload_more,
+    .notch_busy_cycles, .notch_busy_load, .notch_clock_enable(notch_clock_running),
+    .sync_found, .payload_bits, .payload_more,
     .fifo_overflow, .demod_busy_cycles, .demod_busy_load,
     .front_end_status(32'h5757_0070), .detector_status(32'h5757_0074),
     .notch_status(32'h5757_0078), .demod_status(32'h5757_007C)
@@ -606,6 +608,7 @@ module host_tb;
 
   task automatic test_busy_max();
     $display("host_tb: SAMPLE_BUSY_MAX");
+    notch_clock_running = 1'b1;
     ahb_write(12'h03C, 32'h0);
     core_wait(1);
     notch_busy_cycles = 8'd11;
@@ -642,6 +645,18 @@ module host_tb;
     notch_busy_load = 1'b0;
     list_run();
     check_word(result_data[1], 32'd0, "clear then read back to back");
+
+    // Hold a notch load high across the edge that stops the notch clock
+    ahb_write(12'h03C, 32'h0);
+    notch_busy_cycles = 8'd12;
+    notch_busy_load = 1'b1;
+    notch_clock_running = 1'b0;
+    core_wait(3);
+    read_expect(12'h03C, 32'd12, "the notch load of the last clock edge counts");
+    ahb_write(12'h03C, 32'h0);
+    core_wait(4);
+    read_expect(12'h03C, 32'd0, "a load left high by the stopped notch clock is ignored");
+    notch_busy_load = 1'b0;
   endtask
 
   task automatic test_arming_registers();
@@ -1081,11 +1096,10 @@ module host_tb;
           check_word(result_data[0], buffer_model[128], $sformatf("payload read beside a core reset (delay %0d)", delay));
         end
         if (kind == 1) begin
-          // the register file applies the write at core edge a+3; it survives
-          // only if the reset was released before that edge
-          refused = result_error[0];
+          // the write survives only a reset that ended before its address
+          // phase, since a later one either drops it or clears it
           ahb_read(12'h024, data);
-          check_word(data, !refused && pin_high_edge + 1 <= a + 2 ? 32'h55 : 32'h0,
+          check_word(data, pin_high_edge <= a - 2 ? 32'h55 : 32'h0,
                      $sformatf("write at core edge %0d beside a reset at %0d..%0d", a, pin_low_edge, pin_high_edge - 1));
         end
       end
