@@ -458,6 +458,16 @@ task automatic run_resets();
 endtask
 
 logic [31:0] front_end_config;
+logic [31:0] config_reset_value [4];
+
+function automatic logic [11:0] config_address(input int index);
+  case (index)
+    0: return DEMOD_CONFIG;
+    1: return FRONT_END_CONFIG;
+    2: return DETECTOR_CONFIG;
+    default: return NOTCH_CONFIG;
+  endcase
+endfunction
 
 task automatic run_reset_crossings();
   logic [31:0] data;
@@ -469,6 +479,8 @@ task automatic run_reset_crossings();
   reset_all();
   check_reset_values("after a random start");
   host_read(FRONT_END_CONFIG, front_end_config);
+  for (int index = 0; index < 4; index++)
+    host_read(config_address(index), config_reset_value[index]);
   play_script();
 
   $display("bench: hresetn in each cycle of a register write crossing to the core");
@@ -478,6 +490,12 @@ task automatic run_reset_crossings();
   $display("bench: rst_core_n in each cycle of a register read crossing back");
   for (int offset = 0; offset < 10; offset++)
     core_reset_during_read(offset);
+
+  $display("bench: rst_core_n around the landing of a register write");
+  for (int offset = -5; offset <= 3; offset++) begin
+    core_reset_around_write(SYNC_WORD_LO, 32'h67E0_80ED, offset);
+    core_reset_around_write(CTRL, 32'h0000_0037, offset);
+  end
 
   $display("bench: all resets together at each phase of the ADC cycle");
   for (int phase = 0; phase < 6; phase++) begin
@@ -668,4 +686,129 @@ task automatic core_reset_during_read(input int offset);
   host_expect(ID, ID_VALUE, 32'hFFFF_FFFF, "ID after rst_core_n during a read");
   $display("bench: rst_core_n low from core edge %0d, read at core edge %0d: %s %08h", fall_edge, read_edge,
            error ? "ERROR" : "OKAY", data);
+endtask
+
+// Hold rst_core_n low for the minimum length from core edge e0 + offset, where hclk edge e0 samples the address
+// phase of a write. The slave refuses the write when the pin was low at core edge e0 - 2, and an OKAY write lands at
+// core edge e0 + 3. The write may stay only when the pin was high again from e0 - 2 on, so that the reset ended
+// before the address phase.
+task automatic core_reset_around_write(input logic [11:0] address, input logic [31:0] value, input int offset);
+  longint address_edge;
+  longint reset_edge;
+  longint next_edge;
+  bit refused;
+  bit kept;
+  bit error;
+  logic [31:0] written;
+  string alignment;
+
+  // move every host-writable register off its reset value and set channel_refused
+  host_clear();
+  host_queue(1, CTRL, address == CTRL ? 32'h0000_0012 : 32'h0000_0033);
+  host_queue(1, SYNC_WORD_LO, 32'h1357_9BDF);
+  host_queue(1, SYNC_WORD_HI, 32'h2468_ACE0);
+  for (int index = 0; index < 4; index++)
+    host_queue(1, config_address(index), ~config_reset_value[index]);
+  host_run();
+  link_start(80, core_cycle + 2, 1);
+
+  // drive the write and the reset pin edge by edge
+  host_step();
+  address_edge = core_cycle + 9;
+  reset_edge = address_edge + offset;
+  refused = address_edge - 2 >= reset_edge && address_edge - 2 < reset_edge + RESET_CORE_CYCLES;
+  kept = reset_edge + RESET_CORE_CYCLES <= address_edge - 2;
+  error = 0;
+  while (core_cycle < address_edge + 8 || core_cycle < reset_edge + RESET_CORE_CYCLES + 6) begin
+    next_edge = core_cycle + 1;
+    rst_core_n = !(next_edge >= reset_edge && next_edge < reset_edge + RESET_CORE_CYCLES);
+    if (next_edge == address_edge) begin
+      hsel = 1;
+      htrans = 2'b10;
+      hwrite = 1;
+      hsize = 3'd2;
+      haddr = address;
+    end
+    if (next_edge == address_edge + 1) begin
+      hsel = 0;
+      htrans = 2'b00;
+      hwrite = 0;
+      hwdata = value;
+    end
+    if (next_edge == address_edge + 2) begin
+      error = (hresp === 1'b1);
+      if (!(hreadyout === 1'b1 && hresp === 1'b0) && !(hreadyout === 1'b0 && hresp === 1'b1))
+        bench_fail($sformatf("write to 0x%03h shows hreadyout %b hresp %b in its data phase", address, hreadyout,
+                             hresp));
+    end
+    @(negedge clk_core);
+  end
+  rst_core_n = 1;
+  alignment = {"rst_core_n low at core edges ", edge_name(offset), " and ", edge_name(offset + 1)};
+  if (error != refused)
+    bench_fail($sformatf("write to 0x%03h with %s gets %s, expected %s", address, alignment, response_name(error),
+                         response_name(refused)));
+
+  // every register at its reset value, except a write that came after the reset
+  check_reset_except(address, value, kept, alignment);
+  host_read(address, written);
+
+  // rx_enable must be clear unless the CTRL write was kept
+  if (address == CTRL && kept) begin
+    host_write(CTRL, 32'h0);
+  end else begin
+    link_start(3, core_cycle + 2);
+    repeat (4)
+      @(negedge clk_core);
+    host_expect(FLAGS, 32'h1, 32'h1F, $sformatf("lc_rx_start after %s", alignment));
+    host_expect(STATUS, 32'h0, 32'h1, $sformatf("lc_rx_start after %s", alignment));
+    host_write(FLAGS, 32'h1F);
+  end
+  $display("bench: %s around a write of %08h to 0x%03h at hclk edge e0: %s, reads %08h", alignment, value, address,
+           response_name(error), written);
+endtask
+
+function automatic string edge_name(input int offset);
+  if (offset == 0)
+    return "e0";
+  return $sformatf("e0%s%0d", offset < 0 ? "-" : "+", offset < 0 ? -offset : offset);
+endfunction
+
+function automatic string response_name(input bit error);
+  string name;
+  name = error ? "ERROR" : "OKAY";
+  return name;
+endfunction
+
+// Read every register in one burst against its reset value, or the written value where the write was kept
+task automatic check_reset_except(input logic [11:0] address, input logic [31:0] value, input bit kept,
+                                  input string when);
+  logic [31:0] expected [REGISTER_COUNT + 6];
+  logic [31:0] mask [REGISTER_COUNT + 6];
+  host_clear();
+  for (int index = 0; index < REGISTER_COUNT + 1; index++) begin
+    register_t entry;
+    entry = register_entry(index);
+    expected[request_count] = entry.reset_value;
+    mask[request_count] = entry.reset_mask;
+    host_queue(0, entry.address, 0);
+  end
+  for (int index = 0; index < 4; index++) begin
+    expected[request_count] = config_reset_value[index];
+    mask[request_count] = 32'hFFFF_FFFF;
+    host_queue(0, config_address(index), 0);
+  end
+  expected[request_count] = 32'h0;
+  mask[request_count] = 32'h0000_00FF;
+  host_queue(0, SAMPLE_BUSY_MAX, 0);
+  for (int index = 0; index < request_count; index++)
+    if (request_address[index] == address) begin
+      expected[index] = kept ? value : expected[index];
+      mask[index] = kept ? 32'hFFFF_FFFF : mask[index];
+    end
+  host_run();
+  for (int index = 0; index < request_count; index++)
+    if ((response_data[index] & mask[index]) !== (expected[index] & mask[index]))
+      bench_fail($sformatf("%s: 0x%03h reads %08h, expected %08h under mask %08h", when, request_address[index],
+                           response_data[index], expected[index], mask[index]));
 endtask
