@@ -534,6 +534,10 @@ def mid_payload_cycle(info, fraction=0.5):
     return sample * SAMPLE_CYCLES
 
 
+# The sweep finds the strobe phase in 18 short windows and then runs 18 armed windows of about 7,100 cycles each
+WINDOW_END_SWEEP_CYCLES = 150_000
+
+
 def windows():
     case = Case("windows", seed=15)
 
@@ -585,6 +589,14 @@ def windows():
         case.advance(3 * READ_CYCLES)
         case.stop_after_packet(info)
         case.check_window(info, peaks=[8])
+
+    # three strong tones on every channel of IF 0.5 MHz after the script, for the testbench's own sweep of the window
+    # end over the sample slot
+    case.cover(case.cycle + 2000)
+    case.tune(2, noise_rms=4.0, tones=[(bin_offset_hz(bin_index), 900.0) for bin_index in (6, 15, 25)])
+    case.op("WAIT", cycle=case.sample_cursor * SAMPLE_CYCLES + MARGIN)
+    case.cover(case.cycle + WINDOW_END_SWEEP_CYCLES)
+    case.advance(WINDOW_END_SWEEP_CYCLES)
     case.finish()
     return case
 

@@ -130,6 +130,7 @@ module rxbb_tb;
   `include "rxbb_tb_link.svh"
   `include "rxbb_tb_script.svh"
   `include "rxbb_tb_directed.svh"
+  `include "rxbb_tb_window_end.svh"
 
   // Generate the three clocks in one process so that their edges share a time step
   initial begin
@@ -226,6 +227,10 @@ module rxbb_tb;
         run_resets();
       "reset_crossings":
         run_reset_crossings();
+      "windows": begin
+        run_script();
+        run_window_end();
+      end
       default:
         run_script();
     endcase
