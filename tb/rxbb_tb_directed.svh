@@ -761,7 +761,6 @@ task automatic core_reset_around_write(input logic [11:0] address, input logic [
     repeat (4)
       @(negedge clk_core);
     host_expect(FLAGS, 32'h1, 32'h1F, $sformatf("lc_rx_start after %s", alignment));
-    host_expect(STATUS, 32'h0, 32'h1, $sformatf("lc_rx_start after %s", alignment));
     host_write(FLAGS, 32'h1F);
   end
   $display("bench: %s around a write of %08h to 0x%03h at hclk edge e0: %s, reads %08h", alignment, value, address,

@@ -61,7 +61,12 @@ task automatic find_strobe_phase();
     wait_closed("window stopped before it opened", closed_edge);
     host_read(WINDOW_SAMPLE, data);
     first_sample[index] = int'(data[23:0]);
+
+    // the window ended before arming, and arm_missed must clear after the close
+    host_expect(FLAGS, 32'h10, 32'h1F, "FLAGS after a window stopped before it opened");
+    host_expect(ARM_CYCLES, 32'h8000_0000, 32'h8000_0000, "ARM_CYCLES after a window stopped before it opened");
     host_write(FLAGS, 32'h1F);
+    host_expect(FLAGS, 32'h0, 32'h1F, "FLAGS after clearing arm_missed");
   end
   host_write(CTRL, 32'h0);
 
@@ -114,6 +119,8 @@ task automatic window_end_at(input int offset);
   wait_closed(what, closed_edge);
   closed_watch = 1;
   closed_output_cycles = 0;
+  $display("bench: %s on channel %0d, lc_rx_stop at core edge %0d, closed by core edge %0d", what, channel, stop,
+           closed_edge);
 
   // registers as the window left them
   host_read(FLAGS, flags);
@@ -150,8 +157,6 @@ task automatic window_end_at(input int offset);
   if (closed_output_cycles != 0)
     bench_fail($sformatf("%s: lc_sym_valid or lc_sync_found high in %0d cycles after the close", what,
                          closed_output_cycles));
-  $display("bench: %s on channel %0d, lc_rx_stop at core edge %0d, closed by core edge %0d", what, channel, stop,
-           closed_edge);
   $display("bench: SAMPLE_BUSY_MAX %0d for the window, %0d after the clear and %0d 500 cycles later", busy[2][7:0],
            busy[0][7:0], busy[1][7:0]);
 endtask
