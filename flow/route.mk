@@ -6,7 +6,7 @@ include flow/eco.mk
 FINAL_STAMP := $(call stamp,final,$(ECO_STAMP) flow/final.tcl)
 GDS_STAMP := $(call stamp,gds,$(FINAL_STAMP) scripts/gds.py)
 # The run whose LEF and Liberty views are committed under views/, named on each view's first line
-VIEWS_RUN := r12
+VIEWS_RUN := r16
 VIEWS_STAMP := $(call stamp,views,$(FINAL_STAMP) flow/views.tcl constraints/func.sdc constraints/shift.sdc,$(VIEWS_RUN))
 VIEW_CORNERS := slow typ fast
 VIEW_MODES := func shift
