@@ -358,6 +358,61 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $buffered SRAM outputs buffered"
 
+# Buffer the far sinks of cell outputs over their capacitance limit
+# A flop that ends a scan chain can sit far from its scan_out port buffer on the west edge, and the
+# routed wire then takes it past its 0.3 pF limit (run r16: spec0_write, 1,400 um to scan_out[3],
+# 0.351 pF at slow), which the global-route estimate of the routing stage missed. The flow keeps
+# scan flops out of every resizing, so each output over its limit on the extraction gets an
+# sg13g2_buf_4 beside its cell, which drives the sinks more than 200 um away (all of them when none
+# is that far). That net loses its wires and guides, so that it is routed afresh.
+sta::redirect_string_begin
+report_check_types -max_capacitance -violators
+set capacitance_report [sta::redirect_string_end]
+set buffered 0
+foreach line [split $capacitance_report "\n"] {
+    if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name limit load]} continue
+    set pin [get_pins $pin_name]
+    set driver [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    if {[[$driver getMaster] isBlock]} continue
+    regexp {/([^/]+)$} $pin_name -> terminal
+    set net [[$driver findITerm $terminal] getNet]
+    lassign [$driver getLocation] driver_x driver_y
+    set far {}
+    foreach sink [$net getITerms] {
+        if {![$sink isInputSignal]} continue
+        lassign [[$sink getInst] getLocation] sink_x sink_y
+        if {abs($sink_x - $driver_x) + abs($sink_y - $driver_y) > 200 * $dbu} {
+            lappend far $sink
+        }
+    }
+    if {[llength $far] == 0} {
+        foreach sink [$net getITerms] {
+            if {[$sink isInputSignal]} {
+                lappend far $sink
+            }
+        }
+    }
+    set name ${target_stage}_load_buffer$buffered
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] $name]
+    set buffer_net [odb::dbNet_create $block ${name}_net]
+    foreach sink $far {
+        $sink disconnect
+        $sink connect $buffer_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $buffer_net
+    $buffer setLocation $driver_x $driver_y
+    $buffer setPlacementStatus PLACED
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    $net clearGuides
+    puts [format "eco: %s drives %.3f pF (limit %.3f), %d sinks buffered by %s" $pin_name $load $limit \
+        [llength $far] $name]
+    incr buffered
+}
+puts "eco: $buffered outputs over their capacitance limit buffered"
+
 # Repair setup, then hold
 # Setup repair only resizes and swaps pins. Its buffering moves build wire trees from the guides
 # in the database, which predate the antenna diodes, and stop with RSZ-0074 on nets whose guides
