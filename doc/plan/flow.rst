@@ -860,6 +860,16 @@ drives the loads. In run r07 one payload output drove its capture logic
 were within a few femtofarads of the limit. The pin's own net loses its
 wires and guides, so that it is routed afresh.
 
+Any other cell output that the extraction takes over its Liberty
+capacitance limit gets an sg13g2_buf_4 beside its cell, which drives the
+sinks more than 200 um away, or every sink when none is that far. The
+routing stage repairs capacitance with a 30% margin on the global-route
+estimate, but in run r16 the flop that ends scan chain 3
+(``spec0_write``) drove 0.351 pF at slow over 1,400 um of wire to its
+``scan_out`` port buffer on the west edge, against the flop's 0.3 pF, and
+the flow never resizes scan flops. Its net loses its wires and guides in
+the same way.
+
 Nets that a round creates before its incremental global route starts are
 not routed by it, and in run r07 one hold buffer's output net was left
 open. After the incremental route, every signal net that has neither
