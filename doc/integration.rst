@@ -11,26 +11,39 @@ the south. The outline is fixed at RTL freeze. The planning core is about
 ports and registers are specified in *Cividale-RXBB interface*, and the
 design in *Cividale-RXBB receive baseband*.
 
-Every figure below names the run that made it. Run r10 built the current
-layout and views, and run r11 repeated the sign-off command and the
-project's checks on that layout without changing it. Run r12, the release
-run of release 1.0, rebuilt the layout from an empty build folder and
-gave the same layout, netlist and views byte for byte, so every figure of
-runs r10 and r11 below is also a figure of the release.
+Every figure below names the run that made it. These notes describe
+release 1.0.1, whose layout and views run r16 built from an empty build
+folder on four threads. Its LEF and six Liberty views are the ones
+committed under ``views/``. Release 1.0.1 mends two defects of release 1.0
+in the RTL (commit 4bbdfda). A register write that was answered OKAY while
+a two-cycle core reset started could be applied after that reset, and is
+now dropped when ``rst_core_n`` is seen low at the end of its data phase.
+``SAMPLE_BUSY_MAX`` could not be cleared after a window whose end fell 11
+cycles after a sample strobe, and the notch bank's busy figure is now
+counted only in the cycle after an edge of the notch clock, which adds one
+flip-flop. The flow is that of release 1.0, except that its timing ECO
+also buffers the far sinks of a cell output that the extraction takes over
+its capacitance limit. In run r16 that is one buffer
+(``eco1_load_buffer0``) on the ``scan_out[3]`` net of the last flop of
+chain 3. Figures of runs r10 to r12, which built release 1.0, are given
+only where they are history, and are named with their run.
 
-These notes describe release 1.0, whose views are the ones committed under
-``views/``. Release 1.1 (the notch start between bins, built as a
-functional ECO on this layout) keeps the ports, pins, pin order and outline
-of release 1.0 and adds ``PEAKS`` [31:20] and ``NOTCH_CONFIG`` bit 22
-(*Cividale-RXBB interface*, section Release 1.1 register changes). Its
-layout is not yet routed or signed off, and it has no views yet.
+Release 1.1 (the notch start between bins, built as a functional ECO on
+the layout of release 1.0) would keep the ports, pins, pin order and
+outline and add ``PEAKS`` [31:20] and ``NOTCH_CONFIG`` bit 22
+(*Cividale-RXBB interface*, section Release 1.1 register changes). It is
+deferred. Its scripts stay in ``eco/fine_start`` and run at commit
+2451b82, outside ``make signoff`` and CI, and no layout or views of it
+exist.
 
 
 Outline and pins
 ================
 
-The LEF of run r10 gives a block of 3,190.56 by 797.58 um (2.5447 mm2)
+The LEF of run r16 gives a block of 3,190.56 by 797.58 um (2.5447 mm2)
 with 171 signal pins, 114 inputs and 57 outputs, and the two supply pins.
+Apart from its title line it equals the LEF of release 1.0 (run r12), so
+no pin has moved.
 Every signal pin is one shape at the die edge. Pins on Metal2 and Metal3
 are 0.20 by 0.72 um, and the three functional clock pins on Metal4 are
 0.60 by 2.00 um. A position is the centre of the pin, along the edge, in
@@ -43,7 +56,7 @@ their numbers, and interleaved the ADC bits. Where the table gives a range,
 the bits sit on consecutive tracks at the stated pitch in the order
 listed, so your routes to those buses must cross over.
 
-.. list-table:: Signal pins (LEF of run r10, read back by ``make views-readback``)
+.. list-table:: Signal pins (LEF of run r16, read back by ``make views-readback``)
    :header-rows: 1
    :widths: 30 10 9 9 42
 
@@ -188,7 +201,7 @@ listed, so your routes to those buses must cross over.
 The ADC pins share 25 tracks of the south gap with ``rst_adc_n``. From west
 to east, at 0.96 um pitch from x = 1587.84 um:
 
-.. list-table:: South-edge track order (LEF of run r10)
+.. list-table:: South-edge track order (LEF of run r16)
    :header-rows: 1
    :widths: 20 80
 
@@ -213,9 +226,10 @@ other input.
 
 The abstract obstructs Metal1 to TopMetal1 from x = 0 to 3,180.48 um over
 the full height. The east 10.08 um of the die is not obstructed. A read of
-the GDS of run r10 with KLayout found no metal there, only NWell and pSD
-of the last cell rows, which end at x = 3,180.72 um. Nothing of the block
-is on TopMetal2.
+the GDS of run r16 with KLayout's Python module (every layer, clipped to
+x = 3,180.48 to 3,190.56 um) found no metal there, only NWell and pSD of
+the last cell rows, which end at x = 3,180.72 um, and the boundary layer.
+Nothing of the block is on TopMetal2.
 
 
 Supplies and power grid
