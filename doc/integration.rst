@@ -414,18 +414,21 @@ The constraint set has one file per mode, ``constraints/func.sdc`` and
 against the register nearest the mean clock arrival of the built tree.
 Without a clock tree it counts from the clock edge at the pin.
 
-The sign-off command of run r11 counts 11 exceptions, six in ``func`` and
+The sign-off command of run r16 counts 11 exceptions, six in ``func`` and
 five in ``shift``, every one with a reason and every one matching a path.
 It counts 8 excepted endpoints, the same 4 for each of the two path
 exceptions. The tables list each exception
 with the reason that stands in the SDC comment above it, and the paths
-that it matches on the layout of run r10. The pin counts come from an
-OpenROAD session that read ``final.odb`` of run r10 with each SDC and
-walked the netlist from each port through buffers. The path counts come
-from the same session at the slow corner with the sign-off parasitics of
-run r11, and they agree with the audit files of the sign-off command
-(``timing/<mode>/slow_1p08V_125C/audit.tsv``). Other constraints that
-carry a written reason without being exceptions follow each table.
+that it matches on the layout of run r16. The pin counts come from an
+OpenROAD session that read ``final.odb`` of run r16 with each SDC and
+walked the netlist from each port through buffers and delay cells. The
+path counts and slacks come from the same session at the slow corner,
+with the sign-off parasitics of r16 and the cell Liberty that sign-off
+reads. The endpoint counts of the clock pairs agree with the audit file of
+the sign-off command (``timing/func/slow_1p08V_125C/audit.tsv``), and the
+slacks with its own timing of the same paths. The ``shift`` figures were
+not compared with its audit file. Other constraints that carry a written
+reason without being exceptions follow each table.
 
 Functional mode
 ---------------
@@ -436,7 +439,7 @@ Functional mode
 
    * - Constraint
      - Reason
-     - What it matches (run r10 layout)
+     - What it matches (run r16 layout)
    * - Test pins: ``set_case_analysis 0`` on ``test_mode`` and, as a
        second exception, on ``scan_en``
      - Hold ``test_mode`` and ``scan_en`` low, as the chip does outside
@@ -445,8 +448,8 @@ Functional mode
        input.
      - ``test_mode`` drives the select of 5 muxes, the three clock muxes
        (``u_clock_mux_core.u_mux/S``) and the two reset bypass muxes.
-       ``scan_en`` drives 7,136 scan enable pins (``SCE``) of the flops and
-       clock gates through its buffer tree.
+       ``scan_en`` drives 7,133 scan enable pins (``SCE``) of the flops and
+       clock gates through its tree of 1,308 buffers.
    * - Scan clock: ``set_case_analysis 0`` on ``scan_clk``
      - ``scan_clk`` is stopped in this mode, and the clock muxes select
        the functional clocks.
@@ -456,8 +459,8 @@ Functional mode
      - ``scan_in`` reaches only the flops' scan inputs, which the scan
        enable deselects in this mode, so its value never matters here.
      - 16 ports. The two that were walked reach one ``SCD`` pin each,
-       ``scan_in[0]`` that of ``spec0_write_data[0]`` and ``scan_in[15]``
-       that of ``capture_q[4]``.
+       ``scan_in[0]`` that of ``spec0_write_data[1]`` and ``scan_in[15]``
+       that of ``capture_q[0]``.
    * - Resets: ``set_max_delay -ignore_clock_latency -from`` ``rst_core_n``
        and ``rst_adc_n`` ``6.944``
      - Bound the wire from each reset pin by one core period without
@@ -465,7 +468,7 @@ Functional mode
        meaning for a pin without a phase.
      - 4 endpoints, 8 paths with rise and fall: the D pin of
        ``u_reset_sync_core.stage1`` and ``u_reset_sync_adc.stage1``, and
-       the A1 pin of each synchronizer's bypass mux. Worst slack +5.536 ns
+       the A1 pin of each synchronizer's bypass mux. Worst slack +5.862 ns
        (``rst_core_n`` to ``u_reset_sync_core.stage1``, slow).
    * - Resets: ``set_false_path -hold -from`` ``rst_core_n`` and
        ``rst_adc_n``
@@ -489,7 +492,7 @@ as asynchronous and give them your own bound.
 
    * - Constraint
      - Reason
-     - What it matches (run r10 layout, slow corner)
+     - What it matches (run r16 layout, slow corner)
    * - Crossings: ``set_clock_uncertainty -from -to`` for the six pairs of
        functional clocks, setup 0.3584 to 1.4 ns, hold 0.20 ns
      - The three clocks reach the block edge-aligned within 0.15 ns, so
@@ -497,12 +500,15 @@ as asynchronous and give them your own bound.
        top of the capture clock's own uncertainty. No path runs between
        ``hclk`` and ``clk_adc``, so those two pairs match nothing in this
        netlist.
-     - ``hclk`` to ``clk_core``: 259 endpoints, worst setup +0.099 ns
-       (``read_address[1]`` to ``register_read_data[29]``), worst hold
-       +0.577 ns. ``clk_core`` to ``hclk``: 38 endpoints (``hrdata``),
-       setup +2.188 ns, hold +0.722 ns. ``clk_adc`` to ``clk_core``: 26
+     - ``hclk`` to ``clk_core``: 257 endpoints, worst setup +0.286 ns
+       (``read_address[2]`` to ``register_read_data[19]``), worst hold
+       +0.805 ns. ``clk_core`` to ``hclk``: 39 endpoints (the 32
+       ``hrdata`` registers, ``hreadyout``, ``hresp``, ``read_request``,
+       ``u_host.write_request`` and the three ``u_host.phase`` bits),
+       setup +1.383 ns (from ``u_reset_sync_core.stage2`` to
+       ``hrdata[12]``), hold +0.753 ns. ``clk_adc`` to ``clk_core``: 26
        endpoints (``adc_taken_*``, ``u_front_end.toggle_*``), setup
-       +4.095 ns, hold +0.827 ns. ``clk_core`` to ``clk_adc``: 1 endpoint,
+       +3.957 ns, hold +1.112 ns. ``clk_core`` to ``clk_adc``: 1 endpoint,
        the ``rst_adc_n`` port path into ``u_reset_sync_adc.stage1``, which
        the max delay overrides.
    * - Scan outputs: ``set_output_delay`` on ``scan_out[*]``, half of the
@@ -513,9 +519,10 @@ as asynchronous and give them your own bound.
        sampled only in shift. Each is given half of its chain's clock
        period outside, like a slow observation pin, so that every output
        is constrained.
-     - 16 outputs. Worst setup +1.068 ns at ``scan_out[11]`` (from
-       ``u_notch_bank.state_valid[99]``), worst hold +0.775 ns at
-       ``scan_out[1]``.
+     - 16 outputs. Worst setup +0.867 ns at ``scan_out[11]`` (from
+       ``u_notch_bank.state_valid[17]``), worst hold +0.867 ns at
+       ``scan_out[3]`` (from ``spec0_write``, through
+       ``eco1_load_buffer0``).
 
 Shift mode
 ----------
@@ -526,13 +533,13 @@ Shift mode
 
    * - Constraint
      - Reason
-     - What it matches (run r10 layout)
+     - What it matches (run r16 layout)
    * - Test pins: ``set_case_analysis 1`` on ``test_mode`` and, as a
        second exception, on ``scan_en``
      - Hold ``test_mode`` and ``scan_en`` high, as the tester does in
        shift, so the clock muxes pass ``scan_clk``, the clock gates stay
        open and every flop takes its scan input.
-     - The same 5 mux selects and 7,136 ``SCE`` pins as in ``func``.
+     - The same 5 mux selects and 7,133 ``SCE`` pins as in ``func``.
    * - Functional clocks: ``set_case_analysis 0`` on ``clk_core``,
        ``hclk`` and ``clk_adc``
      - Tie the functional clock pins low, because the tester stops those
@@ -546,7 +553,7 @@ Shift mode
        shift, and ``hresetn`` acts only in the D logic, which the scan
        enable deselects.
      - ``rst_core_n`` and ``rst_adc_n``: 2 pins each, the synchronizer's
-       first D pin and the bypass mux input. ``hresetn``: 87 cell inputs
+       first D pin and the bypass mux input. ``hresetn``: 81 cell inputs
        in the host logic.
    * - Functional inputs: ``set_case_analysis 0`` on the 89 ADC, link
        controller and AHB inputs other than ``hresetn``
@@ -563,13 +570,13 @@ Shift mode
 
    * - Constraint
      - Reason
-     - What it matches (run r10 layout, slow corner)
+     - What it matches (run r16 layout, slow corner)
    * - Functional outputs: ``set_output_delay`` 8.0 / 0.0 ns on the
        ``lc_*`` and ``h*`` outputs
      - They toggle while the chains shift and take the scan output budget,
        so that every output is constrained.
-     - 41 outputs. Worst setup +9.608 ns at ``hrdata[13]``, worst hold
-       +0.602 ns at ``lc_sym_kind[0]``.
+     - 41 outputs. Worst setup +9.613 ns at ``hrdata[7]``, worst hold
+       +0.413 ns at ``lc_sym_data[1]``.
    * - Scan ports: ``set_input_delay`` 8.0 / 1.0 ns on ``scan_in``,
        ``set_output_delay`` 8.0 / 0.0 ns on ``scan_out``
      - The tester side takes 8.0 ns of the 20 ns period at each end,
