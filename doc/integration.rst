@@ -246,32 +246,33 @@ The block's IR analysis assumes that your TopMetal2 straps cross it east to
 west every 100 um, alternating VDD and VSS, with vias down to every
 TopMetal1 strap of the same net at each crossing. The block keeps its static
 drop within 2% of the supply on each rail, counted from those crossings
-(0.134%, 1.61 mV, in the sign-off of run r11). Your own drop down to the
+(0.109%, 1.30 mV, on VSS and 0.100%, 1.20 mV, on VDD in the sign-off of
+run r16). Your own drop down to the
 crossings adds to it and must fit the chip's share of the supply budget.
 Where your TopMetal2 lines are wider than 5 um and run side by side for
 over 50 um, they must keep 5 um apart (the kit's rule TM2.bR). This holds
 for power straps and rings as well.
 
-The sign-off power check of run r11 gives 68.5 mW at the typical corner in
+The sign-off power check of run r16 gives 68.1 mW at the typical corner in
 ``func``, from the activity of the testbench run ``workload``. That run
 receives six windows back to back (DH1, 2-DH1, 3-DH1, DH3, 2-DH3 and
 3-DH3) with up to three interferers and carrier offsets up to 30 kHz, at
 the full clock rates, over 3.11 ms of simulated time.
 
-.. list-table:: Power at the typical corner (sign-off power check, run r11)
+.. list-table:: Power at the typical corner (sign-off power check, run r16)
    :header-rows: 1
    :widths: 50 50
 
    * - Part
      - Power (mW)
    * - Total
-     - 68.5
+     - 68.1
    * - Clock network
-     - 33.9
+     - 33.4
    * - Registers
      - 26.3
    * - Combinational logic
-     - 7.6
+     - 7.7
    * - SRAMs
      - 0.72
    * - Leakage
