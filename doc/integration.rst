@@ -595,8 +595,10 @@ Views
 ``make views`` builds the views below from the final routed database, all
 in ``build/flow/views``. Each Liberty view is written in an OpenROAD
 session that loads its corner alone, so a fast view never carries slow
-delays. The views of the release run r12, equal to those of run r10, are the
-current ones, and the LEF and Liberty files are committed under ``views/``.
+delays. The views of run r16 are the current ones, and the LEF and
+Liberty files are committed under ``views/``. The sign-off command's
+``rebuilt`` check found the committed files equal to the ones that r16
+built.
 
 .. list-table::
    :header-rows: 1
@@ -645,47 +647,52 @@ because the model includes the insertion. The corners are the kit's.
    * - Liberty view
      - Corner
      - Constraints assumed
-     - Sign-off setup / hold (run r11)
-     - Views' own report (run r10)
+     - Sign-off setup / hold (run r16)
+     - Views' own report (run r16)
    * - ``rxbb_func_slow``
      - 1.08 V, 125 C
      - ``func.sdc``
-     - +0.094 / +0.218 ns
-     - -0.02 / +0.16 ns
+     - +0.136 / +0.264 ns
+     - -0.19 / +0.21 ns
    * - ``rxbb_func_typ``
      - 1.20 V, 25 C
      - ``func.sdc``
-     - +1.948 / +0.130 ns
-     - +1.94 / +0.09 ns
+     - +1.807 / +0.154 ns
+     - +1.79 / +0.11 ns
    * - ``rxbb_func_fast``
      - 1.32 V, -40 C
      - ``func.sdc``
-     - +2.412 / +0.059 ns
-     - +2.40 / +0.04 ns
+     - +2.352 / +0.072 ns
+     - +2.34 / +0.04 ns
    * - ``rxbb_shift_slow``
      - 1.08 V, 125 C
      - ``shift.sdc``
-     - +8.828 / +0.218 ns
-     - +8.75 / +0.16 ns
+     - +9.007 / +0.264 ns
+     - +9.00 / +0.21 ns
    * - ``rxbb_shift_typ``
      - 1.20 V, 25 C
      - ``shift.sdc``
-     - +9.881 / +0.130 ns
-     - +9.82 / +0.09 ns
+     - +9.945 / +0.154 ns
+     - +9.93 / +0.11 ns
    * - ``rxbb_shift_fast``
      - 1.32 V, -40 C
      - ``shift.sdc``
-     - +10.477 / +0.059 ns
-     - +10.42 / +0.04 ns
+     - +10.459 / +0.072 ns
+     - +10.47 / +0.04 ns
 
 The sign-off figures are the worst slack of the whole block with the
 sign-off command's extraction and 5% OCV. The views' own reports come from
 the session that wrote each view. That session extracts with the kit's
 nominal rules and scales only the capacitance for the slow and fast
-corners, so its figures are not sign-off figures. At the slow corner in
-``func`` it reads -0.02 ns (total -0.05 ns) where sign-off reads
-+0.094 ns. The SRAM fast view is characterized at -55 C, the nearest to
-the cells' -40 C.
+corners, and it times with the kit's cell Liberty, which is not the
+revision that sign-off reads (section Known weaknesses), so its figures
+are not sign-off figures. At the slow corner in ``func`` it reads
+-0.19 ns (total -0.39 ns) where sign-off reads +0.136 ns. The same
+session also reports one pin over its fanout limit at every corner
+(``place13621/X``, 9 against 8), because it counts the four antenna
+diodes on that net as loads. The sign-off command does not, and finds 5.
+The SRAM fast view is characterized at -55 C, the nearest to the cells'
+-40 C.
 
 A ``shift`` view times only the scan path (``scan_in`` to ``scan_out`` on
 ``scan_clk``) and the functional outputs, which toggle during shift. Its
