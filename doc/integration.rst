@@ -1021,12 +1021,17 @@ are cut.
 Status
 ======
 
-The RTL is frozen at commit 24b7225. Run r12 (*Release run* in the runs
-folder) built release 1.0, commit cb82caa, from a fresh clone with an
-empty build folder, and the sign-off command with ``--release`` gave
-SIGNOFF PASS on it. Its layout is that of run r10 (*Scan clock feed and
-the clock edge limit*) byte for byte, and every sign-off figure equals
-r10's. The table gives the result by check.
+Release 1.0.1 is the RTL of commit 4bbdfda. Run r16 built its layout from
+an empty build folder on four threads. On the first layout the sign-off
+command failed only the electrical check, on one flop output over its
+capacitance limit, so the ECO stage was run again from the same detailed
+route with the buffering of commit cd5106e, followed by the final layout,
+the GDS and the views. ``make signoff SIGNOFF_FLAGS="--record -j 6"`` on
+commit 8b5776c then gave SIGNOFF PASS on that layout (30 checks passed,
+and frozen, levels, faults and record had nothing to judge). The run used
+``--record`` and not ``--release``, so the release bars were not applied,
+and no sign-off run with ``--release`` has been made on release 1.0.1.
+The table gives the result by check.
 
 .. list-table::
    :header-rows: 1
@@ -1038,8 +1043,9 @@ r10's. The table gives the result by check.
    * - lock, design, bench, coverage, mutants, goals
      - Passed
      - All eleven testbench runs pass. ``FIGURE arm_cycles`` 1,152 (limit
-       1,400), ``FIGURE sample_cycles`` 18 (limit 18). Lines 97.2%,
-       branches 96.5%. Mutants 28 of 30 and 19 of 20.
+       1,400), ``FIGURE sample_cycles`` 18 (limit 18). Lines 97.6%,
+       branches 96.9%. Mutants 28 of 30 and 19 of 20, with the same three
+       survivors as in release 1.0 (17, 30 and 100).
    * - gatesim
      - Passed
      - Every run on the synthesized and the final netlist, from three
@@ -1049,9 +1055,12 @@ r10's. The table gives the result by check.
      - ``htrans[0]`` is allowed unread, with its reason.
    * - equiv, rtl
      - Passed
-     - The final netlist equals the synthesized one, and every register
-       of the final netlist matches its RTL register. Synthesis keeps
-       every register and the coded state machines for this (run r07).
+     - The final netlist equals the synthesized one in all 6,883
+       registers. Against the RTL, 6,824 of 6,882 register next states
+       are proved equal, and the other 58 compare points rest on 64
+       random runs of 20,000 cycles without a difference, so the RTL
+       comparison is not a full proof. Synthesis keeps every register and
+       the coded state machines for this (run r07).
    * - crossings
      - Passed
      - In ``func``, with the three functional clocks related and the two
@@ -1062,37 +1071,40 @@ r10's. The table gives the result by check.
        Metal2 to Metal5.
    * - drc, lvs
      - Passed
-     - 0 markers with the kit's deck, the SRAMs as black boxes and density
-       not checked. LVS matched every pin and port.
+     - 0 markers with the kit's deck and its extra rules, the SRAMs as
+       black boxes and density not checked. LVS matched every pin and
+       port.
    * - power, ir
      - Passed
-     - 68.5 mW on the workload at the typical corner (33.9 mW in the
-       clock network). Static drop 0.134% (1.61 mV) at the 160 feed
+     - 68.1 mW on the workload at the typical corner (33.4 mW in the
+       clock network). Static drop 0.109% (1.30 mV) at the 160 feed
        points of each rail.
    * - parasitics, corners, clocks, sdc, constrained, exceptions
      - Passed
-     - Clock-pin slew 60 ps at typical, port skew 0.133 ns in ``func`` and
-       0.222 ns in ``shift``, 11 exceptions with 8 excepted endpoints.
+     - Clock-pin slew 59 ps at typical, port skew 0.139 ns in ``func`` and
+       0.183 ns in ``shift``, 11 exceptions with 8 excepted endpoints.
    * - slack
      - Passed
-     - Setup +0.094 ns and hold +0.218 ns at slow, hold +0.059 ns at fast, in
+     - Setup +0.136 ns and hold +0.264 ns at slow, hold +0.072 ns at fast, in
        both modes.
    * - electrical
      - Passed
      - No pin over its slew, capacitance or fanout limit. The ECO upsized
-       13 SRAM input drivers and buffered seven SRAM outputs for this.
+       21 SRAM input drivers and buffered six SRAM outputs for this, and
+       put ``eco1_load_buffer0`` in front of the ``scan_out[3]`` port
+       buffer, which ``spec0_write`` drove with 0.350 pF against 0.300.
    * - rebuilt
      - Passed
-     - The committed LEF and six Liberty views equal the ones that r12
+     - The committed LEF and six Liberty views equal the ones that r16
        built.
    * - goals
      - Passed
      - ``die_area_um2`` 2,544,727 um2, inside 2,540,000 to 2,550,000.
    * - record
-     - Matched in r12
-     - The release run matched every figure of the record of r10, and a
-       ``--record`` run on the same build wrote ``runs/signoff.csv``
-       again.
+     - Not applicable
+     - A ``--record`` run writes the record instead of comparing with it.
+       r16 wrote its 15 figures to ``runs/signoff.csv``, so no figure of
+       r16 was compared with those of release 1.0.
 
 The project's own checks ran on the same routed database in run r12, with
 the sign-off run's extracted parasitics where they time:
