@@ -318,12 +318,12 @@ block, use that mean insertion as the block's clock latency.
      -
 
 The latency to use is the mean insertion of the next table. The project's
-clock check (``make clock-check``, run r11 on the layout of run r10)
-measures it from the clock pin to every flip-flop of the tree, with the
-sign-off parasitics. The sign-off command's own means, over every register
-of the tree, differ from it by 4 ps or less.
+clock check (``make clock-check``, run r16) measures it from the clock
+pin to every flip-flop of the tree, with the sign-off parasitics. The
+sign-off command's own means, over every register of the tree, differ
+from it by 5 ps or less.
 
-.. list-table:: Clock insertion in ns (clock check, run r11 on the r10 layout)
+.. list-table:: Clock insertion in ns (clock check, run r16)
    :header-rows: 1
    :widths: 22 26 26 26
 
@@ -332,36 +332,36 @@ of the tree, differ from it by 4 ps or less.
      - Typical: mean (sign-off), earliest to latest
      - Fast: mean (sign-off), earliest to latest
    * - ``clk_core``
-     - 2.290 (2.291), 1.958 to 2.387
-     - 1.454 (1.456), 1.230 to 1.516
-     - 0.970 (0.972), 0.817 to 1.021
+     - 2.267 (2.268), 1.937 to 2.364
+     - 1.442 (1.443), 1.218 to 1.503
+     - 0.966 (0.967), 0.816 to 1.015
    * - ``hclk``
-     - 2.331 (2.332), 2.315 to 2.346
-     - 1.483 (1.484), 1.467 to 1.497
-     - 1.023 (1.024), 1.007 to 1.037
+     - 2.373 (2.374), 2.365 to 2.381
+     - 1.507 (1.508), 1.501 to 1.514
+     - 1.040 (1.041), 1.035 to 1.047
    * - ``clk_adc``
-     - 2.449 (2.451), 2.439 to 2.457
-     - 1.553 (1.555), 1.543 to 1.561
-     - 1.071 (1.072), 1.059 to 1.078
+     - 2.432 (2.433), 2.424 to 2.436
+     - 1.544 (1.545), 1.534 to 1.549
+     - 1.067 (1.068), 1.056 to 1.072
    * - ``scan_clk`` (shift)
-     - 2.775 (2.779), 2.443 to 2.872
-     - 1.775 (1.779), 1.552 to 1.837
-     - 1.210 (1.213), 1.056 to 1.260
+     - 2.795 (2.799), 2.465 to 2.892
+     - 1.791 (1.794), 1.567 to 1.852
+     - 1.224 (1.227), 1.074 to 1.273
 
 The ``clk_core`` earliest pins are the eight SRAM clock pins, which the
-tree takes about 0.32 ns ahead of the flip-flop mean at the slow corner.
+tree takes 0.32 to 0.33 ns ahead of the flip-flop mean at the slow corner.
 The ``scan_clk`` row is measured to the ``clk_core`` tree, which holds
 most registers. In shift the ``hclk`` and ``clk_adc`` trees follow at
-2.839 and 2.971 ns at the slow corner.
-The three functional means stay within 0.159 ns of each other at every
-corner (0.159 slow, 0.099 typical, 0.100 fast), and every clock-tree pin
-keeps its edge within 0.5 ns in both modes (0.220 ns at worst, at the slow
+2.909 and 2.976 ns at the slow corner.
+The three functional means stay within 0.165 ns of each other at every
+corner (0.165 slow, 0.102 typical, 0.101 fast), and every clock-tree pin
+keeps its edge within 0.5 ns in both modes (0.226 ns at worst, at the slow
 corner).
 
 The Liberty views carry their own clock-tree paths (``min_clock_tree_path``
 and ``max_clock_tree_path``), which come from the views' own extraction.
-For ``clk_core`` at the slow corner they give 1.771 to 2.263 ns for a rising
-edge, so they are not the mean above. Use the table when you balance the
+For ``clk_core`` at the slow corner the views of r16 give 1.766 to
+2.262 ns for a rising edge, so they are not the mean above. Use the table when you balance the
 chip's trees.
 
 
