@@ -857,8 +857,9 @@ The block has 16 scan chains, from ``scan_in[n]`` to ``scan_out[n]``.
 Chains 0 to 11 hold the ``clk_core`` flip-flops, gated clocks included,
 chains 12 to 14 the ``hclk`` flip-flops and chain 15 the ``clk_adc``
 flip-flops. Each chain stays inside one functional domain and has no
-lockup latch. In run r10 chains 0 to 11 hold 561 or 562 flip-flops, chains
-12 to 14 hold 31 and chain 15 holds 52. The chain order is written by the
+lockup latch. In run r16 chains 0 to 11 hold 561 or 562 flip-flops, chains
+12 to 14 hold 31 and chain 15 holds 52, 6,883 in all (hold report of
+r16). The chain order is written by the
 flow with the netlist. Capture with ``scan_clk`` is not signed off, so the
 test-mode timing views cover shift only.
 
@@ -875,14 +876,16 @@ Hold
 The *Hold report of rxbb*, which ``make hold-report`` writes, gives at
 each corner the worst hold slack of every pair of functional clocks, of
 every SRAM in both modes and of every scan chain in ``shift``, and the hold
-buffers' share of the standard-cell area. The report of the release run
-r12 is kept in the runs folder. The hold buffers take 2.11% of the cell
-area (1,252 cells, 20,445 um2) in both modes at every corner, under the
-limit of 8%. At the fast corner the worst pair of clocks is ``clk_core``
-to ``hclk`` (+0.097 ns), the worst SRAM is ``u_notch_state`` (+0.043 ns) and the
-worst chain has +0.038 ns. The report times with the kit's cell Liberty,
-which reads hold up to 0.045 ns lower than sign-off's copy (section Known
-weaknesses), so its figures lie below sign-off's +0.059 ns.
+buffers' share of the standard-cell area. In run r16 the hold buffers
+take 2.13% of the cell area (1,269 cells, 20,722 um2 of 971,983 um2) in
+both modes at every corner, under the limit of 8%. At the fast corner the
+worst pair of clocks is ``clk_core`` to ``hclk`` (+0.138 ns), the worst
+SRAM is ``u_notch_state`` (+0.062 ns) and the worst chain is chain 11
+(+0.037 ns). The report times with the kit's cell Liberty, which reads
+hold up to 0.045 ns lower than sign-off's copy (section Known weaknesses),
+so its figures lie below sign-off's +0.072 ns. The report kept in the
+runs folder is that of run r12 (release 1.0). The report of r16 was
+written to the build folder and is not committed.
 
 
 Formal proofs
