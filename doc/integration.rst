@@ -1167,9 +1167,10 @@ second the views and what you see at the chip level.
 
 * The notches do not reach tones that lie between detector bins within
   the access code. On a held-out set of 48 packets the model and the RTL
-  alike decode 18 (none with two or three interferers), and no
-  ``NOTCH_CONFIG`` setting mends it (*Cividale-RXBB receive baseband*,
-  section Held-out stimulus). The reset value was chosen on the
+  of release 1.0 alike decode 18 (none with two or three interferers), and
+  no ``NOTCH_CONFIG`` setting mends it (*Cividale-RXBB receive baseband*,
+  section Held-out stimulus). The set was not run again on the RTL of
+  release 1.0.1, whose mends do not touch the receive path. The reset value was chosen on the
   testbench's own stimulus, whose tones sit on bin centres.
 * Three mutants survive, and by reasoning none of them can be seen at the
   ports. They are the read request of a refused AHB read in ``rx_host``,
@@ -1178,34 +1179,42 @@ second the views and what you see at the chip level.
   breaks is proved on its unit by ``make proof``, and ``make proof-fault``
   sees each of those proofs fail on its mutant. The top-level testbench
   does not check these rules.
-* The per-sample occupancy is 18 cycles against a limit of 18, so the
-  demodulator has no margin.
+* The per-sample occupancy is 18 cycles against a limit of 18 (run r16),
+  so the demodulator has no margin.
 * The placed size is about 1.5 times the first estimate of 32,000 cells,
   so the die is 2.545 mm2 instead of about 2.0 mm2. The plan was
   corrected to about 50,000 placed cells after the first synthesis.
 * The SRAM clock lead set at placement grows by up to 0.1 ns after
   routing, and the flop arrivals spread further. The ECO resets both on
-  the extracted parasitics, and the routed skew at slow is 0.429 ns
-  against 0.5, which leaves little room. The lead is set at slow only and
-  is 0.19 to 0.22 ns at typical and 0.11 to 0.15 ns at fast, where hold is
-  worst.
+  the extracted parasitics, and the routed skew at slow is 0.427 ns in
+  run r16 against 0.5, which leaves little room. The lead is set at slow
+  only and is 0.21 to 0.22 ns at typical and 0.14 to 0.15 ns at fast,
+  where hold is worst.
 * The flow repairs with the kit's cell Liberty (revision 0.1.4), and
   sign-off times with the flow platform's copy of the same library
-  (revision 0.1.3), which gives 0.10 to 0.31 ns more setup slack at slow
-  on the same endpoints. The extractions agree. On the layout of run r10
-  the kit's revision reads -0.02 ns of setup at slow (three clock-gate
-  enables), where sign-off reads +0.094 ns. If you time the block with
-  the kit's revision, expect that. The cause and the release 1.1 fix are
-  given in the section Kit Liberty revision below.
+  (revision 0.1.3), which gives 0.19 to 0.34 ns more setup slack at slow
+  on the 20 worst endpoints of run r16 (0.10 to 0.31 ns in run r12). The
+  extractions agree. On the layout of run r16
+  the kit's revision reads -0.193 ns of setup at slow (TNS -0.39 ns, on
+  seven endpoints in the notch bank and the front end), where sign-off
+  reads +0.136 ns. This is a larger miss than the -0.017 ns of release
+  1.0. The ECO repairs with the kit's revision, and its second round
+  stopped at -0.068 ns on the worst endpoint before its reroute. If you
+  time the block with the kit's revision, expect the miss. The cause and
+  the figures are given in the section Kit Liberty revision below.
 * The setup margin at sign-off has been under 0.2 ns in every routed
-  run. The worst endpoint was in the notch coefficient add up to run r09,
-  and in run r10 it is the clock gating check of ``clock_gate_80``.
+  run. The worst endpoint was in the notch coefficient add up to run r09
+  and the clock gating check of ``clock_gate_80`` in runs r10 to r12. In
+  run r16 it is ``third_high[22]`` of the notch bank's multiplier
+  (``u_notch_bank.g_unit[0].u_multiplier``), at +0.136 ns.
 * The views' own reports scale only the capacitance for the slow and fast
-  corners and are not sign-off figures. At slow in ``func`` they read
-  -0.02 ns of setup where sign-off reads +0.094 ns.
-* The Liberty clock-tree paths (``clk_core`` 1.771 to 2.263 ns at slow)
-  come from the views' own extraction and do not equal the mean insertion
-  that the port budgets count from (2.291 ns). Use the section Clocks.
+  corners, time with the kit's cell Liberty and are not sign-off figures.
+  At slow in ``func`` they read -0.19 ns of setup in run r16 where
+  sign-off reads +0.136 ns.
+* The Liberty clock-tree paths (``clk_core`` 1.766 to 2.262 ns at slow in
+  run r16) come from the views' own extraction and do not equal the mean
+  insertion that the port budgets count from (2.268 ns). Use the section
+  Clocks.
 * The Liberty ``area`` is the placed instance area, not the outline, and
   the Liberty lists VDD and VSS as plain inputs while the netlist has no
   supply ports.
@@ -1229,8 +1238,8 @@ side and up to 65% above), where revision 0.1.3 repeats the nominal
 value. Their delay and constraint tables agree within 0.5%. STA loads a late path with the top of each range and
 an early path with the bottom.
 
-On the layout and sign-off extraction of run r12, the kit's revision reads
--0.017 ns of setup at slow (TNS -0.045 ns) on the enables of
+On the layout and sign-off extraction of run r12 (release 1.0), the kit's
+revision read -0.017 ns of setup at slow (TNS -0.045 ns) on the enables of
 ``clock_gate_81_clone1``, ``clock_gate_81_clone2`` and ``clock_gate_80``.
 All three are launched by ``u_detector.u_peak.position[1]`` and share 14
 cells up to ``place12390``. A gate enable is checked against the gate's
@@ -1240,16 +1249,60 @@ the worst path the ranges add 0.039 ns to the launch clock and 0.081 ns
 to the enable logic, and take 0.029 ns off the gate clock, of which
 clock reconvergence pessimism gives back 0.040 ns.
 
-The ECO's repair times with the kit's revision, and in its second round it
-took the worst setup from -0.039 ns (on ``clock_gate_81_clone1``) to
+The ECO's repair times with the kit's revision, and in the second round of
+r12 it took the worst setup from -0.039 ns (on ``clock_gate_81_clone1``) to
 +0.002 ns with one pin swap. It stops at zero slack, and the reroute of
 its own changes left -0.017 ns. It may only resize and swap pins, the
 scan flops are kept out of it, and
 ``sg13g2_a221oi_1``, which drives the longest wire on the path with a
 1.05 ns edge, has no larger size in the kit.
 
-Release 1.1 sources ``eco/fine_start/gate_enables.tcl`` after the ECO's
-repair. It walks the worst clock-gate enable path and upsizes one cell at
+On the layout of run r16 the three sessions of ``make eco-correlation``
+were run by hand on the r16 build, with their output outside it. The kit's
+revision reads -0.193 ns of setup at slow on the ECO's extraction (TNS
+-0.39 ns) on seven endpoints, none of them a gate enable. The worst is
+``u_notch_bank.g_unit[0].u_multiplier.third_high[22]``, and the others are
+two more bits of the same product, ``term_re[30]`` and two split-add
+registers of the same unit, and ``fe_q[15]``. The platform revision gives
+0.19 to 0.34 ns more setup slack at slow on the 20 worst endpoints, and
+0.024 to 0.045 ns more hold slack at fast. The ECO's extraction and
+sign-off's give the same slack on all 20. The second ECO round of r16
+found 8 endpoints short with the kit's revision, could take the worst only
+from -0.267 to -0.068 ns with two resizes and 19 pin swaps, and ended
+with ``RSZ-0062`` (unable to repair all setup violations). The reroute
+then left -0.193 ns. The worst gate enable of r16 is ``clock_gate_83``,
+at +0.074 ns with the kit's revision.
+
+.. list-table:: Setup slack at slow in ns, run r16, worst endpoints with the kit's revision
+   :header-rows: 1
+
+   * - Endpoint
+     - Kit 0.1.4, ECO extraction
+     - Platform 0.1.3, sign-off extraction
+   * - ``u_notch_bank.g_unit[0].u_multiplier.third_high[22]``
+     - -0.193
+     - +0.136
+   * - ``u_notch_bank.g_unit[0].u_multiplier.third_high[23]``
+     - -0.058
+     - +0.277
+   * - ``u_notch_bank.g_unit[0].term_re[30]``
+     - -0.056
+     - +0.237
+   * - ``fe_q[15]``
+     - -0.033
+     - +0.285
+   * - ``u_notch_bank.g_unit[0].g_split_add.low_held_im[12]``
+     - -0.025
+     - +0.169
+   * - ``u_notch_bank.g_unit[0].u_multiplier.third_high[24]``
+     - -0.012
+     - +0.324
+   * - ``u_notch_bank.g_unit[0].g_split_add.high_held_re[13]``
+     - -0.008
+     - +0.189
+
+The deferred release 1.1 ECO sources ``eco/fine_start/gate_enables.tcl``
+after the ECO's repair. It walks the worst clock-gate enable path and upsizes one cell at
 a time until every enable has 0.05 ns with the kit's revision, and it
 leaves flops, clock gates and clock cells alone. On the r12 layout it
 changes one cell, ``place12390``, from ``sg13g2_buf_4`` to
@@ -1281,19 +1334,24 @@ and times it on that round's own extraction.
      - +0.002 / +0.174
      - 0.038 / 0.059
 
-Hold was read in ``func`` and ``shift`` alike. The ``clk_core`` skew
+Hold was read in ``func`` and ``shift`` alike. The r12 ``clk_core`` skew
 (0.429 ns at slow, 0.203 ns at fast) and every insertion that
 ``scripts/clock_tree_check.tcl`` reports are the same in all three,
 because no clock net is touched. With the kit's revision the worst setup
 at slow stays at +0.002 ns on
 ``u_notch_bank.g_unit[0].g_split_add.high_held_re[12]``, which is not a
 gate enable and which the script leaves alone. Neither changed database
-was run through sign-off, and the typical corner was not timed.
+was run through sign-off, and the typical corner was not timed. The script
+was not run on the layout of r16. Its enables already have more than
+0.05 ns there, so by reasoning it would change nothing, and the misses of
+r16 are on paths that it does not touch.
 
 These were not checked here: the read-back covers the LEF and the Liberty
 views only, and the netlist, SPEF, GDS and resolved SDC were not read back
-at a chip-level top. Of the GDS, only the unobstructed east strip was
-inspected. No chip-level timing or IR analysis was run.
+at a chip-level top. Of the GDS of r16, only the unobstructed east strip
+was inspected. No chip-level timing or IR analysis was run. Release 1.0.1
+was not signed off with ``--release``, and the held-out set was not run
+on its RTL.
 
 The README lists what is closed and what is open, and which commit its
 figures come from.
