@@ -716,14 +716,14 @@ rejecting a Liberty view with an unknown ``when`` statement and a folder
 without the LEF. The views are read from ``build/flow/views`` unless
 ``READBACK_VIEWS`` names another folder.
 
-It was run on the views of run r10, with ``READBACK_VIEWS`` set to that
-run's views folder, and passed. The LEF gave 3,190.56 by 797.58 um, 171 signal pins
+It ran in ``make signoff`` of run r16, on that run's views folder, and
+passed. The LEF gave 3,190.56 by 797.58 um, 171 signal pins
 (114 inputs, 57 outputs) on Metal2 (133), Metal3 (35) and Metal4 (3), 35
 on the west edge, 26 on the south and 110 on the north, and VDD and VSS
 with 40 TopMetal1 shapes each. Every Liberty view holds the same 171 pins
 as the LEF, with the same directions.
 
-.. list-table:: Read-back of the Liberty views of run r10
+.. list-table:: Read-back of the Liberty views of run r16
    :header-rows: 1
    :widths: 14 18 18 16 18 16
 
@@ -734,41 +734,41 @@ as the LEF, with the same directions.
      - Worst setup at the top (ns)
      - Worst hold at the top (ns)
    * - ``func_slow``
-     - 0.986 (``hresetn``) / 1.871 (``lc_payload_mod[0]``)
-     - ``clk_core`` 1.771 to 2.263
-     - 4.562 (``scan_out[11]``)
-     - -1.299 (``scan_out[11]``)
-     - -1.722 (``lc_payload_mod[0]``)
+     - 0.830 (``hresetn``) / 1.866 (``lc_payload_mod[0]``)
+     - ``clk_core`` 1.766 to 2.262
+     - 4.775 (``scan_out[11]``)
+     - -1.512 (``scan_out[11]``)
+     - -1.702 (``lc_payload_mod[0]``)
    * - ``func_typ``
-     - 0.556 / 1.209, same pins
-     - ``clk_core`` 1.122 to 1.454
-     - 2.849 (``scan_out[11]``)
-     - +0.415 (``scan_out[11]``)
-     - -1.018 (``lc_payload_mod[0]``)
+     - 0.439 / 1.203, same pins
+     - ``clk_core`` 1.119 to 1.457
+     - 2.983 (``scan_out[11]``)
+     - +0.280 (``scan_out[11]``)
+     - -1.002 (``lc_payload_mod[0]``)
    * - ``func_fast``
-     - 0.266 / 0.837, same pins
-     - ``clk_core`` 0.755 to 0.993
-     - 1.894 (``scan_out[9]``)
-     - +1.370 (``scan_out[9]``)
-     - -0.621 (``lc_payload_mod[0]``)
+     - 0.197 (``hresetn``) / 0.844 (``hwdata[30]``)
+     - ``clk_core`` 0.758 to 0.997
+     - 1.957 (``scan_out[14]``)
+     - +1.318 (``scan_out[11]``)
+     - -0.614 (``lc_channel[6]``)
    * - ``shift_slow``
-     - -0.483 (``scan_in[4]``) / 2.404 (``scan_in[0]``)
-     - ``scan_clk`` 2.360 to 2.951
-     - 5.107 (``scan_out[11]``)
-     - +6.293 (``scan_out[11]``)
-     - -1.475 (``scan_in[0]``)
+     - -0.916 (``scan_in[9]``) / 2.448 (``scan_in[0]``)
+     - ``scan_clk`` 2.378 to 2.954
+     - 5.359 (``scan_out[11]``)
+     - +6.041 (``scan_out[11]``)
+     - -1.519 (``scan_in[0]``)
    * - ``shift_typ``
-     - -0.423 / 1.550, same pins
-     - ``scan_clk`` 1.497 to 1.890
-     - 3.205 (``scan_out[11]``)
-     - +8.195 (``scan_out[11]``)
-     - -0.615 (``scan_in[0]``)
+     - -0.658 / 1.583, same pins
+     - ``scan_clk`` 1.511 to 1.895
+     - 3.366 (``scan_out[11]``)
+     - +8.034 (``scan_out[11]``)
+     - -0.647 (``scan_in[0]``)
    * - ``shift_fast``
-     - -0.385 / 1.077, same pins
-     - ``scan_clk`` 1.018 to 1.328
-     - 2.161 (``scan_out[15]``)
-     - +9.239 (``scan_out[15]``)
-     - -0.138 (``scan_in[0]``)
+     - -0.509 / 1.102, same pins
+     - ``scan_clk`` 1.035 to 1.334
+     - 2.240 (``scan_out[14]``)
+     - +9.160 (``scan_out[14]``)
+     - -0.162 (``scan_in[0]``)
 
 In ``func`` the views hold 91 setup arcs, 89 hold arcs (the reset pins have
 none) and 57 clock-to-output arcs. In ``shift`` they hold 16 setup and 16
@@ -780,17 +780,17 @@ not from the block. The top has no register, so ``at_mean_arrival`` falls back t
 block pin, and each budget is counted from that edge instead of from the
 mean insertion. An input's hold slack is therefore lower, and an output's
 setup slack is lower, by about the mean insertion of its clock. For
-example, ``lc_payload_mod[0]`` at the slow corner reads -1.722 ns, and
-counted from the ``clk_core`` mean of 2.291 ns it has about +0.57 ns.
-``scan_out[11]`` reads -1.299 ns and would have about +0.99 ns, against
-+1.068 ns in the session on the routed database. These conversions were
+example, ``lc_payload_mod[0]`` at the slow corner reads -1.702 ns, and
+counted from the ``clk_core`` mean of 2.268 ns it has about +0.57 ns.
+``scan_out[11]`` reads -1.512 ns and would have about +0.76 ns, against
++0.867 ns in sign-off's timing of the routed database. These conversions were
 worked out by hand and not timed. When you time the chip, add the latency
 from the section Clocks to the neighbour's launch or capture clock, as the
 budgets assume.
 
-The Liberty ``area`` is 2,223,873 um2. That is about the summed area of
-the placed instances, fillers and decaps included (2,224,265 um2 in
-``final.odb`` of run r10), not the outline. Use the LEF size
+The Liberty ``area`` is 2,223,892 um2 in the views of run r16. That is
+about the summed area of the placed instances, fillers, decaps and SRAMs
+included (2,224,265 um2 in ``final.odb`` of r16), not the outline. Use the LEF size
 (2,544,727 um2) for floorplanning. The Liberty lists VDD and VSS as plain
 inputs without a function, while the netlist has no supply ports, so leave
 them unconnected in a timing netlist.
