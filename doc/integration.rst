@@ -1109,8 +1109,9 @@ The table gives the result by check.
        r16 wrote its 15 figures to ``runs/signoff.csv``, so no figure of
        r16 was compared with those of release 1.0.
 
-The project's own checks ran on the same routed database in run r12, with
-the sign-off run's extracted parasitics where they time:
+The project's own checks ran in the same ``make signoff`` of run r16, on
+the same routed database, with the sign-off run's extracted parasitics
+where they time:
 
 .. list-table::
    :header-rows: 1
@@ -1121,42 +1122,48 @@ the sign-off run's extracted parasitics where they time:
      - Figures and notes
    * - ``make clock-check``
      - Passed
-     - In both modes at every corner. At slow, ``clk_core`` mean 2.290 ns,
-       latest flop 2.387 ns, SRAM clock pins 1.958 to 1.974 ns, skew
-       0.429 ns, spread of the three means 0.159 ns, worst clock edge
-       0.220 ns against 0.5. Skew 0.285 ns at typical and 0.203 ns at
+     - In both modes at every corner. At slow, ``clk_core`` mean 2.267 ns,
+       latest flop 2.364 ns, SRAM clock pins 1.937 to 1.948 ns, skew
+       0.427 ns, spread of the three means 0.165 ns, worst clock edge
+       0.226 ns against 0.5. Skew 0.285 ns at typical and 0.198 ns at
        fast.
    * - ``make hold-report``
      - Passed
-     - 1,252 hold buffers, 2.11% of the cell area, in both modes at every
-       corner. At the fast corner the worst SRAM input has 0.043 ns
-       (``u_notch_state``) and the worst chain 0.038 ns.
+     - 1,269 hold buffers, 2.13% of the cell area, in both modes at every
+       corner. At the fast corner the worst SRAM input has 0.062 ns
+       (``u_notch_state``) and the worst chain 0.037 ns (chain 11).
    * - ``make scan-sim``
      - Passed
      - Flush and random patterns through all 16 chains of the final
-       netlist.
+       netlist, the longest of 562 flops.
    * - ``make check-floorplan-final``
      - Passed
-     - Outline 4:1, macros, halos, pins and chains.
+     - Outline 4:1, macros, halos, pins and chains, with 6,883 of 6,883
+       flip-flops on the 16 chains.
    * - ``make gds-topmetal2``, ``make power-sources``
      - Passed
-     - No shape on TopMetal2, and the feed points match the grid.
+     - No shape on TopMetal2, and the 160 feed points of each rail match
+       the grid.
    * - ``scripts/four_state_sim.sh``
      - Passed
-     - On the frozen RTL, 6,650 cycles without an unknown control output.
+     - On the RTL of commit 4bbdfda, 6,650 cycles without an unknown
+       control output.
    * - ``make proof``
      - Passed
      - The split add, front-end spacing and detector arm proofs and the
        proofs of the three mutant rules (section Formal proofs).
    * - ``make views-readback``
      - Passed
-     - The LEF and the six Liberty views that r12 built, read as in the
+     - The LEF and the six Liberty views that r16 built, read as in the
        section Read-back of the views.
 
-Each of these checks was also seen to fail on a bad input by its
-``-fault`` target. ``make views`` wrote the hand-off views of r12: the
-abstract LEF, Liberty for each mode and corner, SPEF for each corner, the
-netlist, the resolved SDC of each mode and the GDS.
+Each of these checks except the floorplan and chain check was also seen
+to fail on a bad input in the same run, by its ``-fault`` target or, for
+the four-state simulation, by its own run with an unknown reset.
+``make check-floorplan-fault`` is run by ``make ci`` on a placed database
+and did not run in r16. ``make views`` wrote the hand-off views of r16:
+the abstract LEF, Liberty for each mode and corner, SPEF for each corner,
+the netlist, the resolved SDC of each mode and the GDS.
 
 
 Known weaknesses
