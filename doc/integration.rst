@@ -892,7 +892,7 @@ Formal proofs
 =============
 
 The split add of the notch bank reads a section's accumulator in the cycle
-before it writes the sum back. ``make proof`` runs SymbiYosys on the frozen
+before it writes the sum back. ``make proof`` runs SymbiYosys on the
 RTL and proves that this early read is safe in every state reachable from a
 core reset. When the first multiplier's write lands on section *s*, the
 split add read section *s* in the cycle before, and the accumulator of *s*
@@ -913,7 +913,7 @@ apart when the toggle is held only to one change in six core cycles. The ``arm``
 of ``rx_detector`` includes ``fe_valid`` in its AND term, and the third proof
 confirms that it is never asserted without it.
 
-.. list-table:: One ``make proof`` run on the RTL of commit 24b7225, wall time per proof
+.. list-table:: ``make proof`` in run r16, RTL of commit 4bbdfda, wall time per proof
    :header-rows: 1
    :widths: 50 20 15 15
 
@@ -924,7 +924,7 @@ confirms that it is never asserted without it.
    * - Split add, one multiplier
      - ABC PDR
      - Proved
-     - 9 s
+     - 12 s
    * - Split add, two multipliers
      - ABC PDR
      - Proved
@@ -932,7 +932,7 @@ confirms that it is never asserted without it.
    * - Split add, only the arm strobe spaced, one and two multipliers
      - ABC PDR
      - Proved
-     - 12 s, 11 s
+     - 14 s, 11 s
    * - Split add, strobes 16 apart (one multiplier) and 13 apart (two)
      - ABC PDR
      - Proved
@@ -944,7 +944,7 @@ confirms that it is never asserted without it.
    * - Front-end strobes 18 apart, one toggle change in six cycles
      - ABC PDR
      - Proved
-     - 2 s
+     - 3 s
    * - Detector arms only with a strobe
      - ABC PDR
      - Proved
@@ -967,7 +967,7 @@ ends, is cleared by an accepted arm, and otherwise goes up by one on each
 sample strobe until it stops at 255. This proof runs on the whole bank
 without a cut.
 
-.. list-table:: ``make proof`` on commit 2d3e762, RTL of commit 24b7225, wall time per proof
+.. list-table:: ``make proof`` in run r16, RTL of commit 4bbdfda, wall time per proof
    :header-rows: 1
    :widths: 50 20 15 15
 
