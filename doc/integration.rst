@@ -1177,8 +1177,9 @@ second the views and what you see at the chip level.
   of release 1.0 alike decode 18 (none with two or three interferers), and
   no ``NOTCH_CONFIG`` setting mends it (*Cividale-RXBB receive baseband*,
   section Held-out stimulus). The set was not run again on the RTL of
-  release 1.0.1, whose mends do not touch the receive path. The reset value was chosen on the
-  testbench's own stimulus, whose tones sit on bin centres.
+  release 1.0.1, whose mends touch only the host interface and the
+  register file. The reset value was chosen on the testbench's own
+  stimulus, whose tones sit on bin centres.
 * Three mutants survive, and by reasoning none of them can be seen at the
   ports. They are the read request of a refused AHB read in ``rx_host``,
   the read flag of the payload SRAM wrapper stuck at 1, and the notch
