@@ -1202,14 +1202,14 @@ second the views and what you see at the chip level.
   sign-off times with the flow platform's copy of the same library
   (revision 0.1.3), which gives 0.19 to 0.34 ns more setup slack at slow
   on the 20 worst endpoints of run r16 (0.10 to 0.31 ns in run r12). The
-  extractions agree. On the layout of run r16
-  the kit's revision reads -0.193 ns of setup at slow (TNS -0.39 ns, on
-  seven endpoints in the notch bank and the front end), where sign-off
-  reads +0.136 ns. This is a larger miss than the -0.017 ns of release
-  1.0. The ECO repairs with the kit's revision, and its second round
-  stopped at -0.068 ns on the worst endpoint before its reroute. If you
-  time the block with the kit's revision, expect the miss. The cause and
-  the figures are given in the section Kit Liberty revision below.
+  extractions agree. On the layout of run r16 the kit's revision reads
+  -0.193 ns of setup at slow (TNS -0.39 ns, on seven endpoints in the
+  notch bank and the front end), where sign-off reads +0.136 ns. This is
+  a larger miss than the -0.017 ns of release 1.0. The ECO repairs with
+  the kit's revision, and its second round stopped at -0.068 ns on the
+  worst endpoint before its reroute. If you time the block with the kit's
+  revision, expect the miss. The cause and the figures are given in the
+  section Kit Liberty revision below.
 * The setup margin at sign-off has been under 0.2 ns in every routed
   run. The worst endpoint was in the notch coefficient add up to run r09
   and the clock gating check of ``clock_gate_80`` in runs r10 to r12. In
@@ -1266,7 +1266,8 @@ scan flops are kept out of it, and
 1.05 ns edge, has no larger size in the kit.
 
 On the layout of run r16 the three sessions of ``make eco-correlation``
-were run by hand on the r16 build, with their output outside it. The kit's
+were run on the r16 build outside make, with their output outside the
+build folder. The kit's
 revision reads -0.193 ns of setup at slow on the ECO's extraction (TNS
 -0.39 ns) on seven endpoints, none of them a gate enable. The worst is
 ``u_notch_bank.g_unit[0].u_multiplier.third_high[22]``, and the others are
