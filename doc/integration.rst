@@ -883,9 +883,8 @@ worst pair of clocks is ``clk_core`` to ``hclk`` (+0.138 ns), the worst
 SRAM is ``u_notch_state`` (+0.062 ns) and the worst chain is chain 11
 (+0.037 ns). The report times with the kit's cell Liberty, which reads
 hold up to 0.045 ns lower than sign-off's copy (section Known weaknesses),
-so its figures lie below sign-off's +0.072 ns. The report kept in the
-runs folder is that of run r12 (release 1.0). The report of r16 was
-written to the build folder and is not committed.
+so its figures lie below sign-off's +0.072 ns. The report of run r16 is
+kept in the runs folder beside that of run r12 (release 1.0).
 
 
 Formal proofs
@@ -1030,11 +1029,13 @@ command failed only the electrical check, on one flop output over its
 capacitance limit, so the ECO stage was run again from the same detailed
 route with the buffering of commit cd5106e, followed by the final layout,
 the GDS and the views. ``make signoff SIGNOFF_FLAGS="--record -j 6"`` on
-commit 8b5776c then gave SIGNOFF PASS on that layout (30 checks passed,
+commit f29fd22 then gave SIGNOFF PASS on that layout (30 checks passed,
 and frozen, levels, faults and record had nothing to judge). The run used
-``--record`` and not ``--release``, so the release bars were not applied
-in it, and these notes give no result of a sign-off with ``--release`` on
-release 1.0.1. The table gives the result by check.
+``--record``, which wrote ``runs/signoff.csv``. The sign-off command was
+then run with ``--release`` on the same build at commit 09348e9 and gave
+SIGNOFF PASS with the release bars (31 checks passed), matching all 17
+recorded figures and the seven committed views. The table gives the result
+by check.
 
 .. list-table::
    :header-rows: 1
@@ -1104,10 +1105,10 @@ release 1.0.1. The table gives the result by check.
      - Passed
      - ``die_area_um2`` 2,544,727 um2, inside 2,540,000 to 2,550,000.
    * - record
-     - Not applicable
-     - A ``--record`` run writes the record instead of comparing with it.
-       r16 wrote its 15 figures to ``runs/signoff.csv``, so no figure of
-       r16 was compared with those of release 1.0.
+     - Written, then matched
+     - The ``--record`` run wrote its 15 figures to ``runs/signoff.csv``,
+       and the ``--release`` run on the same build matched all 17 items
+       of the record.
 
 The project's own checks ran in the same ``make signoff`` of run r16, on
 the same routed database, with the sign-off run's extracted parasitics
@@ -1359,8 +1360,7 @@ r16 are on paths that it does not touch.
 These were not checked here: the read-back covers the LEF and the Liberty
 views only, and the netlist, SPEF, GDS and resolved SDC were not read back
 at a chip-level top. Of the GDS of r16, only the unobstructed east strip
-was inspected. No chip-level timing or IR analysis was run. No result of
-a sign-off with ``--release`` on release 1.0.1 is given here.
+was inspected. No chip-level timing or IR analysis was run.
 
 The README lists what is closed and what is open, and which commit its
 figures come from.

@@ -178,3 +178,13 @@ routing run.
      - 0 (router), 0 antenna
      - 3,942 added, 978 removed
      -
+   * - :doc:`r16_defect_mends`
+     - 4bbdfda RTL, cd5106e flow
+     - release 1.0.1: the whole flow from an empty build folder on the mended RTL, ECO stage rerun with the capacitance buffering, ``make signoff`` with ``--record``, then sign-off with ``--release``
+     - -0.697 global route, +0.136 sign-off (first layout: electrical failed on one pin)
+     - 0 sign-off
+     - +0.072 fast (func and shift)
+     - 0
+     - 0 (router and DRC)
+     - 54,831
+     - 971,983
