@@ -334,6 +334,9 @@ for the RTL that it describes.
 Release 1.1
 -----------
 
+Release 1.1 is deferred. Its tests below run at commit 2451b82, outside
+CI and ``make signoff``.
+
 The plan of release 1.1 (the notch start between bins, built as the
 functional ECO ``fine_start``) was reviewed in the same way from the
 requirements, the whole plan and the signed-off design. Cases E1 to E4 come

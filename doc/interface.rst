@@ -450,6 +450,10 @@ window starts.
 Release 1.1 register changes
 ----------------------------
 
+Release 1.1 is deferred, and the block of release 1.0.1 does not have
+these fields: ``PEAKS`` [31:19] reads 0 and ``NOTCH_CONFIG`` [22] is stored
+without function. They are given here for the release that follows.
+
 Release 1.1 starts a fresh notch section between detector bins, on the bin
 of its peak plus a fraction of a bin that the detector estimates. The
 register map above is that of release 1.0 and still holds. Release 1.1

@@ -586,6 +586,9 @@ with one notch multiplier, and not on the synthesized or final netlists.
 Release 1.1 held-out draw
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
+This draw belongs to the deferred release 1.1 (section Release 1.1), and
+its runner runs at commit 2451b82.
+
 Release 1.1 starts a fresh notch section between detector bins (the
 ``fine_start`` ECO). The first set of 48 showed the fault that the ECO
 mends, so it cannot judge the fix. A second set of 96 packets judges it
@@ -847,6 +850,12 @@ the new draw, where every armed window also reads ``PEAKS`` [31:19].
 
 Release 1.1: notch start between bins
 =====================================
+
+Release 1.1 is deferred and is not part of the block as built. Its
+patches and ECO scripts in ``eco/fine_start`` are written against release
+1.0's RTL and layout, stay outside ``make signoff`` and CI, and run at
+commit 2451b82. The block of release 1.0.1 behaves as release 1.0 in every
+respect that this section describes.
 
 Release 1.0 starts a fresh notch section on the centre of its detector
 bin, up to 18.7 kHz from the tone, and the section moves only a few kHz
