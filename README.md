@@ -136,7 +136,7 @@ Closed:
   as the first estimate.
 - The ECO's offset against sign-off is the cell Liberty. The flow reads
   the kit's revision 0.1.4 in `$PDK_ROOT`, and sign-off reads the flow
-  platform's copy, revision 0.1.3 (`make eco-correlation`, run r12). Every
+  platform's copy, revision 0.1.3 (`make eco-correlation`, runs r12 and r16). Every
   ECO timing step reports both: on run r16's `eco.odb`, -0.19 ns (TNS
   -0.39 ns) with the kit's revision and +0.14 ns with sign-off's, which
   read +0.136 ns on the final layout.
@@ -176,6 +176,10 @@ Open:
   packet, so its checks that `lc_sym_valid` and `lc_sync_found` stay low
   after the close see outputs that were low anyway. Windows that end in
   mid-packet are not swept.
+- The views' own timing reports flag `place13621/X` at a fanout of 9
+  against 8, because they count its four antenna diodes; sign-off counts
+  5 and passes it. Each ECO round's repair also warns EST-0027 (wire-load
+  estimates for nets without parasitics) before it reads the extraction.
 - With two notch multipliers, a hand-built bench (not a sign-off run)
   passes the new `windows` test, but the `revisits` run fails two
   bit-exact coefficient reads, because the cases are generated with a
