@@ -112,9 +112,10 @@ Closed:
   all 48 held-out packets and the pass rule holds (HELDOUT PASS); the
   model decodes 18 of them, as on release 1.0.
 - `make ci` (the `.ci/run` test command) passed from a fresh clone of
-  commit b82261d with an empty build folder and an empty HOME in 586 s
-  (9.8 minutes) on four threads, while run r16's flow shared the machine.
-  The release 1.1 copy is no longer part of it.
+  commit 2033e76 with an empty build folder and an empty HOME in 613 s
+  (10.2 minutes) on an otherwise idle machine, against the 20-minute aim
+  (586 s from commit b82261d beside run r16's flow). The release 1.1 copy
+  is no longer part of it.
 - The floorplan holds the die at the outline declared at freeze, and
   sign-off judges it as a goal (`die_area_um2` 2,544,727 um2).
 - The review findings R1 to R15 are settled (`doc/design_review.rst`).
